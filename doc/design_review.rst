@@ -1,0 +1,174 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each worked concrete cases through it and reported
+only faults that a failing case shows. Rows 1 to 10 come from the first review
+and rows 11 to 15 from a second review of the revised plan. The specification
+carries every fix listed, and the result column is filled in as the runs
+land.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 22 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - 1
+     - A DRS header and its line captured at edge 0 on an idle link reached
+       staging at 4 and the decision at 5, and with two CRC stages the header
+       was loaded into the lane register at 8, past the limit of 7.
+     - serious
+     - A line counts as available in the read-data register when its staging
+       half is freed in that cycle, and the CRC sits between the slot and lane
+       registers. The data header now leaves at edge 6 and the last chunk at 7.
+     - ``latency`` run
+     - planned
+   * - 2
+     - With strict arrival order through staging, DRS lines whose headers came
+       40 cycles late, or whose credits the host withheld, held a D2H line in
+       the read-data register for about 46 cycles, or for good if the header
+       never came.
+     - serious
+     - Each ring keeps its own order and is read only when its next header is
+       queued and a credit of its class is free beyond the lines already read.
+       The ring-order FIFO is removed.
+     - ``late_drs`` run, message model with one channel's credits withheld
+     - planned
+   * - 3
+     - A staged line held its half for three cycles, so a DRS stream sent a
+       partly empty flit every third cycle while lines waited, about two lines
+       per three flits.
+     - serious
+     - Taken by the fix of row 1, which cuts the stay in staging to two cycles
+       and makes the read-data register the third line of buffering.
+     - ``drs_stream`` run (``FIGURE lines_per_kcycle`` at least 800), pipeline
+       model
+     - planned
+   * - 4
+     - A ready register with a synchronous reset stayed high until the edge
+       after ``core_rst_n`` fell, so a header handed over there was lost, and
+       likewise ``apb_pready`` under ``presetn``. APB accesses just after the
+       core reset completed without error, and an ``rx_`` grant just after
+       release could be dropped.
+     - serious
+     - Every ready and ``apb_pready`` is ANDed with its domain's synchronised
+       reset. The two-``pclk`` window for ``apb_pslverr`` and the first
+       ``rx_`` sampling edge are specified, and the receive side shares the
+       core reset.
+     - ``core_reset``, ``apb_reset`` and ``apb`` runs
+     - planned
+   * - 5
+     - With leaves at 300 ps the lane clock pins came near 375 ps against the
+       350 ps limit, and the inverter, ICG and buffer of the lane clock missed
+       setup at the pins by about 28 ps at SS in a window of -32.5 to
+       +52.5 ps.
+     - serious
+     - One NOR2 of the leaf clock and ``scan_mode`` replaces the inverter and
+       ICG. The lane registers are early sinks on a dedicated east trunk, and
+       a delay cell centres each lane clock in its window. Row 15 revises the
+       insertion plan.
+     - clock tree script, lane table
+     - planned
+   * - 6
+     - ``scan_en`` held in both modes left its tree untimed, and the sign-off
+       refuses an inserted enable that keeps one value in every mode.
+     - serious
+     - Shift holds only ``scan_mode`` high and times ``scan_en`` from its port
+       at 30% of the shift clock. The reset bypass in shift is a listed
+       crossing.
+     - ``signoff run --early`` and the full run in both modes, scan shift
+       simulation
+     - planned
+   * - 7
+     - The grid over the SRAM row was sized for 2 mW per macro, while the
+       kit's Liberty charges about 5.9 mW, and adding 2 mW to the Liberty
+       figure would count 7.9 mW.
+     - serious
+     - The straps over the SRAM row are sized for the Liberty figure, which
+       already exceeds the 2 mW of the requirements, and nothing is added.
+     - sign-off ``ir`` check at the bump sites, run record with the macro
+       power used
+     - planned
+   * - 8
+     - The locked ceiling of 98,000 cells lets a synthesis far above the
+       planned 49,000 pass.
+     - minor
+     - None. The ceiling is twice the estimate on purpose, because synthesis
+       settings alone move the count by about half. The size is held by
+       ``HDR_QUEUE_DEPTH`` and the placed count is reported against 49,000.
+     - run record of the first synthesis and placement
+     - planned
+   * - 9
+     - Skew and insertion delay are not locked as goals on the command's clock
+       figures.
+     - minor
+     - None. Those figures count only the level's registers, while the
+       insertion limit also covers SRAM clock pins and lane clock pins, so the
+       clock tree script measures every sink.
+     - clock tree script, seen to fail once on a bad input
+     - planned
+   * - 10
+     - The plan stated that the locked limits name the SRAM macro, and they do
+       not.
+     - minor
+     - Wording corrected. The macro is named in the project's configuration
+       with its model.
+     - ``signoff run --only lock,design,bench``
+     - planned
+   * - 11
+     - With full queues and ample credits the block sends a flit every cycle,
+       about 13% more than the x16 link takes, and with no way to pause it a
+       32-flit ARB/MUX buffer overflows after about 280 cycles and loses a
+       flit with its messages and credits.
+     - serious
+     - An ``arb_stall`` input, registered at its pin, stops the scheduler. At
+       most three flits follow it, and full rate applies while it is low
+       (interface specification, section *ARB/MUX stall*).
+     - ``idle_credit`` and ``random`` runs, message model
+     - planned
+   * - 12
+     - The host stops after sending 32 lines against its 32 data credits while
+       the device waits for 8 more, and with no message queued the 32 freed
+       buffers are never returned, so the link hangs.
+     - serious
+     - A control flit (LLCRD) carries credit returns and acks when nothing
+       else can go.
+     - ``idle_credit`` run, message model with returns and nothing queued
+     - planned
+   * - 13
+     - An asynchronously asserted reset that drives synchronous resets can
+       reach the four lane valid registers on either side of a ``clk_core``
+       edge, so the ARB/MUX receives part of a flit, and a ``tl_`` ready can
+       fall at the sampling edge of the transaction layer.
+     - serious
+     - Assertion and release both pass a plain two-flop synchroniser in each
+       domain. Its output drives the synchronous resets and the ready gates
+       and is timed as an ordinary path.
+     - ``core_reset`` and ``apb_reset`` runs, sign-off timing in ``func``
+     - planned
+   * - 14
+     - Under sustained host reads and writes, H3 with a DRS header and an NDR
+       always outscores H1, so a D2H request with credit waits for as long as
+       the load lasts.
+     - serious
+     - A channel whose head has waited ``CTRL.age_limit`` flits with a credit
+       is aged, and the next header slot takes the densest format that
+       carries its head.
+     - ``starve`` run
+     - planned
+   * - 15
+     - Centring the lane clock takes a 110 ps branch, so lane registers at
+       270 ps put the lane clock pins at 380 ps against 350 ps. The 70 ps
+       branch leaves 2.5 ps before an OCV of about 35 ps, and counting the
+       lane clock pins breaks the 80 ps skew limit.
+     - serious
+     - Lane registers are planned at 235 ps or less, other flops and SRAM
+       clock pins within 80 ps of them, and the lane clock pins are held to
+       their own insertion and lane-to-lane limits.
+     - clock tree script, lane table
+     - planned

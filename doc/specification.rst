@@ -1,0 +1,737 @@
+Yamuna-TXLL specification
+=========================
+
+Yamuna-TXLL is the transmit half of the CXL 2.0 link layer for the 68-byte
+flit. It takes CXL.cache device-to-host (D2H) and CXL.mem subordinate-to-master
+(S2M) messages from the transaction layer, packs them into one flit per
+``clk_core`` cycle, appends CRC-16 and drives the 528-bit flit on four
+forwarded-clock lanes toward the ARB/MUX. Throughput is one flit per cycle,
+which is more than the x16 link at 32 GT/s can take (about 0.94 billion flits
+per second), so the ARB/MUX holds the block off when it must.
+
+The block is hardened flat as ``yamuna_txll`` in ASAP7 at 1.0625 GHz (941 ps)
+and signed off at SS, 0.63 V, 100 C with 5% OCV, with hold also at FF. It has
+about 49,000 instances and eight SRAM macros. A flat run takes about two hours
+on eight threads, and a partition boundary would cut the lane clock paths,
+whose window must be closed on one clock tree.
+
+What is seen at the ports and registers is defined in the interface
+specification (*Yamuna-TXLL interface*). The flit, slot formats, rollover,
+credit and CRC rules given there are not repeated here.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 58
+
+   * - Unit
+     - Module
+     - Function
+   * - top
+     - ``yamuna_txll``
+     - port list, unit instances, reset synchronisers
+   * - package
+     - ``txll_pkg``
+     - widths, format codes and field offsets shared by the units
+   * - ingress
+     - ``txll_ingress``
+     - port registers and valid/ready of the four header channels and the
+       data bus
+   * - header queues
+     - ``txll_hdr_queue`` (five instances)
+     - flop FIFOs of ``HDR_QUEUE_DEPTH`` entries for Req, Rsp, NDR, DRS and
+       the D2H data header taken from the bus sideband, with one write and
+       four read ports (head to head+3)
+   * - data buffer
+     - ``txll_data_buffer``
+     - write and read sequencing of the two 64-line rings over the eight
+       SRAMs, the choice of ring for each read, and the 512-bit read-data
+       register
+   * - staging
+     - ``txll_stage``
+     - eight 16-byte chunks (two lines) and their refill
+   * - scheduler
+     - ``txll_scheduler``
+     - format scorer and selector, age rule, control flit choice, and the
+       one-cycle loop from registered flags to dequeue counts and chunk
+       selects
+   * - packer
+     - ``txll_packer``
+     - header-slot and generic-slot assembly and the chunk crossbar (1,024
+       staged bits into 512 slot bits)
+   * - credit and ack
+     - ``txll_credit``
+     - transmit credit counters, return and ack accumulators, flit-header
+       fields
+   * - CRC
+     - ``txll_crc``
+     - CRC-16 of the 512-bit payload, between the slot register and the lane
+       registers
+   * - lanes
+     - ``txll_lane_tx`` (four instances)
+     - lane data and valid registers and the forwarded-clock cell
+   * - registers
+     - ``txll_apb_regs``
+     - APB3 slave, control, status, event counters and their crossings to
+       ``clk_core``
+   * - wrappers
+     - ``txll_sram_2p``, ``txll_clock_gate``, ``txll_lane_clock``,
+       ``txll_sync``, ``txll_reset_sync``
+     - the SRAM macro, the ICG cell, the lane clock NOR2, two-flop
+       synchronisers and reset synchronisers
+
+The sizing parameter is ``HDR_QUEUE_DEPTH``, planned at 16 and accepted from
+8 to 24. One entry in each of the five queues adds 181 bits of header, so one
+step of depth moves the count by roughly 700 cells. The depth is set once,
+after the first synthesis, to bring the placed instance count nearest
+49,000.
+
+Pipeline and latency
+--------------------
+
+Edge 0 is the ``clk_core`` edge at which a message or line is captured in its
+ingress register. The table gives each edge for a lone header and for a
+line with its data header on an idle link.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Edge
+     - Header
+     - Line
+   * - 0
+     - ingress register
+     - ingress register
+   * - 1
+     - queue entry and registered head flags
+     - SRAM write, and the read address launched for the same line when its
+       ring is caught up and eligible
+   * - 2
+     - decision register
+     - SRAM read
+   * - 3
+     - slot register
+     - read-data register, line counted as available
+   * - 4
+     - lane register with CRC (header done, limit 7)
+     - staging register, decision with the data header and chunks 0 to 2
+   * - 5
+     -
+     - slot register, decision with chunk 3
+   * - 6
+     -
+     - lane register with the data header (limit 7)
+   * - 7
+     -
+     - lane register with chunk 3 (line done, limit 9)
+
+The limits of 7 and 9 edges count all headers, data headers included, and
+are set by the controller's load-to-use budget. A data header may be chosen
+only when its whole line is available, so the chunks that the rollover rules
+then demand are always present. A line counts as available from the cycle in
+which it sits in the read-data register and the staging half that it will
+fill is freed that cycle. It enters staging on the edge at which the decision
+is registered, one cycle before the packer reads it.
+
+Each ring is read in its own order. A ring is eligible for its next read when
+the header of its next line is queued (always true for D2H data, whose header
+arrives with the line) and a data credit of its class is free beyond the
+lines already in the read path and staging. The credit is consumed when the
+read is launched. Eligible rings are served oldest line first. A line in
+staging can therefore always be sent, and a DRS line whose header is late, or
+whose credits the host withholds, never blocks D2H data (or the reverse). Each
+line stays in staging for two cycles, so the two staging halves and the
+read-data register sustain one line per cycle in a run of all-data flits.
+
+Scheduler
+~~~~~~~~~
+
+In each cycle the scorer checks each header-slot format (H0 to H5) and each
+generic-slot format (G0 to G6) against the queue heads, the transmit credits,
+the available lines and the owed-chunk count. The selector takes the densest
+legal format for the header slot and then for each generic slot that is not
+data. The format choice, its dequeue and the credit update form one loop that
+must close in one cycle. Its inputs are registered (head counts per channel,
+credit flags, line availability, the owed-chunk count, the aged flags, the
+returns-pending flag and the stall), and its outputs are the per-channel
+dequeue counts, the slot formats and the chunk selects. Candidate formats for
+the four slots are computed in parallel with one-hot selects, and counts are
+clamped to 0 to 4, so the loop needs no adder or comparator where a
+registered flag can stand in. The head entries that the decision takes are
+captured at the decision edge, so the packer needs no queue read.
+
+Each channel has a counter of consecutive flits in which its head had a
+credit and was not sent. When the counter reaches ``CTRL.age_limit`` the
+channel's aged flag is set in a register, and the next header slot takes the
+densest format that carries that head. The comparison stays outside the loop
+because only the registered flag enters it. The bound that follows, and the
+order among aged channels, are given in the interface specification,
+section *Scheduling*.
+
+When no message can be sent and no chunk is owed, but a return accumulator is
+nonzero or an ack is owed, the scheduler sends a control flit (LLCRD). It is
+the lowest choice of the selector, so it never displaces traffic.
+
+ARB/MUX stall
+~~~~~~~~~~~~~
+
+The x16 link takes about 0.94 billion flits per second against the block's
+1.0625 billion, so under sustained traffic the ARB/MUX holds the block off
+with ``arb_stall`` for roughly one cycle in nine. ``arb_stall`` is captured in
+a register beside its pin, and a stall sampled at edge s blocks the decision
+registered at s+1. The flits loaded into the lane registers at s, s+1 and s+2
+were decided before that and still leave, which gives the three flits that
+the interface specification allows (section *ARB/MUX stall*). Nothing else in
+the pipeline is held. Staging stops draining, so ring reads stop for lack of
+a free half, and no credit, return or ack is taken while no flit is
+decided. ``CTRL.tx_enable`` at
+0 stops decisions in the same way.
+
+Memories
+--------
+
+The data buffer is eight ``fakeregfile_128x64`` two-port macros from the ASAP7
+kit, each 8.36 x 33.6 um, with one read and one write port whose clocks
+(``rclk``, ``wclk``) are both on ``clk_core``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Mapping
+   * - line bits
+     - SRAM k holds bits 64k+63 to 64k of every line (k = 0 to 7)
+   * - address bit 6
+     - ring, 0 for D2H data and 1 for S2M DRS
+   * - address bits 5 to 0
+     - entry within the ring
+   * - write mask
+     - all ones, because lines are written whole
+
+A read and a write of the same address on the same edge never happen by
+construction, and an assertion checks it in simulation.
+
+The kit ships only a typical Liberty view for the macro, so its instances
+carry a 10% timing derate and their timing figures are estimates. The kit's
+Verilog model is a single-port model with other pin names, so the project
+keeps a model with the LEF's pins (``rdata_out``, ``raddr_in``,
+``ren_in``, ``rclk``, ``wdata_in``, ``waddr_in``, ``wmask_in``, ``wen_in``,
+``wclk``). The kit has no GDS of the macro, which is therefore a black box for
+DRC and LVS.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 22 30
+
+   * - Clock
+     - Source
+     - Period
+     - Sinks
+   * - ``clk_core``
+     - port at the southwest corner, from the chip PLL
+     - 941 ps (10 ns in shift)
+     - core registers and both clock pins of each SRAM
+   * - ``lck0`` to ``lck3``
+     - generated on the lane clock ports
+     - 941 ps
+     - none inside the block (inverted ``clk_core``, synchronous to it)
+   * - ``pclk``
+     - port on the south edge
+     - 10 ns
+     - APB registers, asynchronous to ``clk_core``
+
+Lane clocks
+~~~~~~~~~~~
+
+Each lane clock is one NOR2 of the lane's leaf clock and ``scan_mode``
+(``txll_lane_clock``), which inverts the clock and holds it low in shift. A
+delay cell and the output buffer follow it to the pin. The lane's 133
+registers hang on the same subtree, so data and clock share the path from
+the corner to one buffer level before the pins. The lane clock's rising edge
+is the falling edge of ``clk_core``. The shared buffers carry opposite edges
+for the two paths, so they earn little common-path credit, and the tree is
+balanced for both edges.
+
+Let D be the arrival of the lane clock at its pin minus the arrival of the
+lane data at the pins, both measured from the same rising edge of ``clk_core``
+at the port. Data launched at that edge is captured by the lane clock's next
+rising edge, half a period (470.5 ps) later. The ARB/MUX needs 410 ps of setup
+and of hold at the pins, and the uncertainty is 28 ps for setup and 8 ps for
+hold.
+
+* For setup, 470.5 + D - 28 must be at least 410, so D is at least
+  -32.5 ps.
+* For hold, the next flit arrives 941 ps after the first, so
+  941 - 470.5 - D - 8 must be at least 410, and D is at most +52.5 ps.
+
+The window is 85 ps wide, centred at +10 ps, before OCV. At SS the data branch
+(clock-to-output and output buffer) is about 100 ps and the bare clock branch
+(NOR2 and output buffer) about 60 ps. A delay cell of about 50 ps brings the
+clock branch to 110 ps and D to +10 ps, which leaves 42.5 ps on each side. OCV
+of 5% on two paths of about 350 ps with little common-path credit can take
+about 35 ps of that. The window does not depend on the corner, while D scales
+with the cell delays, so a lane centred at SS stays inside it at FF.
+
+Clock tree plan
+~~~~~~~~~~~~~~~
+
+The clock enters at the southwest corner, about 190 um from the lane clusters
+and 250 um by Manhattan distance from lane 3. A pre-placed trunk of large
+buffers on M6 and M7 with a non-default rule runs east to the lane clusters
+and to the centre of the die, and the tree builder balances the leaves below
+it. A dedicated east trunk feeds the lane registers, which are planned as
+early sinks. The SRAM clock pins hang on the register tree.
+
+The 350 ps insertion limit binds at the lane clock pins, which lie about
+110 ps past their lane's leaves (60 ps of branch and the 50 ps centring
+cell). Lane registers at 235 ps or less keep the pins at 345 ps or less.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 22 32
+
+   * - Sinks
+     - Count
+     - Planned insertion at SS
+     - Limit
+   * - lane registers
+     - 532
+     - 215 to 235 ps
+     - 235 ps, so that the lane clock pins meet 350 ps
+   * - other flops and SRAM clock pins
+     - about 6,200 and 16
+     - 235 to 290 ps
+     - 350 ps, and within 80 ps of the earliest lane register
+   * - lane clock pins (``lck0`` to ``lck3``)
+     - 4
+     - 325 to 345 ps
+     - 350 ps insertion, 100 ps from lane to lane
+
+The skew over flops and SRAM clock pins is then at most 75 ps against the
+80 ps limit. The lane clock pins are left out of that figure and held to
+their own insertion and lane-to-lane limits, which the plan meets with about
+20 ps of spread. The ingress, ``rx_`` and stall port registers and the ready
+registers are kept near the mean arrival, because the port budgets count from
+it.
+
+Paths that end at a lane register lose the difference between their launch
+clock and the early lane clock, up to 75 ps. They all start at the slot
+register, and the longest is the CRC tree, about eight XOR2 levels deep.
+
+Resets
+------
+
+Each reset passes through a plain two-flop synchroniser in its domain
+(``txll_reset_sync``) for assertion as well as release. The synchronised
+reset is therefore an ordinary synchronous signal. It drives the synchronous
+resets of control state (valid bits, pointers, counters and state machines)
+and the ready gates, and it is timed like any other path, with a full cycle
+to its buffered fanout. Resets are synchronous because no ASAP7 scan flop
+has an asynchronous reset. Wide data registers are not reset, since a
+synchronous reset costs a gate per bit and their contents are qualified
+by valid bits.
+
+Every ``tl_`` ready is the AND of its register and the synchronised core
+reset, and ``apb_pready`` likewise with the APB reset. The four lane valids,
+the readies and the control registers of a domain change at one edge when
+its reset takes effect, so the ARB/MUX cannot see part of a flit and no port
+accepts a transfer while the logic behind it is in reset. With ``scan_mode``
+high the synchronisers are bypassed from the port.
+
+A reset of one domain alone leaves the other running. The outcome at the
+ports is given in the interface specification (sections *Clocks and resets*
+and *Registers*). In the design it follows from these points:
+
+* The core reset clears the queues, ring pointers, staging valids, credit
+  counters, accumulators, event counters and the core copy of ``CTRL``. The
+  reset status reaches the APB side through a two-flop synchroniser, which
+  sets the window in which an APB access can still complete without error. A
+  copy of ``CTRL`` in flight is abandoned and sent again after the reset ends.
+* ``rx_`` counts are accepted from the first edge at which
+  ``tl_d2h_req_ready`` is high after the reset, so the receive side must share
+  ``core_rst_n``.
+* The APB reset clears the APB registers only. The core keeps its last control
+  values until the APB side sends ``CTRL`` again, so traffic continues.
+
+Control values cross to ``clk_core`` by a request and acknowledge handshake
+with the data held stable, and counters cross back as a snapshot, both through
+``txll_sync``.
+
+Modes and scan
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - ``clk_core``
+     - ``pclk``
+     - Lane clocks
+   * - ``func``
+     - held low
+     - held low
+     - 941 ps
+     - 10 ns
+     - running
+   * - ``shift``
+     - held high
+     - timed from its port
+     - 10 ns
+     - 10 ns
+     - held low
+
+In shift ``scan_en`` is not held but timed from its port at 30% of the shift
+clock, so its tree to every scan flop is checked. The reset synchronisers'
+bypass is listed as a shift-mode crossing in the sign-off configuration.
+
+Flops are swapped to their SDFH scan twins after synthesis. These cells have
+only a QN output, so data inverts between neighbours in a chain, which the
+scan shift simulation must allow for. There are eight chains, stitched by
+location after placement. Chains 0 to 6 are on ``clk_core`` and chain 7 on
+``pclk``, so no chain mixes clocks. The test enable of each clock gate comes
+from ``scan_en``.
+
+Floorplan
+---------
+
+The outline is derived from the planned counts and then recomputed from
+the first placed area. It is fixed at RTL freeze. Utilisation here is the cell
+and macro area over the core area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Area
+   * - flops
+     - 6,700 at 0.36 um2 (SDFHx1)
+     - 2,410 um2
+   * - other cells
+     - 42,000 at about 0.09 um2
+     - 3,780 um2
+   * - cells
+     - with about 5% for clock-tree and hold buffers
+     - 6,500 um2
+   * - SRAMs
+     - 8 x 8.36 x 33.6 um
+     - 2,250 um2
+   * - core
+     - 8,750 um2 at 53% utilisation
+     - 16,500 um2
+   * - outline
+     - 2.2:1
+     - 190 x 87 um
+
+The flops are about 2,500 in the queues, 1,024 in staging, 512 in the
+read-data register and 1,100 in the slot and lane registers, with the rest in
+ingress, scheduler, credits and registers.
+
+The SRAMs stand in one row against the north edge across the middle of the
+die, as four mirrored pairs. The macro's pins all lie on one long edge on M4,
+read data at the south end and write data, mask, addresses and clocks above
+it. In each pair the left macro is mirrored so that the two pin edges face a
+shared channel of about 12 um, which makes a pair 28.7 um wide and the row
+115 x 34 um. SRAM 0 is at the west end. Each write-data pin then lies under
+the north pin of its bit, and the read-data pins open south into the staging
+register. The macros block M1 to M4, so only M5 and above cross the row.
+
+The header ingress and queues fill the west third. The scheduler sits in the
+middle below the SRAM row, the packer and staging between the SRAMs and the
+east edge, and the credit unit in the northeast beside the ``rx_`` pins. The
+CRC tree and the four lane clusters line the east edge, each cluster beside
+its 134 pins. APB and registers sit in the southwest beside ``pclk``. The
+chunk crossbar and slot assembly lie beside the 512-bit SRAM read, which is
+the most congested region. Channel mouths carry soft blockages, and each SRAM
+input group has room for about five hold buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Ports
+     - Edge
+     - Position
+   * - ``tl_d2h_req_*``, ``tl_d2h_rsp_*``, ``tl_s2m_ndr_*``, ``tl_s2m_drs_*``
+     - north
+     - west third
+   * - ``tl_data_*``
+     - north
+     - over the SRAM row, the 64 line bits of SRAM k above SRAM k
+   * - ``rx_*``
+     - north
+     - east end
+   * - ``lane0_*`` to ``lane3_*``, ``lck0`` to ``lck3``
+     - east
+     - lane 0 at the south, each lane in a band of 134 pins with its
+       lane clock in the middle
+   * - ``arb_stall``
+     - east
+     - beside the lane bands
+   * - ``apb_*``, ``pclk``, ``presetn``
+     - south
+     - below the APB registers
+   * - ``core_rst_n``, ``scan_*``
+     - south
+     - west half
+   * - ``clk_core``
+     - southwest corner
+     -
+
+The north edge carries 737 signal pins and the east edge 537, at about 0.26
+and 0.16 um pitch, which the M4 and M5 tracks (48 nm) hold easily. Signals
+are routed on M1 to M7, and M8 and M9 carry supply only.
+
+Power grid
+----------
+
+Standard-cell rails on M1 and M2 connect through M5 and M6 straps to a mesh
+on M8 and M9, which carries only supply. The macros' supply stripes are on
+M4 and are reached from the M5 straps over the row. The block is fed at bump
+sites on M9, in the bump array given in the sign-off configuration, with VDD
+and VSS alternating. The block is flat and is fed directly from the bumps,
+so the whole static drop limit of 3% per rail belongs to it.
+
+The kit's Liberty charges each SRAM clock pin 1.345 pJ per edge. Two pins at
+1.0625 GHz give 5.7 mW per macro, and about 5.9 mW with the input pins
+switching. This already exceeds the 2 mW per macro of the requirements, so
+the drop analysis uses the Liberty figure and adds nothing. Adding 2 mW on
+top would count the macro power twice. The eight macros draw about 47 mW
+(about 67 mA at the nominal 0.7 V) in the 115 x 34 um strip, which is about
+12 uW per um2, and the straps over the SRAM row are sized for that density.
+
+Timing budgets
+--------------
+
+At SS a register-to-register path has the following budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - cycle
+     - 941
+   * - setup uncertainty
+     - 28
+   * - clock-to-output (SDFHx1, light load)
+     - about 70
+   * - setup
+     - about 30
+   * - OCV, 5% of the data path
+     - about 40
+   * - left for logic and wire
+     - about 770
+
+The scheduler loop, the chunk crossbar and the CRC tree are the long paths,
+and they are sized in the RTL before the first placement. The CRC tree also
+loses the lane registers' early clock (see *Clock tree plan*), which leaves it
+about 700 ps.
+
+Port budgets count from the mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 28 32
+
+   * - Ports
+     - Outside delay
+     - Left in the block at SS
+     - Arrangement
+   * - ``tl_`` inputs
+     - 420 ps
+     - about 450 ps, pin to register
+     - registered at the pins
+   * - ``tl_`` readies
+     - 420 ps
+     - about 410 ps, register to pin
+     - register and reset AND beside the pin
+   * - ``rx_`` inputs
+     - 515 ps
+     - about 350 ps, pin to register
+     - registered at the pins
+   * - ``arb_stall``
+     - 282 ps (30%)
+     - about 590 ps, pin to register
+     - registered at the pin, one more cycle to the scheduler
+   * - ``apb_`` inputs and outputs
+     - 4 ns on ``pclk``
+     - about 5.9 ns
+     - none needed
+   * - ``scan_en`` (shift)
+     - 3 ns (30%)
+     - about 6.9 ns
+     - buffered tree to every scan flop
+   * - lane data and valid
+     - window against the lane clock
+     - see *Lane clocks*
+     - lane registers beside the pins
+
+A ``tl_`` or ``rx_`` budget of 350 to 450 ps leaves no room for decode logic
+and a route across the die, so each of those inputs is registered beside its
+pin and the units work from the registers.
+
+LVT is the main threshold flavour. SLVT is limited to 28% of the cells and is
+kept for the long paths named above.
+
+Verification
+------------
+
+This specification and a Python reference model are written before the RTL.
+The reference model (standard library only) implements the CRC bit-serially as
+specified, encodes and decodes each format with its field offsets, applies
+the rollover and credit rules, and runs a cycle-level model of the scheduler
+and pipeline. Its self-test prints the figures that the testbench must reach
+(flits per 1,000 cycles in the sustained workload, lines per 1,000 cycles in
+a DRS stream, and the uncontended latencies), and it writes the CRC vectors
+that the testbench reads.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+The credit, order and rollover rules are model-checked in Murphi with rumur
+before the scheduler and packer RTL is written. Each model runs at the
+smallest size at which requests collide, with idle fields undefined, and a
+model that runs past five minutes is cut down.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Model
+     - Contents
+     - Checks
+   * - messages
+     - the five header queues, both rings, transmit credits with grant and
+       consumption at ring read, formats reduced to the messages they carry,
+       rollover, control flits, ``arb_stall``, and a receiver for which any
+       unexpected message is an error
+     - order per channel, data after its header, credits never below zero,
+       no deadlock with one data channel's credits withheld, returns sent
+       with nothing queued
+   * - pipeline
+     - the scheduler pipeline cycle by cycle: registered head counts, credit
+       flags, read-data register, two staging halves, owed chunks, decision
+       and refill, with only the stalls and bypasses stated here
+     - chunks present when the packer reads them, staging never overwritten
+       while needed, four lines in five flits for a DRS stream
+
+Each counterexample becomes a testbench case.
+
+Testbench
+~~~~~~~~~
+
+The self-checking SystemVerilog testbench is written from the interface
+specification, independently of the RTL. It samples each lane at its lane
+clock, reassembles the flit and checks, on each flit, that the four valids
+agree and idle data is zero, the CRC, the format codes and empty fields, the
+rollover rule, the order and exact bits of the messages of each channel, the
+chunks of each line, transmit credits, and the returns and acks against what
+was reported. Latency limits are checked in uncontended runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Run
+     - Stimulus
+     - Passes when
+   * - ``workload``
+     - all channels and both data kinds offered continuously, credits ample,
+       no stall
+     - ``FIGURE flits_per_kcycle`` is 1000, and its activity gives power
+   * - ``drs_stream``
+     - DRS headers and lines alone
+     - ``FIGURE lines_per_kcycle`` is at least 800
+   * - ``latency``
+     - one message of each kind alone on an idle link
+     - a header within 7 edges, the last chunk within 9
+   * - ``random`` (two seeds)
+     - mixed traffic with gaps, random ``arb_stall``, credit starvation and
+       bursts of grants, random returns and acks
+     - the flit checks
+   * - ``late_drs``
+     - DRS headers late and DRS credits at zero while D2H data flows, then
+       released
+     - D2H latency holds, nothing deadlocks, all DRS lines leave
+   * - ``core_reset``
+     - core reset alone in mid-traffic, a transfer offered as it takes
+       effect, an access and an ``rx_`` grant in the first cycle after it ends
+     - readies and valids low in reset, nothing from before the reset
+       leaves, APB responses as specified
+   * - ``apb_reset``
+     - APB reset alone in mid-traffic, an access in the first cycle after it
+       ends
+     - traffic continues, ``apb_pready`` low in reset
+   * - ``apb``
+     - all registers, unmapped and read-only writes, ``tx_enable``,
+       counters, an access just after the core reset asserts
+     - register values and responses
+   * - ``starve``
+     - sustained DRS and NDR load with one D2H request waiting
+     - the request leaves within the bound of the age rule
+   * - ``idle_credit``
+     - returns and acks with nothing queued, ``arb_stall`` raised and
+       released
+     - control flits return what was reported, no more and no less, at
+       most three flits follow a stall, and nothing is lost
+
+One of the twelve runs that the sign-off allows is kept for counterexamples
+from the protocol models.
+
+Mutants are drawn over the RTL from the first landing whose testbench passes,
+and each survivor is answered with a better test. Coverage is collected from
+RTL freeze on.
+
+Project scripts
+~~~~~~~~~~~~~~~
+
+The sign-off command judges function, timing, layout, power and the decks.
+The targets that it does not measure, and the lane table for the hand-off,
+come from the project's scripts. Each script is seen to fail on a bad input
+before it is relied on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Script
+     - Check
+   * - clock tree
+     - insertion to every flop, SRAM clock pin and lane clock pin at most
+       350 ps, lane registers at most 235 ps, skew over flops and SRAM clock
+       pins at most 80 ps, lane-to-lane skew at most 100 ps
+   * - lane table
+     - worst setup and hold at the pins of each lane against its lane clock,
+       per corner, from extracted parasitics
+   * - floorplan and scan
+     - utilisation, outline, keep-outs, pin sides, macro orientation, chains
+       and routing layers of the placed design, in CI
+   * - threshold mix
+     - SLVT share of the cells at most 28%
+   * - scan shift
+     - a shift simulation through all eight chains
+   * - four-state reset
+     - an Icarus simulation in which no control output is unknown after
+       reset
+
+The block is flat, so no timing across a hierarchy is needed.
+
+Sign-off
+~~~~~~~~
+
+The level is ``yamuna_txll``. The locked limits fix the clocks ``clk_core``,
+``lck0`` to ``lck3`` and ``pclk``, the modes ``func`` and ``shift``, and the
+port prefixes ``tl_``, ``rx_``, ``lane``, ``lck`` and ``apb_``. The macro
+``fakeregfile_128x64`` is named in the project's configuration with its
+model. The command's clock figures count only the level's registers, so
+skew and insertion over SRAM clock pins and lane clock pins come from the
+clock tree script.
