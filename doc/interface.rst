@@ -134,9 +134,10 @@ message ``{h, 1'b1}``.
 Storage seen from the ports: each header channel queues ``HDR_QUEUE_DEPTH``
 messages (16), the D2H data headers queue as many, and each data ring holds
 64 lines. One line bus serves both rings, so ``tl_data_ready`` falls when
-either ring or the data-header queue is nearly full. A DRS ring whose headers
-or credits are held back can therefore stall D2H data at the bus once it
-fills, and not before.
+either ring or the data-header queue is nearly full. Lines whose headers or
+credits are held back therefore stall the other kind at the bus once their
+storage fills, and not before: a DRS ring fills after 64 lines, and D2H data
+without credits fills the data-header queue after ``HDR_QUEUE_DEPTH`` lines.
 
 Receive side
 ------------
@@ -455,7 +456,9 @@ served in the order Req, Rsp, NDR, DRS, DH.
 Each data ring is read in its own order, oldest line first. A ring is read
 only when the header of its next line is queued and a credit of its class
 remains beyond the lines already read, so a DRS line whose header is late,
-or whose credits are withheld, never holds back D2H data (and the reverse).
+or whose credits are withheld, never holds back the reads of D2H data (and
+the reverse). The shared line bus is the one coupling between them (see
+`Transaction-layer ingress`_).
 
 A flit is sent every cycle while any message can leave or any chunk is owed,
 unless ``arb_stall`` or ``CTRL.tx_enable`` prevents it. With no flit, the lane
@@ -465,7 +468,8 @@ Latency
 -------
 
 Edge 0 is the ``clk_core`` edge at which a message or line transfers at its
-port. With no other traffic, credits available and no stall, a header
+port. For a DRS header and its line, which transfer separately, edge 0 is the
+later of the two transfers. With no other traffic, credits available and no stall, a header
 (data headers included) is loaded into the lane registers at most 7 edges
 later, and the last chunk of a line at most 9 edges later. The data bits of
 the lane register are visible at the pins from the next lane clock falling
@@ -539,7 +543,9 @@ except while ``presetn`` is in effect. Addresses are word-aligned, and
      - RO
      - pclk
      - 0x00000000
-     - bit 0 core in reset; bit 1 ``CTRL`` copy in flight
+     - bit 0 core in reset; bit 1 ``CTRL`` copy in flight (also while
+       ``CTRL`` is sent again after either reset, so it can read 1 for a few
+       cycles after reset)
    * - 0x010
      - ``FLITS``
      - RO
@@ -583,7 +589,8 @@ offset not listed, or a write to a read-only register, completes with
 wrap.
 
 ``CTRL.tx_enable`` at 0 stops new flits as ``arb_stall`` does. ``age_limit``
-is the starvation threshold in flits (0 is taken as 1).
+is the starvation threshold in flits. A written 0 reads back as 0 and is
+taken as 1 by the core.
 
 Crossings seen at the registers:
 
@@ -598,7 +605,8 @@ Crossings seen at the registers:
   core takes on request. The APB side requests a new snapshot continuously,
   so a read returns values from at most 12 ``pclk`` cycles before the access.
   A read of a counter while it counts returns such a snapshot, and two reads
-  of one counter never go backward unless it wraps or the core is reset.
+  of one counter never go backward unless it wraps or either domain is reset.
+  After an APB reset the snapshots read zero until the first new one lands.
 * While the core is seen in reset (``STATUS`` bit 0), accesses to ``CTRL``
   and to the core-domain registers complete with ``apb_pslverr`` high, change
   nothing and read zero. The reset status reaches the APB side through a

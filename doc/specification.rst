@@ -612,17 +612,21 @@ model that runs past five minutes is cut down.
    * - messages
      - the five header queues, both rings, transmit credits with grant and
        consumption at ring read, formats reduced to the messages they carry,
-       rollover, control flits, ``arb_stall``, and a receiver for which any
-       unexpected message is an error
+       rollover, control flits, and a receiver for which any unexpected
+       message is an error
      - order per channel, data after its header, credits never below zero,
        no deadlock with one data channel's credits withheld, returns sent
        with nothing queued
    * - pipeline
      - the scheduler pipeline cycle by cycle: registered head counts, credit
        flags, read-data register, two staging halves, owed chunks, decision
-       and refill, with only the stalls and bypasses stated here
+       and refill, ``arb_stall``, with only the stalls and bypasses stated
+       here
      - chunks present when the packer reads them, staging never overwritten
        while needed, four lines in five flits for a DRS stream
+
+What each model leaves out, and what it found, is kept in the models
+chapter (*Yamuna-TXLL protocol models*).
 
 Each counterexample becomes a testbench case.
 
