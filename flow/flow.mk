@@ -1,0 +1,64 @@
+FLOW_BUILD ?= build/flow
+THREADS ?= 8
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+PLACED_ODB := $(FLOW_BUILD)/3_place.odb
+
+export BUILD_DIR := $(FLOW_BUILD)
+export THREADS
+export RTL_FILES
+
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+LOGS := $(FLOW_BUILD)/logs
+FLOW_COMMON := flow/setup.tcl
+CONSTRAINTS := constraints/func.sdc constraints/shift.sdc
+
+.DELETE_ON_ERROR:
+
+.PHONY: synth floorplan pdn place groute check-floorplan ci-flow clean-flow
+
+synth: $(FLOW_BUILD)/synth.v
+floorplan: $(FLOW_BUILD)/1_floorplan.odb
+pdn: $(FLOW_BUILD)/2_pdn.odb
+place: $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/placed.png
+groute: $(FLOW_BUILD)/4_groute.odb
+
+# kit liberty, unpacked once for yosys and abc
+$(FLOW_BUILD)/lib/.unpacked:
+	mkdir -p $(FLOW_BUILD)/lib $(LOGS)
+	for vt in LVT SLVT; do for corner in SS FF TT; do for family in AO INVBUF OA SIMPLE SEQ; do \
+	  file=$$(ls $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$${family}_$${vt}_$${corner}_nldm_2*.lib*) && \
+	  case $$file in *.gz) gunzip -c $$file > $(FLOW_BUILD)/lib/$$(basename $$file .gz) ;; \
+	    *) cp $$file $(FLOW_BUILD)/lib/ ;; esac || exit 1; done; done; done
+	touch $@
+
+$(FLOW_BUILD)/synth.v: $(RTL_FILES) flow/synth.tcl $(FLOW_COMMON) $(FLOW_BUILD)/lib/.unpacked
+	yosys -q -l $(LOGS)/synth.log -c flow/synth.tcl
+	cat $(FLOW_BUILD)/synth_cells.rpt
+
+$(FLOW_BUILD)/1_floorplan.odb: $(FLOW_BUILD)/synth.v flow/floorplan.tcl flow/scan.tcl $(FLOW_COMMON)
+	$(OPENROAD) -log $(LOGS)/floorplan.log flow/floorplan.tcl
+
+$(FLOW_BUILD)/2_pdn.odb: $(FLOW_BUILD)/1_floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
+	$(OPENROAD) -log $(LOGS)/pdn.log flow/pdn.tcl
+
+$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/2_pdn.odb flow/place.tcl flow/scan.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+	$(OPENROAD) -log $(LOGS)/place.log flow/place.tcl
+
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+$(FLOW_BUILD)/placed.png: $(FLOW_BUILD)/3_place.odb flow/image.py
+	klayout -zz -r flow/image.py -rd layout=$(FLOW_BUILD)/3_place.def -rd lefs="$(KIT_LEFS)" -rd image=$@
+
+$(FLOW_BUILD)/4_groute.odb: $(FLOW_BUILD)/3_place.odb flow/groute.tcl $(FLOW_COMMON)
+	$(OPENROAD) -log $(LOGS)/groute.log flow/groute.tcl
+
+check-floorplan: $(FLOW_BUILD)/3_place.odb scripts/check_floorplan.tcl
+	$(OPENROAD) -log $(LOGS)/check_floorplan.log scripts/check_floorplan.tcl
+
+ci-flow: check-floorplan
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)

@@ -1,0 +1,59 @@
+source flow/setup.tcl
+read_views slow
+read_db $build_dir/1_floorplan.odb
+set_cell_rules
+
+# supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# bump sites
+# The chip's bumps sit on a 40 um array with VDD at (20 + 40i, 20 + 40j) and VSS at
+# (40 + 40i, 40 + 40j). The M9 straps run under the bump columns, so every bump lands
+# on a strap of its own net.
+set bump_pitch 40.0
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_llx [expr {double([$core xMin]) / $dbu}]
+
+# core grid
+# Rails on M1 and M2 reach the mesh through M5 and M6 straps. Sparse M7 straps join M6
+# to the M8 and M9 mesh, which holds supply alone.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 10.256 -pitch 21.6 -offset 5.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
+set m9_width 4.0
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$bump_pitch / 2 - $m9_width}] \
+    -pitch $bump_pitch -offset [expr {$bump_pitch / 2 - $core_llx}] -starts_with POWER
+
+# The deck wants 45 nm between V6 cuts and wider spacing on V8 than pdngen's default arrays.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# sram row
+# Each macro draws about 5.9 mW at 1.0625 GHz, so the row gets M5 straps at a fifth of
+# the core pitch, dropped onto every M4 supply bar of the macro.
+define_pdn_grid -name sram -macro -cells $macro_master -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+
+pdngen
+
+# every supply pin on the grid
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
+save_stage 2_pdn.odb

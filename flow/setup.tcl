@@ -1,0 +1,183 @@
+set top yamuna_txll
+set build_dir $::env(BUILD_DIR)
+set threads $::env(THREADS)
+
+# platform
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $build_dir/lib
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_master fakeregfile_128x64
+set macro_lef $platform_dir/lef/$macro_master.lef
+set macro_lib $platform_dir/lib/NLDM/$macro_master.lib
+set site asap7sc7p5t
+
+# libraries by corner and flavour
+# LVT comes first everywhere, so flops, ties, taps and clock buffers are LVT.
+set vt_flavours {LVT SLVT}
+
+proc liberty_files {corner {flavours {}}} {
+    global lib_dir vt_flavours
+    if {$flavours eq ""} { set flavours $vt_flavours }
+    set files {}
+    foreach vt $flavours {
+        foreach family {AO INVBUF OA SIMPLE SEQ} {
+            lappend files {*}[glob $lib_dir/asap7sc7p5t_${family}_${vt}_${corner}_nldm_*.lib]
+        }
+    }
+    return $files
+}
+
+# cells kept out of mapping and repair
+# DFFHQx4 has no scan twin. The xp and x1p sizes are barred by the platform to ease
+# routing, and scan flops and clock gates enter only by script or from the RTL.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_* SDF*_ASAP7_75t_* ICG*_ASAP7_75t_* DHL* DLL*}
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+set tap_cell TAPCELL_ASAP7_75t_L
+
+# routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+
+# openroad session: views, corners and parasitics
+proc read_views {{corners slow}} {
+    global tech_lef cell_lefs macro_lef macro_lib threads
+    set_thread_count $threads
+    suppress_message STA 1212
+    read_lef $tech_lef
+    foreach lef $cell_lefs { read_lef $lef }
+    read_lef $macro_lef
+    set kit_corner {slow SS fast FF}
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+        foreach corner $corners {
+            foreach lib [liberty_files [dict get $kit_corner $corner]] { read_liberty -corner $corner $lib }
+            read_liberty -corner $corner $macro_lib
+        }
+    } else {
+        foreach lib [liberty_files [dict get $kit_corner $corners]] { read_liberty $lib }
+        read_liberty $macro_lib
+    }
+}
+
+proc set_cell_rules {} {
+    global dont_use_cells
+    set_dont_use [get_lib_cells $dont_use_cells]
+}
+
+proc set_parasitics_model {} {
+    global platform_dir signal_layers clock_layers
+    source $platform_dir/setRC.tcl
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# constraints
+# Every query in an SDC must match something, so a renamed port or register stops the
+# run instead of leaving a path untimed.
+proc read_constraints {mode} {
+    set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+    foreach query $queries {
+        rename ::$query ::unchecked_$query
+        proc ::$query {args} [format {
+            set found [::unchecked_%1$s {*}$args]
+            if {![llength $found]} { error "%1$s $args matches nothing" }
+            return $found
+        } $query]
+    }
+    set failed [catch {read_sdc [file normalize constraints/$mode.sdc]} message]
+    foreach query $queries {
+        rename ::$query {}
+        rename ::unchecked_$query ::$query
+    }
+    if {$failed} { error "constraints/$mode.sdc: $message" }
+}
+
+# The lane clock ports are the sources of their generated clocks, which check_setup
+# lists as unconstrained outputs. Every other finding fails the stage.
+proc check_constraints {} {
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+    }
+    sta::with_output_to_variable findings { check_setup -verbose }
+    set open {}
+    foreach line [split $findings "\n"] {
+        set item [string trim $line]
+        if {$item eq "" || [string match Warning:* $item] || $item in $clock_ports} continue
+        lappend open $item
+    }
+    if {[llength $open]} {
+        puts $findings
+        error "check_setup is not clean: [llength $open] items"
+    }
+}
+
+proc check_supplies {} {
+    set open 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+                incr open
+            }
+        }
+    }
+    if {$open} { error "$open supply pins are unconnected" }
+    foreach net {VDD VSS} { check_power_grid -net $net }
+}
+
+proc check_macros {} {
+    global macro_master
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set core [$block getCoreArea]
+    set site_width [[lindex [$block getRows] 0] getSpacing]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $macro_master} continue
+        set name [$inst getName]
+        set box [$inst getBBox]
+        if {![$inst isFixed]} { error "macro $name is not fixed" }
+        if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+            error "macro $name lies outside the die"
+        }
+        if {([$box xMin] - [$core xMin]) % $site_width} {
+            error "macro $name is off the site grid"
+        }
+        foreach {other other_box} $boxes {
+            if {[$box xMin] < [lindex $other_box 2] && [lindex $other_box 0] < [$box xMax] &&
+                [$box yMin] < [lindex $other_box 3] && [lindex $other_box 1] < [$box yMax]} {
+                error "macros $name and $other overlap"
+            }
+        }
+        lappend boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    if {[llength $boxes] != 16} { error "expected 8 $macro_master macros" }
+}
+
+# planned lane clock offset
+# With ideal clocks each lane clock pin would switch with its lane registers. The tree
+# puts it about 140 ps later (lane NOR2, port buffer and the delay cell that centres
+# the pin window), so stages before the tree time the lanes against that plan. The
+# constraints read after the tree carry no such figure.
+proc plan_lane_clocks {} {
+    set_clock_latency -source 140 [get_clocks {lck0 lck1 lck2 lck3}]
+}
+
+proc load_stage {db {mode func}} {
+    global build_dir
+    read_db $build_dir/$db
+    set_cell_rules
+    read_constraints $mode
+    set_parasitics_model
+}
+
+proc save_stage {db} {
+    global build_dir
+    write_db $build_dir/$db
+}

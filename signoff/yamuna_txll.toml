@@ -1,0 +1,70 @@
+include = "signoff/yamuna_txll.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after the floorplan and the eight chains are stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[1]", "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "APB addresses are word aligned, and CTRL, the only writable register, uses write bits 0 and 15 to 8 alone"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset is asserted and released through a two-flop synchroniser in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "presetn"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronisers, so in shift the reset ports drive the synchronous resets directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.ctrl_request_q", "u_apb_regs.ctrl_ack_q", "u_apb_regs.ctrl_stale_q", "u_apb_regs.snapshot_request_q", "u_apb_regs.snapshot_ack_q", "u_core_reset.synced_rst_n"]
+reason = "request and acknowledge levels of the CTRL and snapshot handshakes, and the core reset status, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.ctrl_send_q", "u_apb_regs.snapshot_q"]
+reason = "CTRL value and counter snapshot, held stable from request to acknowledge and loaded by the synchronised handshake"
+
+# Bumps on a 40 um array: VDD at (20 + 40i, 20 + 40j), VSS at (40 + 40i, 40 + 40j).
+# Each bump touches its M9 strap at its centre and 6 um either side along the strap.
+[power]
+mode = "func"
+sources.VDD = [
+    ["M9", 20.0, 14.0], ["M9", 20.0, 20.0], ["M9", 20.0, 26.0], ["M9", 20.0, 54.0], ["M9", 20.0, 60.0], ["M9", 20.0, 66.0],
+    ["M9", 60.0, 14.0], ["M9", 60.0, 20.0], ["M9", 60.0, 26.0], ["M9", 60.0, 54.0], ["M9", 60.0, 60.0], ["M9", 60.0, 66.0],
+    ["M9", 100.0, 14.0], ["M9", 100.0, 20.0], ["M9", 100.0, 26.0], ["M9", 100.0, 54.0], ["M9", 100.0, 60.0], ["M9", 100.0, 66.0],
+    ["M9", 140.0, 14.0], ["M9", 140.0, 20.0], ["M9", 140.0, 26.0], ["M9", 140.0, 54.0], ["M9", 140.0, 60.0], ["M9", 140.0, 66.0],
+    ["M9", 180.0, 14.0], ["M9", 180.0, 20.0], ["M9", 180.0, 26.0], ["M9", 180.0, 54.0], ["M9", 180.0, 60.0], ["M9", 180.0, 66.0],
+]
+sources.VSS = [
+    ["M9", 40.0, 34.0], ["M9", 40.0, 40.0], ["M9", 40.0, 46.0], ["M9", 40.0, 74.0], ["M9", 40.0, 80.0],
+    ["M9", 80.0, 34.0], ["M9", 80.0, 40.0], ["M9", 80.0, 46.0], ["M9", 80.0, 74.0], ["M9", 80.0, 80.0],
+    ["M9", 120.0, 34.0], ["M9", 120.0, 40.0], ["M9", 120.0, 46.0], ["M9", 120.0, 74.0], ["M9", 120.0, 80.0],
+    ["M9", 160.0, 34.0], ["M9", 160.0, 40.0], ["M9", 160.0, 46.0], ["M9", 160.0, 74.0], ["M9", 160.0, 80.0],
+]
