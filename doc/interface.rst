@@ -33,8 +33,8 @@ Clocks and resets
 
 Each reset passes through a two-flop synchroniser in its own domain, for
 assertion as well as for release. The synchronised reset takes effect on
-every register of the domain at one clock edge, so the four lane valids and
-the ready outputs change together. ``core_rst_n`` takes effect at the second
+every register of the domain at one clock edge, so the four lane valids
+change together, and so do the ready outputs. ``core_rst_n`` takes effect at the second
 ``clk_core`` rising edge at which it is sampled low and ends at the second
 edge at which it is sampled high, and likewise ``presetn`` on ``pclk``. The
 clock of a domain must run while its reset is asserted.
@@ -45,8 +45,9 @@ A reset of one domain alone leaves the other domain running.
   accumulators, event counters and the core copy of ``CTRL`` return to their
   reset values. Messages and lines that were accepted before the reset took
   effect are discarded. Every ``tl_`` ready is low from the edge at which the
-  reset takes effect until at least one edge after it ends, and every lane
-  valid is low throughout. APB accesses to core-domain registers complete
+  reset takes effect until at least one edge after it ends. A flit loaded at
+  the edge at which the reset takes effect still leaves, and every lane valid
+  is low from the next edge until the reset ends. APB accesses to core-domain registers complete
   with ``apb_pslverr`` while the core is seen in reset (see `Registers`_).
 * APB reset. The APB registers return to their reset values and
   ``apb_pready`` is low while the reset is in effect. The core keeps its last
@@ -132,7 +133,7 @@ ingress bits above it, so a D2H request of header ``h`` becomes the 79-bit
 message ``{h, 1'b1}``.
 
 Storage seen from the ports: each header channel queues ``HDR_QUEUE_DEPTH``
-messages (16), the D2H data headers queue as many, and each data ring holds
+messages (24), the D2H data headers queue as many, and each data ring holds
 64 lines. One line bus serves both rings, so ``tl_data_ready`` falls when
 either ring or the data-header queue is nearly full. Lines whose headers or
 credits are held back therefore stall the other kind at the bus once their

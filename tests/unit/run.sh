@@ -1,0 +1,94 @@
+#!/usr/bin/env bash
+set -u
+
+root=$(cd "$(dirname "${BASH_SOURCE[0]}")/../.." && pwd)
+build=${UNIT_BUILD_DIR:-$root/build/unit}
+threads=${UNIT_THREADS:-2}
+passed=0
+failed=0
+
+for tool in verilator iverilog vvp; do
+  if ! command -v "$tool" >/dev/null; then
+    echo "unit: $tool not found"
+    echo "unit: 0 passed, 1 failed"
+    exit 1
+  fi
+done
+
+cd "$root"
+rm -rf "$build"
+mkdir -p "$build"
+
+# run_test NAME SOURCES...
+run_test() {
+  local name=$1
+  shift
+  local sources=("$@")
+  local top=${name}_test
+  local log
+
+  log=$build/$name.verilator.log
+  if verilator --binary --timing --timescale 1ps/1ps -j "$threads" \
+       --top-module "$top" --Mdir "$build/$name.verilator" -o "$top" \
+       "${sources[@]}" >"$log" 2>&1 &&
+     "$build/$name.verilator/$top" >>"$log" 2>&1 &&
+     grep -q "^$name: [0-9]* passed, 0 failed$" "$log"; then
+    echo "PASS $name (verilator)"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name (verilator), see $log"
+    failed=$((failed + 1))
+  fi
+
+  log=$build/$name.icarus.log
+  if iverilog -g2012 -s "$top" -o "$build/$name.vvp" "${sources[@]}" >"$log" 2>&1 &&
+     vvp -n "$build/$name.vvp" >>"$log" 2>&1 &&
+     grep -q "^$name: [0-9]* passed, 0 failed$" "$log"; then
+    echo "PASS $name (icarus)"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name (icarus), see $log"
+    failed=$((failed + 1))
+  fi
+}
+
+run_test txll_crc \
+  "$root/rtl/txll_crc.sv" \
+  "$root/tests/unit/txll_crc_test.sv"
+
+run_test txll_apb_regs \
+  "$root/rtl/txll_sync.sv" \
+  "$root/rtl/txll_reset_sync.sv" \
+  "$root/rtl/txll_apb_regs.sv" \
+  "$root/tests/unit/txll_apb_regs_test.sv"
+
+run_test txll_sram_2p \
+  "$root/rtl/txll_sram_2p.sv" \
+  "$root/tb/models/fakeregfile_128x64.sv" \
+  "$root/tests/unit/txll_sram_2p_test.sv"
+
+run_test yamuna_txll_smoke \
+  "$root/tests/unit/cells_sim.sv" \
+  "$root/tb/models/fakeregfile_128x64.sv" \
+  "$root/rtl/txll_pkg.sv" \
+  "$root/rtl/txll_sync.sv" \
+  "$root/rtl/txll_reset_sync.sv" \
+  "$root/rtl/txll_clock_gate.sv" \
+  "$root/rtl/txll_lane_clock.sv" \
+  "$root/rtl/txll_lane_tx.sv" \
+  "$root/rtl/txll_crc.sv" \
+  "$root/rtl/txll_sram_2p.sv" \
+  "$root/rtl/txll_apb_regs.sv" \
+  "$root/rtl/txll_hdr_queue.sv" \
+  "$root/rtl/txll_ingress.sv" \
+  "$root/rtl/txll_data_buffer.sv" \
+  "$root/rtl/txll_stage.sv" \
+  "$root/rtl/txll_credit.sv" \
+  "$root/rtl/txll_scheduler.sv" \
+  "$root/rtl/txll_packer.sv" \
+  "$root/rtl/yamuna_txll.sv" \
+  "$root/tests/unit/yamuna_txll_smoke_tb.sv"
+
+grep -h "^txll_crc vector" "$build/txll_crc.verilator.log" 2>/dev/null
+echo "unit: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
