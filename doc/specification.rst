@@ -86,7 +86,11 @@ The sizing parameter is ``HDR_QUEUE_DEPTH``, planned at 16 and accepted from
 8 to 24. One entry in each of the five queues adds 181 bits of header, so one
 step of depth moves the count by roughly 700 cells. The depth is set once,
 after the first synthesis, to bring the placed instance count nearest
-49,000.
+49,000. At 16 the first synthesis gave 32,560 cells and 35,407 placed
+instances, and at 24 it gives 38,505 cells (about 740 cells a step), so the
+depth is set to 24, the largest accepted. The block is therefore smaller
+than the estimate of 49,000 instances, which assumed about 42,000 logic
+cells where synthesis needs about 26,000.
 
 Pipeline and latency
 --------------------
