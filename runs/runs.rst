@@ -1,0 +1,28 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. WNS, TNS and hold
+are at SS in functional mode, in ps. A dash means the stage did not produce
+the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Instances
+     - Utilisation
+   * - `place-1 <place-1.rst>`_
+     - placement (ideal clocks)
+     - +30.6
+     - 0
+     - \-
+     - 0 (global route of the previous revision)
+     - \-
+     - 35,407
+     - 54.5%
