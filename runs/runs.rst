@@ -26,3 +26,12 @@ the figure.
      - \-
      - 35,407
      - 54.5%
+   * - `place-2 <place-2.rst>`_
+     - placement (ideal clocks)
+     - +9.1
+     - 0
+     - \-
+     - \-
+     - \-
+     - 41,398
+     - 52.8% (floorplan)
