@@ -1,0 +1,32 @@
+OWN_DIR = build/own
+OWN_FLOW = $(or $(FLOW_BUILD),build/flow)
+OWN_DB = $(OWN_FLOW)/6_final.odb
+OWN_SPEF = $(OWN_FLOW)/6_final.spef
+OWN_CHAINS = $(OWN_FLOW)/scan_chains.txt
+OWN_ENV = BUILD_DIR=$(OWN_FLOW) THREADS=$(THREADS) OWN_DIR=$(OWN_DIR) OWN_DB=$(OWN_DB) OWN_SPEF=$(OWN_SPEF) SCAN_CHAINS=$(OWN_CHAINS)
+OWN_OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
+OWN_RUN = scripts/own_run.sh
+
+.PHONY: own-checks own-checks-faults
+
+# Every check runs even when an earlier one fails, and the target fails at the end.
+own-checks: $(OWN_DB) $(OWN_SPEF) $(OWN_CHAINS) $(OWN_FLOW)/lib/.unpacked
+	rm -rf $(OWN_DIR)
+	mkdir -p $(OWN_DIR)/logs
+	@failed=0; \
+	for corner in SS FF; do \
+	  $(OWN_ENV) OWN_CORNER=$$corner $(OWN_RUN) "clock $$corner" $(OWN_DIR)/logs/clock_$$corner.log \
+	    $(OWN_OPENROAD) scripts/clock_report.tcl || failed=$$((failed + 1)); \
+	  $(OWN_ENV) OWN_CORNER=$$corner $(OWN_RUN) "lanes $$corner" $(OWN_DIR)/logs/lanes_$$corner.log \
+	    $(OWN_OPENROAD) scripts/lane_timing.tcl || failed=$$((failed + 1)); \
+	done; \
+	$(OWN_ENV) $(OWN_RUN) "lane table" $(OWN_DIR)/logs/lane_table.log tclsh scripts/lane_table.tcl || failed=$$((failed + 1)); \
+	$(OWN_ENV) $(OWN_RUN) design $(OWN_DIR)/logs/design.log $(OWN_OPENROAD) scripts/check_design.tcl || failed=$$((failed + 1)); \
+	$(OWN_ENV) $(OWN_RUN) xprop $(OWN_DIR)/logs/xprop.log tests/xprop/run.sh || failed=$$((failed + 1)); \
+	$(OWN_ENV) $(OWN_RUN) scan $(OWN_DIR)/logs/scan.log tests/scan/run.sh || failed=$$((failed + 1)); \
+	echo "own checks: $$((8 - failed)) passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Each check is fed a deliberately bad input and must fail on it.
+own-checks-faults: $(OWN_DB) $(OWN_SPEF) $(OWN_CHAINS) $(OWN_FLOW)/lib/.unpacked
+	$(OWN_ENV) OWN_FAULT_DIR=build/own_faults bash tests/own_faults.sh

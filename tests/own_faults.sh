@@ -1,0 +1,151 @@
+#!/usr/bin/env bash
+# Feeds each own check a deliberately bad input and expects it to fail.
+set -u
+
+root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
+cd "$root"
+work=${OWN_FAULT_DIR:-build/own_faults}
+database=${OWN_DB:-build/flow/6_final.odb}
+spef=${OWN_SPEF:-build/flow/6_final.spef}
+chains=${SCAN_CHAINS:-build/flow/scan_chains.txt}
+export BUILD_DIR=${BUILD_DIR:-build/flow}
+export THREADS=${THREADS:-4}
+openroad=(openroad -no_init -no_splash -threads "$THREADS" -exit)
+passed=0
+failed=0
+
+rm -rf "$work"
+mkdir -p "$work"
+for input in "$database" "$spef" "$chains"; do
+  if [ ! -f "$input" ]; then
+    echo "own faults: $input does not exist"
+    echo "own faults: 0 passed, 1 failed"
+    exit 1
+  fi
+done
+
+# judge NAME PATTERN LOG STATUS
+# The check must have exited non-zero with a FAIL line that matches PATTERN.
+judge() {
+  local name=$1 pattern=$2 log=$3 status=$4
+  if [ "$status" -eq 0 ]; then
+    echo "FAIL fault $name: the check passed on a bad input, see $log"
+    failed=$((failed + 1))
+  elif grep -E "^FAIL $pattern" "$log" >/dev/null; then
+    echo "PASS fault $name: $(grep -E "^FAIL $pattern" "$log" | head -1)"
+    passed=$((passed + 1))
+  else
+    echo "FAIL fault $name: no FAIL line matching '$pattern', see $log"
+    failed=$((failed + 1))
+  fi
+}
+
+# expect_failure NAME PATTERN LOG COMMAND...
+expect_failure() {
+  local name=$1 pattern=$2 log=$3
+  shift 3
+  "$@" >"$log" 2>&1
+  judge "$name" "$pattern" "$log" $?
+}
+
+# doctor NAME TCL: a copy of the routed database changed by TCL. The parasitics are
+# copied after it, so they are not older than the database, and nets that TCL adds
+# have none.
+doctor() {
+  local name=$1 script=$2
+  cat >"$work/$name.tcl" <<EOF
+source flow/setup.tcl
+read_views slow
+read_db $database
+set block [ord::get_db_block]
+$script
+write_db $work/$name.odb
+EOF
+  if ! "${openroad[@]}" "$work/$name.tcl" >"$work/$name.doctor.log" 2>&1; then
+    echo "FAIL fault $name: the bad database was not made, see $work/$name.doctor.log"
+    failed=$((failed + 1))
+    return 1
+  fi
+  cp "$spef" "$work/$name.spef"
+}
+
+# clock tree: four delay cells in front of the leaf of a lane 1 register
+if doctor clock '
+set flop [lindex [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] u_lane1.*valid*] 0]
+set clock_pin [[$block findInst $flop] findITerm CLK]
+for {set stage 0} {$stage < 4} {incr stage} {
+    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -net [get_nets [[$clock_pin getNet] getName]] -buffer_name fault_clock_$stage
+}'; then
+  expect_failure clock "clock SS" "$work/clock.log" \
+    env OWN_DIR="$work/clock" OWN_DB="$work/clock.odb" OWN_SPEF="$work/clock.spef" OWN_CORNER=SS \
+    "${openroad[@]}" scripts/clock_report.tcl
+fi
+
+# lane window: four delay cells in front of the lane 2 clock pin
+if doctor lanes '
+set port [$block findBTerm lck2]
+for {set stage 0} {$stage < 4} {incr stage} {
+    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -net [get_nets [[$port getNet] getName]] -buffer_name fault_lane_$stage
+}'; then
+  for corner in SS FF; do
+    env OWN_DIR="$work/lanes" OWN_DB="$work/lanes.odb" OWN_SPEF="$work/lanes.spef" OWN_CORNER=$corner \
+      "${openroad[@]}" scripts/lane_timing.tcl >"$work/lanes_$corner.log" 2>&1
+  done
+  expect_failure "lane table" "lane table" "$work/lane_table.log" env OWN_DIR="$work/lanes" tclsh scripts/lane_table.tcl
+fi
+
+# cells and outline: a third of the cells gone, half the rest SLVT, a wider die, and
+# an RTL copy with a header queue depth outside the accepted range
+if doctor design '
+set count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match *_ASAP7_75t_L [$master getName]] || [string match TAPCELL* [$master getName]]} continue
+    incr count
+    if {$count % 3 == 0} {
+        odb::dbInst_destroy $inst
+    } elseif {$count % 2 == 0} {
+        set twin [[ord::get_db] findMaster [regsub {_L$} [$master getName] _SL]]
+        if {$twin ne "NULL"} { $inst swapMaster $twin }
+    }
+}
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] * 11 / 10}] [$die yMax]]'; then
+  sed -E 's/(parameter\s+int\s+HDR_QUEUE_DEPTH\s*=\s*)[0-9]+/\132/' rtl/yamuna_txll.sv >"$work/yamuna_txll.sv"
+  env OWN_DIR="$work/design" OWN_DB="$work/design.odb" OWN_RTL="$work/yamuna_txll.sv" \
+    "${openroad[@]}" scripts/check_design.tcl >"$work/design.log" 2>&1
+  status=$?
+  for item in "slvt share" utilisation "die aspect ratio" "request queue entries" instances; do
+    judge "design $item" "$item" "$work/design.log" $status
+  done
+fi
+
+# four-state simulation: the core copy of tx_enable left out of the reset
+mkdir -p "$work/rtl"
+sed '/if (!rst_n) begin/,/end else/{/ctrl_tx_enable <= CTRL_RESET\[0\];/d}' rtl/txll_apb_regs.sv >"$work/rtl/txll_apb_regs.sv"
+if cmp -s rtl/txll_apb_regs.sv "$work/rtl/txll_apb_regs.sv"; then
+  echo "FAIL fault xprop: the reset of ctrl_tx_enable was not found in rtl/txll_apb_regs.sv"
+  failed=$((failed + 1))
+else
+  expect_failure xprop xprop "$work/xprop.log" env OWN_DIR="$work/xprop" tests/xprop/run.sh "$work/rtl"
+fi
+
+# scan: chain 3 bypasses its tenth flop
+chain_flop() {
+  awk -v wanted="$1" '/^chain 3 /{found=1; next} found && /^chain /{exit} found && $1 == wanted {print $2}' "$chains"
+}
+if SKIPPED=$(chain_flop 9) FOLLOWING=$(chain_flop 10) doctor scan '
+set skipped [$block findInst $::env(SKIPPED)]
+set following [$block findInst $::env(FOLLOWING)]
+set input [[$skipped findITerm SI] getNet]
+[$following findITerm SI] disconnect
+[$following findITerm SI] connect $input
+puts "[$following getName] now takes the scan input of [$skipped getName]"'; then
+  env OWN_DIR="$work/scan" OWN_DB="$work/scan.odb" OWN_NETLIST="$work/scan/yamuna_txll.v" \
+    "${openroad[@]}" tests/scan/netlist.tcl >"$work/scan_netlist.log" 2>&1
+  expect_failure scan scan "$work/scan.log" env OWN_DIR="$work/scan" SCAN_CHAINS="$chains" \
+    tests/scan/run.sh "$work/scan/yamuna_txll.v"
+fi
+
+echo "own faults: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
