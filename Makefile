@@ -4,9 +4,11 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 THREADS ?= 8
 SIGNOFF_CONFIG := signoff/yamuna_txll.toml
+SIGNOFF_OUT := build/signoff/yamuna_txll
 
 include flow/flow.mk
 include model/model.mk
+include scripts/own.mk
 
 .PHONY: help test unit bench ci signoff early
 
@@ -29,6 +31,20 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff_early
 
 ci: unit model-ref
+	bash tests/xprop/run.sh
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_ci
 	$(MAKE) ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff_early
+
+# Every stage to GDS, then the sign-off command and the project's own checks. Both run
+# even when the first fails, and either failing fails the target.
+signoff: gds final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
+	if $(MAKE) -n own-checks > /dev/null 2>&1; then \
+	    $(MAKE) own-checks || status=1; \
+	else \
+	    echo "make signoff: there is no own-checks target yet, so the project's own checks did not run" >&2; \
+	    status=1; \
+	fi; \
+	exit $$status
