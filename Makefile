@@ -32,7 +32,7 @@ early: place
 
 ci: unit model-ref
 	bash tests/xprop/run.sh
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 	$(MAKE) ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff_early
 

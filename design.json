@@ -65,7 +65,8 @@
       "+test=apb_reset",
       "+test=apb",
       "+test=starve",
-      "+test=idle_credit"
+      "+test=idle_credit",
+      "+test=model_cases"
     ]
   },
   "spec": "doc/interface.rst",

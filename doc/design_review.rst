@@ -5,8 +5,8 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each worked concrete cases through it and reported
 only faults that a failing case shows. Rows 1 to 10 come from the first review
 and rows 11 to 15 from a second review of the revised plan. The specification
-carries every fix listed, and the result column is filled in as the runs
-land.
+carries every fix listed, and the result column gives the state of each
+test or run at the last landing.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +27,7 @@ land.
        half is freed in that cycle, and the CRC sits between the slot and lane
        registers. The data header now leaves at edge 6 and the last chunk at 7.
      - ``latency`` run
-     - planned
+     - pass (``latency``: data header 6 edges, line 7)
    * - 2
      - With strict arrival order through staging, DRS lines whose headers came
        40 cycles late, or whose credits the host withheld, held a D2H line in
@@ -38,7 +38,7 @@ land.
        queued and a credit of its class is free beyond the lines already read.
        The ring-order FIFO is removed.
      - ``late_drs`` run, message model with one channel's credits withheld
-     - planned
+     - pass (``late_drs``; message model, 6.0 M states)
    * - 3
      - A staged line held its half for three cycles, so a DRS stream sent a
        partly empty flit every third cycle while lines waited, about two lines
@@ -48,7 +48,7 @@ land.
        and makes the read-data register the third line of buffering.
      - ``drs_stream`` run (``FIGURE lines_per_kcycle`` at least 800), pipeline
        model
-     - planned
+     - pass (``drs_stream``: 834 lines per 1000 cycles; pipeline model)
    * - 4
      - A ready register with a synchronous reset stayed high until the edge
        after ``core_rst_n`` fell, so a header handed over there was lost, and
@@ -61,7 +61,7 @@ land.
        ``rx_`` sampling edge are specified, and the receive side shares the
        core reset.
      - ``core_reset``, ``apb_reset`` and ``apb`` runs
-     - planned
+     - pass (``core_reset``, ``apb_reset``, ``apb``)
    * - 5
      - With leaves at 300 ps the lane clock pins came near 375 ps against the
        350 ps limit, and the inverter, ICG and buffer of the lane clock missed
@@ -73,7 +73,7 @@ land.
        a delay cell centres each lane clock in its window. Row 15 revises the
        insertion plan.
      - clock tree script, lane table
-     - planned
+     - open: the clock tree is being built; lane table not yet run
    * - 6
      - ``scan_en`` held in both modes left its tree untimed, and the sign-off
        refuses an inserted enable that keeps one value in every mode.
@@ -83,7 +83,7 @@ land.
        crossing.
      - ``signoff run --early`` and the full run in both modes, scan shift
        simulation
-     - planned
+     - early check passes in both modes; full run and scan shift simulation on the final netlist not yet run
    * - 7
      - The grid over the SRAM row was sized for 2 mW per macro, while the
        kit's Liberty charges about 5.9 mW, and adding 2 mW to the Liberty
@@ -93,7 +93,7 @@ land.
        already exceeds the 2 mW of the requirements, and nothing is added.
      - sign-off ``ir`` check at the bump sites, run record with the macro
        power used
-     - planned
+     - open: no ``ir`` run yet
    * - 8
      - The locked ceiling of 98,000 cells lets a synthesis far above the
        planned 49,000 pass.
@@ -102,7 +102,7 @@ land.
        settings alone move the count by about half. The size is held by
        ``HDR_QUEUE_DEPTH`` and the placed count is reported against 49,000.
      - run record of the first synthesis and placement
-     - planned
+     - 41,398 placed instances at depth 24 (run place-2)
    * - 9
      - Skew and insertion delay are not locked as goals on the command's clock
        figures.
@@ -111,7 +111,7 @@ land.
        insertion limit also covers SRAM clock pins and lane clock pins, so the
        clock tree script measures every sink.
      - clock tree script, seen to fail once on a bad input
-     - planned
+     - script written and seen to fail on a bad input; not yet run on a built tree
    * - 10
      - The plan stated that the locked limits name the SRAM macro, and they do
        not.
@@ -119,7 +119,7 @@ land.
      - Wording corrected. The macro is named in the project's configuration
        with its model.
      - ``signoff run --only lock,design,bench``
-     - planned
+     - pass (``signoff run --only lock,design,bench``)
    * - 11
      - With full queues and ample credits the block sends a flit every cycle,
        about 13% more than the x16 link takes, and with no way to pause it a
@@ -130,7 +130,7 @@ land.
        most three flits follow it, and full rate applies while it is low
        (interface specification, section *ARB/MUX stall*).
      - ``idle_credit`` and ``random`` runs, message model
-     - planned
+     - pass (``idle_credit``, ``random``)
    * - 12
      - The host stops after sending 32 lines against its 32 data credits while
        the device waits for 8 more, and with no message queued the 32 freed
@@ -139,7 +139,7 @@ land.
      - A control flit (LLCRD) carries credit returns and acks when nothing
        else can go.
      - ``idle_credit`` run, message model with returns and nothing queued
-     - planned
+     - pass (``idle_credit``; message model)
    * - 13
      - An asynchronously asserted reset that drives synchronous resets can
        reach the four lane valid registers on either side of a ``clk_core``
@@ -150,7 +150,7 @@ land.
        domain. Its output drives the synchronous resets and the ready gates
        and is timed as an ordinary path.
      - ``core_reset`` and ``apb_reset`` runs, sign-off timing in ``func``
-     - planned
+     - pass (``core_reset``, ``apb_reset``: the four lane valids agree every cycle); timing of the reset paths not yet run after the tree
    * - 14
      - Under sustained host reads and writes, H3 with a DRS header and an NDR
        always outscores H1, so a D2H request with credit waits for as long as
@@ -160,7 +160,7 @@ land.
        is aged, and the next header slot takes the densest format that
        carries its head.
      - ``starve`` run
-     - planned
+     - pass (``starve``)
    * - 15
      - Centring the lane clock takes a 110 ps branch, so lane registers at
        270 ps put the lane clock pins at 380 ps against 350 ps. The 70 ps
@@ -171,4 +171,4 @@ land.
        clock pins within 80 ps of them, and the lane clock pins are held to
        their own insertion and lane-to-lane limits.
      - clock tree script, lane table
-     - planned
+     - open: the clock tree is being built
