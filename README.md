@@ -13,11 +13,28 @@ toward the ARB/MUX. The block `yamuna_txll` is implemented flat in ASAP7 at
 The block is **not signed off**. The table below gives each target of the
 specification with the best figure measured so far and the run that gave it.
 
-TARGETS
+| Target (specification) | Limit | Measured | Run |
+|---|---|---|---|
+| Clock, SS with 5% OCV, 28/8 ps uncertainty | 941 ps | worst setup slack +9.1 ps after placement, ideal clocks | place-2 (commit ca6c999) |
+| Throughput, sustained workload | 1000 flits per 1000 cycles | 1000 | bench `workload` (commit 6f27bb8) |
+| DRS-only stream | at least 800 lines per 1000 cycles | 834 | bench `drs_stream` |
+| Header latency (data headers included) | at most 7 cycles | 4, data headers 6 | bench `latency`, `model_cases` |
+| Line latency | at most 9 cycles | 7 | bench `latency`, `model_cases` |
+| Vt mix | SLVT at most 28% of cells | 4.4% | place-2 |
+| Outline | 2.2:1 at 53% | 2.200, 52.8% at floorplan, 53.8% placed | place-2, CI |
+| Instances | about 49,000 | 41,398 placed at `HDR_QUEUE_DEPTH` 24 | place-2 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 and 19 (default draw) | sign-off `mutants` |
+| Coverage | 90% of lines and branches | 99.0% and 99.1% | sign-off `coverage` |
+| clk_core insertion, skew | at most 350 ps, 80 ps | not measured: no clock tree yet | |
+| Lane window at the pins, both corners | at least 410 ps setup and hold | not measured: not routed yet | |
+| Lane clock skew | at most 100 ps | not measured | |
+| Hold at FF | no violation | not measured | |
+| Static IR drop | at most 3% per rail | not measured | |
+| DRC, LVS, full sign-off | SIGNOFF PASS | not run | |
 
-The documents are in `doc/`: the specification (`specification.rst`), the
-interface seen at the ports and registers (`interface.rst`), the protocol
-models (`models.rst`) and the design-review table (`design_review.rst`).
+The documents in `doc/` are the *Yamuna-TXLL specification*, the
+*Yamuna-TXLL interface* (what is seen at the ports and registers), the
+*Yamuna-TXLL protocol and reference models* and the *Design review* table.
 `runs/` keeps the run table and a record of each run.
 
 Build and test
@@ -39,3 +56,37 @@ Debian's `rumur` package.
 
 `build/` may be a link to a folder elsewhere, so that results survive a clean
 checkout.
+
+Own checks
+----------
+
+The sign-off command does not measure every target, so `make own-checks`
+runs these on the final database with the flow's extracted parasitics and
+writes its reports under `build/own/`. `make own-checks-faults` feeds each
+check a deliberately bad input and expects it to fail.
+
+| Check | Script | Limit |
+|---|---|---|
+| Clock tree, SS and FF | `scripts/clock_report.tcl` | insertion from `clk_core` to every flop, SRAM clock pin and lane clock pin at most 350 ps; skew over flops and SRAM clock pins at most 80 ps; lane clock skew at most 100 ps |
+| Lane pins and the lane table, SS and FF | `scripts/lane_timing.tcl`, `scripts/lane_table.tcl` | setup and hold of every lane data bit and valid against its own lane clock at least 410 ps each; writes `build/own/lane_table.rst` |
+| Cells and outline | `scripts/check_design.tcl` | SLVT at most 28% of cells; utilisation 53% (50 to 58); die and core 2.2:1 within 1%; placed instances against 49,000 with `HDR_QUEUE_DEPTH` from the RTL |
+| Four-state simulation | `tests/xprop/run.sh` | from an all-X start, no unknown control output after reset and no unknown lane data while valid (also in CI) |
+| Scan shift | `tests/scan/run.sh` | each of the eight chains returns its pattern after exactly its length and inversion |
+| Floorplan and scan targets | `scripts/check_floorplan.tcl` | utilisation, aspect, macro row and orientation, halos and channel blockages, pin sides, chains and routing layers (in CI) |
+
+Open items
+----------
+
+- No clock tree, routing or GDS has landed yet, so the clock, lane window,
+  hold, IR-drop, DRC and LVS targets are unmeasured and the full sign-off run
+  has not been made.
+- Shift-mode timing has been checked only by the early sign-off check.
+- Four mutants of the default draw survive (the aged-format mask in the
+  scheduler, one bit of the request credit comparison, and bit 7 of the NDR
+  age counter, which no load reaches because ties go to NDR). The bench found
+  no input that shows them at the ports.
+- Started from random register values, immediate assertions in the SRAM
+  wrapper and the scheduler fire in the first `clk_core` edges, before the
+  reset synchroniser has output a sampled value. The sign-off bench starts
+  from zeros, and gate-level runs carry no assertions.
+- The flow's make rules follow file dates, not contents.
