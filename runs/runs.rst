@@ -35,3 +35,12 @@ the figure.
      - \-
      - 41,398
      - 52.8% (floorplan)
+   * - `cts-1 <cts-1.rst>`_
+     - clock tree (depth-16 placement)
+     - +14.6
+     - 0
+     - -43.2 (666 endpoints)
+     - \-
+     - \-
+     - \-
+     - 59%
