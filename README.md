@@ -25,10 +25,10 @@ specification with the best figure measured so far and the run that gave it.
 | Instances | about 49,000 | 41,398 placed at `HDR_QUEUE_DEPTH` 24 | place-2 |
 | Mutants | 26 of 30, 14 of 20 in control | 27 and 19 (default draw) | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 99.0% and 99.1% | sign-off `coverage` |
-| clk_core insertion, skew | at most 350 ps, 80 ps | not measured: no clock tree yet | |
-| Lane window at the pins, both corners | at least 410 ps setup and hold | not measured: not routed yet | |
-| Lane clock skew | at most 100 ps | not measured | |
-| Hold at FF | no violation | not measured | |
+| clk_core insertion, skew | at most 350 ps, 80 ps | 343 ps at the lane clock pins, 71.4 ps over flops and SRAM pins (placement parasitics, depth-16 placement) | cts-1 |
+| Lane window at the pins, both corners | at least 410 ps setup and hold | clock-minus-data inside its window on every lane at SS and FF (placement parasitics); lane table not yet made | cts-1 |
+| Lane clock skew | at most 100 ps | 3.2 ps at SS | cts-1 |
+| Hold, SS and FF | no violation | -43.2 ps on 666 endpoints after the tree | cts-1 |
 | Static IR drop | at most 3% per rail | not measured | |
 | DRC, LVS, full sign-off | SIGNOFF PASS | not run | |
 
@@ -77,9 +77,10 @@ check a deliberately bad input and expects it to fail.
 Open items
 ----------
 
-- No clock tree, routing or GDS has landed yet, so the clock, lane window,
-  hold, IR-drop, DRC and LVS targets are unmeasured and the full sign-off run
-  has not been made.
+- The clock tree has been built on the depth-16 placement only, with hold
+  still failing, and no routing or GDS has landed, so the lane table, IR
+  drop, DRC and LVS are unmeasured and the full sign-off run has not been
+  made.
 - Shift-mode timing has been checked only by the early sign-off check.
 - Four mutants of the default draw survive (the aged-format mask in the
   scheduler, one bit of the request credit comparison, and bit 7 of the NDR
