@@ -44,3 +44,12 @@ the figure.
      - \-
      - \-
      - 59%
+   * - `cts-2 <cts-2.rst>`_
+     - clock tree, stopped in hold repair (depth 24)
+     - +12.0
+     - \-
+     - -64.8 (6,089 endpoints, before repair)
+     - \-
+     - \-
+     - \-
+     - \-
