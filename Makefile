@@ -38,13 +38,16 @@ ci: unit model-ref
 
 # Every stage to GDS, then the sign-off command and the project's own checks. Both run
 # even when the first fails, and either failing fails the target.
+SIGNOFF_FAILED := build/signoff/yamuna_txll.failed
+
 signoff: gds final
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
+	mkdir -p build/signoff
+	rm -f $(SIGNOFF_FAILED)
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) || touch $(SIGNOFF_FAILED)
 	if $(MAKE) -n own-checks > /dev/null 2>&1; then \
-	    $(MAKE) own-checks || status=1; \
+	    $(MAKE) own-checks || touch $(SIGNOFF_FAILED); \
 	else \
 	    echo "make signoff: there is no own-checks target yet, so the project's own checks did not run" >&2; \
-	    status=1; \
-	fi; \
-	exit $$status
+	    touch $(SIGNOFF_FAILED); \
+	fi
+	test ! -e $(SIGNOFF_FAILED)

@@ -62,3 +62,39 @@ ci-flow: check-floorplan
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
+
+# clock tree, routing, extraction and stream
+CTS_ODB := $(FLOW_BUILD)/4_cts.odb
+FINAL_ODB := $(FLOW_BUILD)/6_final.odb
+FINAL_GDS := $(FLOW_BUILD)/6_final.gds
+CLOCK_PROCS := flow/clock.tcl
+KIT_STREAMS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+.PHONY: cts route final gds
+
+cts: $(CTS_ODB)
+route: $(FINAL_ODB)
+final: $(FLOW_BUILD)/6_final.spef
+gds: $(FINAL_GDS) $(FLOW_BUILD)/final.png
+
+$(CTS_ODB): $(PLACED_ODB) flow/cts.tcl $(CLOCK_PROCS) $(FLOW_COMMON) $(CONSTRAINTS)
+	$(OPENROAD) -log $(LOGS)/cts.log flow/cts.tcl
+
+$(FINAL_ODB): $(CTS_ODB) flow/route.tcl $(CLOCK_PROCS) $(FLOW_COMMON)
+	$(OPENROAD) -log $(LOGS)/route.log flow/route.tcl
+
+$(FLOW_BUILD)/6_final.spef: $(FINAL_ODB) flow/final.tcl $(CLOCK_PROCS) $(FLOW_COMMON)
+	$(OPENROAD) -log $(LOGS)/final.log flow/final.tcl
+
+# The platform's technology file names its LEF relative to the DEF's folder, so a
+# run-time copy names every LEF by its full path instead.
+$(FLOW_BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(KIT_LEFS),<lef-files>$(lef)</lef-files>)|' $< > $@
+
+$(FINAL_GDS): $(FINAL_ODB) flow/gds.py $(FLOW_BUILD)/klayout.lyt
+	klayout -zz -r flow/gds.py -rd tech=$(FLOW_BUILD)/klayout.lyt -rd design=$(FLOW_BUILD)/6_final.def \
+	    -rd streams="$(KIT_STREAMS)" -rd allow_empty='fakeregfile_.*' -rd output=$@ > $(LOGS)/gds.log 2>&1 \
+	    || { cat $(LOGS)/gds.log; exit 1; }
+
+$(FLOW_BUILD)/final.png: $(FINAL_GDS) flow/layout_image.py
+	klayout -zz -r flow/layout_image.py -rd layout=$< -rd layers=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd image=$@

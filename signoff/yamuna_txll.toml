@@ -55,6 +55,8 @@ reason = "CTRL value and counter snapshot, held stable from request to acknowled
 # Each bump touches its M9 strap at its centre and 6 um either side along the strap.
 [power]
 mode = "func"
+from_ns = "workload_from_ns"       # the 1,000 cycles of sustained traffic that the bench counts
+to_ns = "workload_to_ns"
 sources.VDD = [
     ["M9", 20.0, 14.0], ["M9", 20.0, 20.0], ["M9", 20.0, 26.0], ["M9", 20.0, 54.0], ["M9", 20.0, 60.0], ["M9", 20.0, 66.0],
     ["M9", 60.0, 14.0], ["M9", 60.0, 20.0], ["M9", 60.0, 26.0], ["M9", 60.0, 54.0], ["M9", 60.0, 60.0], ["M9", 60.0, 66.0],

@@ -1,0 +1,85 @@
+source flow/setup.tcl
+source flow/clock.tcl
+read_views {slow fast}
+load_stage 3_place.odb func
+
+# sram clocks off the tree
+# The tree builder would put the 16 SRAM clock pins on a macro tree of its own. They are
+# taken off here and get taps of their own once the register tree stands.
+disconnect_sram_clocks
+
+# clock wires
+# The platform's clock wire estimate (51 ohm/um) is for thin layers. Clock nets here run
+# on M5 and above, so the tree is sized with M5's figures.
+set_wire_rc -clock -layer M5
+
+# trunk
+# Large clock gates go to their registers' centroid first. SLVT buffers keep the
+# insertion delay low, and the trunk nets get double spacing. Double width is not used
+# because the deck bars metal widths that are even multiples of the minimum.
+move_clock_gates 200
+lassign [build_clock_trunk BUFx24_ASAP7_75t_SL BUFx24_ASAP7_75t_SL 120 200] trunk_nets taps
+create_ndr -name clock_trunk -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
+foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    $net setDoNotTouch 1
+}
+
+# trees below the taps
+# The lane taps drive their registers directly. Every other tap, every gated net and
+# pclk get a tree, and clock_tree_synthesis takes the net names as one plain string.
+set tree_nets {}
+foreach tap $taps {
+    if {![string match clock_lane_* $tap]} { lappend tree_nets $tap }
+}
+foreach net [gated_clock_nets] { lappend tree_nets [$net getName] }
+lappend tree_nets pclk
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -apply_ndr none -sink_clustering_enable \
+    -root_buf BUFx16f_ASAP7_75t_SL \
+    -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+
+# sram clock taps
+lappend taps {*}[build_sram_clock_taps BUFx16f_ASAP7_75t_SL]
+
+# propagated clocks
+# The constraints are read again with the tree in place, so the port budgets count from
+# the registers' mean arrival.
+set ::clock_tree_built 1
+read_constraints func
+estimate_parasitics -placement
+
+# balance, sram clocks and lane windows at the slow corner
+set delay_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set lane_delay_pairs {
+    {HB2xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L} {HB3xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L} {HB4xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+    {HB4xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L} {HB4xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L} {HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L}
+    {HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}}
+balance_clock_taps $taps slow $delay_cells $lane_delay_pairs
+report_clock_sinks
+report_lane_windows
+
+# timing repair at both corners
+protect_lane_paths
+repair_timing -setup -repair_tns 100 -setup_margin 10
+# The platform bars the HB delay cells with the other xp sizes. Hold repair may use
+# them, because a 50 ps hold miss would otherwise take three or four buffers.
+unset_dont_use [get_lib_cells {*/HB?xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin 8 -max_buffer_percent 40
+set_dont_use [get_lib_cells {*/HB?xp67_ASAP7_75t_*}]
+detailed_placement
+check_placement -verbose
+global_connect
+
+# reports
+estimate_parasitics -placement
+report_clock_sinks
+report_lane_windows
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay min -group_path_count 3 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+save_stage 4_cts.odb
