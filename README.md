@@ -81,6 +81,9 @@ Open items
   still failing, and no routing or GDS has landed, so the lane table, IR
   drop, DRC and LVS are unmeasured and the full sign-off run has not been
   made.
+- On the depth-24 placement the lane clock pins reach 378.5 ps against the
+  350 ps limit (run cts-2), because the die grew by 14 um and the east trunk
+  reaches the lane taps later. These misses stand in `signoff/pending`.
 - Shift-mode timing has been checked only by the early sign-off check.
 - Four mutants of the default draw survive (the aged-format mask in the
   scheduler, one bit of the request credit comparison, and bit 7 of the NDR
