@@ -276,6 +276,7 @@ proc centre_lane_windows_tune {corner pairs} {
         for {set lane 0} {$lane < 4} {incr lane} {
             foreach stage {0 1} cell $pair { replace_cell [[named_instance lane${lane}_clock_delay_$stage] getName] $cell }
         }
+        estimate_parasitics -placement
         lassign [lane_window 0 $corner] low high
         set error [expr {abs(($low + $high) / 2 - $centre)}]
         puts [format "lane delay %-40s D %6.1f to %6.1f ps on lane 0" $pair $low $high]
@@ -289,6 +290,76 @@ proc centre_lane_windows_tune {corner pairs} {
         }
     }
     puts "lane delay cells $best"
+}
+
+# lane output cells
+# The lane registers, their output inverters and port buffers move to SLVT. The faster
+# data branch needs less delay in the lane clock branch to centre the window, which
+# keeps the lane clock pins inside the insertion limit.
+proc speed_up_lane_outputs {} {
+    set block [design_block]
+    set count 0
+    foreach bterm [$block getBTerms] {
+        if {![regexp {^lane\d_(data|valid)} [$bterm getName]]} continue
+        set net [$bterm getNet]
+        while {$net ne "NULL"} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set inst [$driver getInst]
+            set master [[$inst getMaster] getName]
+            if {[regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} faster]} {
+                replace_cell [$inst getName] $faster
+                incr count
+            }
+            if {[is_flop $inst]} break
+            set input [$inst findITerm A]
+            set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+        }
+    }
+    puts "lane outputs: $count cells moved to SLVT"
+}
+
+# lane scan neighbours
+# A lane register's output drives the protected path to its port and the next scan
+# input. Hold repair buffers at the driver, which it cannot do on a net with a protected
+# load (RSZ-3009), so every load off the port path moves behind a delay cell of its own.
+# The cell's output net is then free for hold repair.
+proc split_lane_scan_loads {cell} {
+    set block [design_block]
+    set port_path {}
+    foreach bterm [$block getBTerms] {
+        if {![regexp {^lane\d_(data|valid)} [$bterm getName]]} continue
+        set net [$bterm getNet]
+        while {$net ne "NULL"} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || [is_flop [$driver getInst]]} break
+            dict set port_path [[$driver getInst] getName] 1
+            set input [[$driver getInst] findITerm A]
+            set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+        }
+    }
+    set count 0
+    for {set lane 0} {$lane < 4} {incr lane} {
+        foreach inst [lane_registers $lane] {
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set net [$iterm getNet]
+                if {$net eq "NULL"} continue
+                set loads {}
+                foreach load [$net getITerms] {
+                    if {![$load isInputSignal]} continue
+                    if {[dict exists $port_path [[$load getInst] getName]]} continue
+                    lappend loads "[[$load getInst] getName]/[[$load getMTerm] getName]"
+                }
+                if {[llength $loads] == 0} continue
+                lassign [instance_centre $inst] x y
+                insert_buffer -buffer_cell $cell -load_pins [get_pins $loads] \
+                    -location [list $x $y] -buffer_name lane_scan_split_$count -net_name lane_scan_split_net_$count
+                incr count
+            }
+        }
+    }
+    puts "lane scan neighbours: $count loads moved behind $cell"
 }
 
 # lane output paths
@@ -330,8 +401,9 @@ proc snap_location {x y} {
     set block [design_block]
     set dbu [$block getDbUnitsPerMicron]
     set core [$block getCoreArea]
-    set site_width 54
-    set row_height 270
+    set site [[lindex [$block getRows] 0] getSite]
+    set site_width [$site getWidth]
+    set row_height [$site getHeight]
     set column [expr {round(($x * $dbu - [$core xMin]) / $site_width)}]
     set row [expr {round(($y * $dbu - [$core yMin]) / $row_height)}]
     return [list [expr {[$core xMin] + $column * $site_width}] [expr {[$core yMin] + $row * $row_height}]]
@@ -346,7 +418,9 @@ proc create_clock_buffer {name master input_net x y} {
     $input_net setDoNotTouch 0
     [$inst findITerm A] connect $input_net
     $input_net setDoNotTouch $held
-    set output_net [odb::dbNet_create $block $name]
+    # the net is named apart from its driver, because a SPEF reader takes a node
+    # name:index of a net that shares an instance's name for a pin of that instance
+    set output_net [odb::dbNet_create $block ${name}_net]
     $output_net setSigType CLOCK
     [$inst findITerm Y] connect $output_net
     $inst setDoNotTouch 1
@@ -417,7 +491,7 @@ proc clock_gate_group {inst minimum_sinks} {
     return [lindex [split [$inst getName] .] 0]
 }
 
-proc build_clock_trunk {trunk_buffer tap_buffer spacing minimum_sinks} {
+proc build_clock_trunk {trunk_buffer feed_buffer tap_buffer spacing minimum_sinks} {
     set block [design_block]
     set clock_net [$block findNet clk_core]
 
@@ -465,17 +539,17 @@ proc build_clock_trunk {trunk_buffer tap_buffer spacing minimum_sinks} {
     puts [format "clock root %.1f %.1f, east end %.1f %.1f, centre %.1f %.1f" $root_x $root_y $east_x $east_y {*}$centre]
 
     # root, east trunk and lane taps
-    # Each lane has two taps, for the south and the north half of its registers, with no
-    # tree below them. The lane NOR2 joins the half nearer to it. A feed buffer in front
-    # of the taps brings the lane registers to about 215 ps, within 80 ps of the latest
-    # registers while the lane clock pins stay below 350 ps.
+    # Each lane has four taps, for four bands of its registers from south to north, with
+    # no tree below them, which keeps the clock slew at the registers under 60 ps. The
+    # lane NOR2 joins the band nearest to it. All four hang on one feed buffer.
     set root_net [create_clock_buffer clock_root $trunk_buffer $clock_net $root_x $root_y]
     set ::clock_trunk_points [list [list $root_net $root_x $root_y 0]]
     set east_net [clock_trunk clock_east $trunk_buffer $root_net [list $root_x $root_y] [list $east_x $east_y] $spacing]
     set taps {}
+    set parts 4
     for {set lane 0} {$lane < 4} {incr lane} {
         lassign [lindex $lane_points $lane] x y
-        set feed [create_clock_buffer clock_lane_feed_$lane $trunk_buffer $east_net [expr {$x - 4}] $y]
+        set feed [create_clock_buffer clock_lane_feed_$lane $feed_buffer $east_net [expr {$x - 4}] $y]
         set registers {}
         set gate_pin ""
         foreach iterm [lindex $lane_pins $lane] {
@@ -487,24 +561,28 @@ proc build_clock_trunk {trunk_buffer tap_buffer spacing minimum_sinks} {
             }
         }
         set registers [lsort -real -index 1 $registers]
-        set half [expr {[llength $registers] / 2}]
         set gate_y [lindex [instance_centre [$gate_pin getInst]] 1]
-        set gate_half [expr {$gate_y < [lindex $registers $half 1] ? 0 : 1}]
-        foreach part {0 1} first [list 0 $half] last [list [expr {$half - 1}] end] {
+        set gate_part 0
+        set best_distance 1e9
+        for {set part 0} {$part < $parts} {incr part} {
+            set first [expr {$part * [llength $registers] / $parts}]
+            set last [expr {($part + 1) * [llength $registers] / $parts - 1}]
             set pins {}
             set insts {}
             foreach item [lrange $registers $first $last] {
                 lappend pins [lindex $item 0]
                 lappend insts [[lindex $item 0] getInst]
             }
-            if {$part == $gate_half} { lappend pins $gate_pin }
             lassign [centroid $insts] part_x part_y
+            if {abs($part_y - $gate_y) < $best_distance} { set gate_part $part; set best_distance [expr {abs($part_y - $gate_y)}] }
             set net [create_clock_buffer clock_lane_${lane}_$part $tap_buffer $feed [expr {$part_x - 2}] $part_y]
             move_pins $pins $net
             lappend taps clock_lane_${lane}_$part
         }
+        move_pins [list $gate_pin] [[[$block findInst clock_lane_${lane}_$gate_part] findITerm Y] getNet]
     }
 
+    # centre trunk, then a tap for the other registers and one for each clock gate group
     # centre trunk, then a tap for the other registers and one for each clock gate group
     set centre_net [clock_trunk clock_centre $trunk_buffer $root_net [list $root_x $root_y] $centre $spacing]
     set register_net [create_clock_buffer clock_registers $tap_buffer $centre_net {*}$centre]
@@ -525,7 +603,7 @@ proc build_clock_trunk {trunk_buffer tap_buffer spacing minimum_sinks} {
 
     set trunk_nets {}
     foreach net [$block getNets] {
-        if {[regexp {^clock_(root|east_\d+|centre_\d+)$} [$net getName]]} { lappend trunk_nets $net }
+        if {[regexp {^clock_(root|east_\d+|centre_\d+)_net$} [$net getName]]} { lappend trunk_nets $net }
     }
     return [list $trunk_nets $taps]
 }
@@ -581,36 +659,65 @@ proc arrival_statistics {pins corner} {
 }
 
 # tap balance
-# The lane registers are the earliest sinks by design. A group that starts before them
-# gets delay buffers in front of its tap, which bring it 20 ps after the lanes.
 # Candidates are inserted first and tried afterwards, because the estimator loses track
-# of a buffer inserted after a resize.
+# of a buffer inserted after a resize. Parasitics are estimated again after each resize,
+# or the new cell's output net keeps the old load and reads 25 ps early.
 proc balance_clock_taps {taps corner candidates lane_candidates} {
     set block [design_block]
     set groups {}
-    set latest 0.0
+    # The SRAM clock pins keep their first arrival while delays are tried in front of
+    # their taps, so those groups are followed at the tap output with a fixed offset.
+    set offsets {}
     foreach tap $taps {
         set pins [tap_registers $tap]
         set statistics [arrival_statistics $pins $corner]
-        dict set groups $tap [list [sample_pins $pins 12] $statistics]
+        set sample [sample_pins $pins 12]
+        if {[string match clock_sram_* $tap]} {
+            set sample [list $tap/Y]
+            dict set offsets $tap [expr {[lindex $statistics 1] - [clock_arrival $tap/Y clk_core $corner]}]
+        }
+        dict set groups $tap [list $sample $statistics]
         lassign $statistics earliest mean last
         puts [format "tap %-16s %5d registers  %6.1f %6.1f %6.1f ps" $tap [llength $pins] $earliest $mean $last]
-        if {![string match clock_lane_* $tap]} { set latest [expr {max($latest, $last)}] }
     }
 
     # delays to insert: {label taps target stages}
-    set lane_earliest 1e9
-    foreach tap [lsearch -all -inline $taps clock_lane_*] {
-        set lane_earliest [expr {min($lane_earliest, [lindex [dict get $groups $tap] 1 0])}]
-    }
     set plans {}
+
+    # The lane registers are held at about 222 ps. Later ones push the lane clock pins past
+    # 350 ps, and earlier ones stretch the skew over the flops past 80 ps. Sign-off lists
+    # them as registers clocked apart from the mean for pin timing.
+    set lane_target 222.0
+    for {set lane 0} {$lane < 4} {incr lane} {
+        set feed clock_lane_feed_$lane
+        set lane_pins [concat {*}[lmap tap [lsearch -all -inline $taps clock_lane_${lane}_*] {tap_registers $tap}]]
+        set lane_mean [lindex [arrival_statistics $lane_pins $corner] 1]
+        set offset [expr {$lane_mean - [clock_arrival $feed/Y clk_core $corner]}]
+        dict set groups $feed [list [list $feed/Y] [list $lane_mean $lane_mean $lane_mean]]
+        if {$lane_mean < $lane_target - 5} {
+            lappend plans [list $feed [list $feed] [expr {$lane_target - $offset}] [expr {int(ceil(($lane_target - $lane_mean) / 55.0))}]]
+        }
+    }
+    puts [format "lane target %.1f ps" $lane_target]
+
+    # Every other tap is brought within 15 ps of the latest tap's mean. The spread
+    # between taps would otherwise come back as hold buffers on the short paths
+    # between the groups, several thousand of them.
+    set latest_mean 0.0
+    foreach tap $taps {
+        if {[string match clock_lane_* $tap]} continue
+        set latest_mean [expr {max($latest_mean, [lindex [dict get $groups $tap] 1 1])}]
+    }
     foreach tap $taps {
         if {[string match clock_lane_* $tap]} continue
         lassign [lindex [dict get $groups $tap] 1] earliest mean last
-        if {$earliest >= $lane_earliest} continue
-        set target [expr {$lane_earliest + 20 + ($mean - $earliest)}]
-        lappend plans [list $tap [list $tap] $target [expr {int(ceil(($target - $mean) / 55.0))}]]
+        if {$mean >= $latest_mean - 15} continue
+        set target [expr {$latest_mean - 5}]
+        set stages [expr {int(ceil(($target - $mean) / 55.0))}]
+        if {[string match clock_sram_* $tap]} { set target [expr {$target - [dict get $offsets $tap]}] }
+        lappend plans [list $tap [list $tap] $target $stages]
     }
+    puts [format "latest tap mean %.1f ps" $latest_mean]
 
     set inserted {}
     foreach plan $plans {
@@ -649,6 +756,7 @@ proc balance_clock_taps {taps corner candidates lane_candidates} {
         set best_error 1e9
         foreach candidate $candidates {
             foreach buffer $buffers { replace_cell $buffer $candidate }
+            estimate_parasitics -placement
             lassign [arrival_statistics $pins $corner] earliest mean last
             set error [expr {abs($mean - $target)}]
             if {$error < $best_error} { set best $candidate; set best_error $error }
@@ -657,6 +765,7 @@ proc balance_clock_taps {taps corner candidates lane_candidates} {
             replace_cell $buffer $best
             [$block findInst $buffer] setDoNotTouch 1
         }
+        estimate_parasitics -placement
         lassign [arrival_statistics $pins $corner] earliest mean last
         puts [format "delay %-16s %d x %-20s mean %6.1f ps (target %6.1f)" $label [llength $buffers] $best $mean $target]
     }

@@ -8,6 +8,10 @@ load_stage 3_place.odb func
 # taken off here and get taps of their own once the register tree stands.
 disconnect_sram_clocks
 
+# lane output cells, and the lane registers' scan neighbours behind delay cells
+speed_up_lane_outputs
+split_lane_scan_loads HB1xp67_ASAP7_75t_L
+
 # clock wires
 # The platform's clock wire estimate (51 ohm/um) is for thin layers. Clock nets here run
 # on M5 and above, so the tree is sized with M5's figures.
@@ -18,7 +22,7 @@ set_wire_rc -clock -layer M5
 # insertion delay low, and the trunk nets get double spacing. Double width is not used
 # because the deck bars metal widths that are even multiples of the minimum.
 move_clock_gates 200
-lassign [build_clock_trunk BUFx24_ASAP7_75t_SL BUFx24_ASAP7_75t_SL 120 200] trunk_nets taps
+lassign [build_clock_trunk BUFx24_ASAP7_75t_SL BUFx24_ASAP7_75t_SL BUFx24_ASAP7_75t_SL 120 200] trunk_nets taps
 create_ndr -name clock_trunk -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
@@ -30,7 +34,7 @@ foreach net $trunk_nets {
 # pclk get a tree, and clock_tree_synthesis takes the net names as one plain string.
 set tree_nets {}
 foreach tap $taps {
-    if {![string match clock_lane_* $tap]} { lappend tree_nets $tap }
+    if {![string match clock_lane_* $tap]} { lappend tree_nets ${tap}_net }
 }
 foreach net [gated_clock_nets] { lappend tree_nets [$net getName] }
 lappend tree_nets pclk
@@ -51,6 +55,7 @@ estimate_parasitics -placement
 # balance, sram clocks and lane windows at the slow corner
 set delay_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set lane_delay_pairs {
+    {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL} {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L} {HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L}
     {HB2xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L} {HB3xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L} {HB4xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L}
     {HB4xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L} {HB4xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L} {HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L}
     {HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}}
@@ -59,7 +64,12 @@ report_clock_sinks
 report_lane_windows
 
 # timing repair at both corners
+# The moved clock gates lengthen their enable nets, and scan_en reaches every register,
+# so electrical repair runs first with the scan controls freed, as in placement.
 protect_lane_paths
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -repair_tns 100 -setup_margin 10
 # The platform bars the HB delay cells with the other xp sizes. Hold repair may use
 # them, because a 50 ps hold miss would otherwise take three or four buffers.
@@ -68,7 +78,7 @@ repair_timing -hold -hold_margin 8 -max_buffer_percent 40
 set_dont_use [get_lib_cells {*/HB?xp67_ASAP7_75t_*}]
 detailed_placement
 check_placement -verbose
-global_connect
+connect_supplies
 
 # reports
 estimate_parasitics -placement

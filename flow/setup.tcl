@@ -117,6 +117,21 @@ proc check_constraints {} {
     }
 }
 
+# global_connect skips instances marked do not touch (ODB-0383), which are the clock
+# trunk and taps, the lane paths and the delay cells, so their marks are lifted
+# while it runs.
+proc connect_supplies {} {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst isDoNotTouch]} {
+            lappend held $inst
+            $inst setDoNotTouch 0
+        }
+    }
+    global_connect
+    foreach inst $held { $inst setDoNotTouch 1 }
+}
+
 proc check_supplies {} {
     set open 0
     foreach inst [[ord::get_db_block] getInsts] {

@@ -24,6 +24,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after the floorplan and the eight chains are stitched after global placement"
 
+[[timing.offset]]
+name = ["u_lane*.lane_data*", "u_lane*.lane_valid*"]
+reason = "the lane registers hang on the east trunk at about 220 ps, ahead of the other registers, so that lane data lands in the window of the lane clock that each lane forwards from its own pin; the block specification (clock tree plan) allows them 235 ps at most"
+
 [[allow]]
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[1]", "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
