@@ -30,6 +30,13 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 report_cell_usage
 
+# trunk layers
+set trunk_nets {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[regexp {^clock_(root|east_\d+|centre_\d+)_net$} [$net getName]]} { lappend trunk_nets [$net getName] }
+}
+report_wire_length -net $trunk_nets -detailed_route -verbose
+
 # instances and utilisation, fill aside
 set block [ord::get_db_block]
 set core [$block getCoreArea]

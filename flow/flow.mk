@@ -16,6 +16,23 @@ CONSTRAINTS := constraints/func.sdc constraints/shift.sdc
 
 .DELETE_ON_ERROR:
 
+# content stamps
+# A stage is redone when the content of its scripts and sources changes, not their
+# dates: each stage depends on a stamp that holds the checksums of its inputs, and a
+# stamp is rewritten only when a checksum differs. Make reads the stamp's date again
+# after its recipe, so an unchanged stamp leaves the stage alone. Stage databases still
+# chain by date, since a stage writes one only when it runs.
+STAMPS := $(FLOW_BUILD)/stamps
+.PHONY: content-changed
+content-changed:
+
+define content_stamp
+$(STAMPS)/$(1).sha: content-changed
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new || { rm -f $$@.new; exit 1; }
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "inputs of $(1) changed"; fi
+endef
+
 .PHONY: synth floorplan pdn place groute check-floorplan ci-flow clean-flow
 
 synth: $(FLOW_BUILD)/synth.v
@@ -33,26 +50,32 @@ $(FLOW_BUILD)/lib/.unpacked:
 	    *) cp $$file $(FLOW_BUILD)/lib/ ;; esac || exit 1; done; done; done
 	touch $@
 
-$(FLOW_BUILD)/synth.v: $(RTL_FILES) flow/synth.tcl $(FLOW_COMMON) $(FLOW_BUILD)/lib/.unpacked
+$(eval $(call content_stamp,synth,design.json $(RTL_FILES) flow/synth.tcl $(FLOW_COMMON)))
+$(FLOW_BUILD)/synth.v: $(STAMPS)/synth.sha $(FLOW_BUILD)/lib/.unpacked
 	yosys -q -l $(LOGS)/synth.log -c flow/synth.tcl
 	cat $(FLOW_BUILD)/synth_cells.rpt
 
-$(FLOW_BUILD)/1_floorplan.odb: $(FLOW_BUILD)/synth.v flow/floorplan.tcl flow/scan.tcl $(FLOW_COMMON)
+$(eval $(call content_stamp,floorplan,flow/floorplan.tcl flow/scan.tcl $(FLOW_COMMON)))
+$(FLOW_BUILD)/1_floorplan.odb: $(FLOW_BUILD)/synth.v $(STAMPS)/floorplan.sha
 	$(OPENROAD) -log $(LOGS)/floorplan.log flow/floorplan.tcl
 
-$(FLOW_BUILD)/2_pdn.odb: $(FLOW_BUILD)/1_floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
+$(eval $(call content_stamp,pdn,flow/pdn.tcl $(FLOW_COMMON)))
+$(FLOW_BUILD)/2_pdn.odb: $(FLOW_BUILD)/1_floorplan.odb $(STAMPS)/pdn.sha
 	$(OPENROAD) -log $(LOGS)/pdn.log flow/pdn.tcl
 
-$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/2_pdn.odb flow/place.tcl flow/scan.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+$(eval $(call content_stamp,place,flow/place.tcl flow/scan.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
+$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/2_pdn.odb $(STAMPS)/place.sha
 	$(OPENROAD) -log $(LOGS)/place.log flow/place.tcl
 
 KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 
-$(FLOW_BUILD)/placed.png: $(FLOW_BUILD)/3_place.odb flow/image.py
+$(eval $(call content_stamp,placed_image,flow/image.py))
+$(FLOW_BUILD)/placed.png: $(FLOW_BUILD)/3_place.odb $(STAMPS)/placed_image.sha
 	klayout -zz -r flow/image.py -rd layout=$(FLOW_BUILD)/3_place.def -rd lefs="$(KIT_LEFS)" -rd image=$@
 
-$(FLOW_BUILD)/4_groute.odb: $(FLOW_BUILD)/3_place.odb flow/groute.tcl $(FLOW_COMMON)
+$(eval $(call content_stamp,groute,flow/groute.tcl $(FLOW_COMMON)))
+$(FLOW_BUILD)/4_groute.odb: $(FLOW_BUILD)/3_place.odb $(STAMPS)/groute.sha
 	$(OPENROAD) -log $(LOGS)/groute.log flow/groute.tcl
 
 check-floorplan: $(FLOW_BUILD)/3_place.odb scripts/check_floorplan.tcl
@@ -65,25 +88,36 @@ clean-flow:
 
 # clock tree, routing, extraction and stream
 CTS_ODB := $(FLOW_BUILD)/4_cts.odb
+ROUTE_ODB := $(FLOW_BUILD)/5_route.odb
 FINAL_ODB := $(FLOW_BUILD)/6_final.odb
 FINAL_GDS := $(FLOW_BUILD)/6_final.gds
 CLOCK_PROCS := flow/clock.tcl
 KIT_STREAMS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-.PHONY: cts route final gds
+.PHONY: cts route eco final gds
 
 cts: $(CTS_ODB)
-route: $(FINAL_ODB)
+route: $(ROUTE_ODB)
+eco: $(FINAL_ODB)
 final: $(FLOW_BUILD)/6_final.spef
 gds: $(FINAL_GDS) $(FLOW_BUILD)/final.png
 
-$(CTS_ODB): $(PLACED_ODB) flow/cts.tcl $(CLOCK_PROCS) $(FLOW_COMMON) $(CONSTRAINTS)
+$(eval $(call content_stamp,cts,flow/cts.tcl flow/shift_hold.tcl $(CLOCK_PROCS) $(FLOW_COMMON) $(CONSTRAINTS)))
+$(CTS_ODB): $(PLACED_ODB) $(STAMPS)/cts.sha
 	$(OPENROAD) -log $(LOGS)/cts.log flow/cts.tcl
+	$(OPENROAD) -log $(LOGS)/shift_hold.log flow/shift_hold.tcl
 
-$(FINAL_ODB): $(CTS_ODB) flow/route.tcl $(CLOCK_PROCS) $(FLOW_COMMON)
+$(eval $(call content_stamp,route,flow/route.tcl $(CLOCK_PROCS) $(FLOW_COMMON)))
+$(ROUTE_ODB): $(CTS_ODB) $(STAMPS)/route.sha
 	$(OPENROAD) -log $(LOGS)/route.log flow/route.tcl
 
-$(FLOW_BUILD)/6_final.spef: $(FINAL_ODB) flow/final.tcl $(CLOCK_PROCS) $(FLOW_COMMON)
+# timing repair on the routed block with extracted parasitics
+$(eval $(call content_stamp,eco,flow/eco.tcl $(CLOCK_PROCS) $(FLOW_COMMON)))
+$(FINAL_ODB): $(ROUTE_ODB) $(STAMPS)/eco.sha
+	$(OPENROAD) -log $(LOGS)/eco.log flow/eco.tcl
+
+$(eval $(call content_stamp,final,flow/final.tcl $(CLOCK_PROCS) $(FLOW_COMMON)))
+$(FLOW_BUILD)/6_final.spef: $(FINAL_ODB) $(STAMPS)/final.sha
 	$(OPENROAD) -log $(LOGS)/final.log flow/final.tcl
 
 # The platform's technology file names its LEF relative to the DEF's folder, so a
@@ -91,10 +125,12 @@ $(FLOW_BUILD)/6_final.spef: $(FINAL_ODB) flow/final.tcl $(CLOCK_PROCS) $(FLOW_CO
 $(FLOW_BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(KIT_LEFS),<lef-files>$(lef)</lef-files>)|' $< > $@
 
-$(FINAL_GDS): $(FINAL_ODB) flow/gds.py $(FLOW_BUILD)/klayout.lyt
+$(eval $(call content_stamp,gds,flow/gds.py))
+$(FINAL_GDS): $(FINAL_ODB) $(STAMPS)/gds.sha $(FLOW_BUILD)/klayout.lyt
 	klayout -zz -r flow/gds.py -rd tech=$(FLOW_BUILD)/klayout.lyt -rd design=$(FLOW_BUILD)/6_final.def \
 	    -rd streams="$(KIT_STREAMS)" -rd allow_empty='fakeregfile_.*' -rd output=$@ > $(LOGS)/gds.log 2>&1 \
 	    || { cat $(LOGS)/gds.log; exit 1; }
 
-$(FLOW_BUILD)/final.png: $(FINAL_GDS) flow/layout_image.py
+$(eval $(call content_stamp,final_image,flow/layout_image.py))
+$(FLOW_BUILD)/final.png: $(FINAL_GDS) $(STAMPS)/final_image.sha
 	klayout -zz -r flow/layout_image.py -rd layout=$< -rd layers=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd image=$@

@@ -14,16 +14,19 @@ global_route -congestion_iterations 30 -verbose \
 estimate_parasitics -global_routing
 protect_lane_paths
 global_route -start_incremental
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -repair_tns 100 -setup_margin 5
 # The platform bars the HB delay cells with the other xp sizes. Hold repair may use
 # them, because a 50 ps hold miss would otherwise take three or four buffers.
 unset_dont_use [get_lib_cells {*/HB?xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 8 -max_buffer_percent 40
+repair_timing -hold -hold_margin 15 -max_buffer_percent 40
 set_dont_use [get_lib_cells {*/HB?xp67_ASAP7_75t_*}]
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/route_congestion_repair.rpt
 check_placement -verbose
-global_connect
+connect_supplies
 
 estimate_parasitics -global_routing
 report_worst_slack -max
@@ -41,9 +44,10 @@ if {[check_antennas -report_file $build_dir/route_antennas.rpt]} { error "antenn
 write_def $build_dir/5_route.def
 
 # fill
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Rows of SLVT cells need fill of their own flavour, or the filler stops (DPL-0050).
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
-global_connect
+connect_supplies
+check_supplies
 
-save_stage 6_final.odb
-write_def $build_dir/6_final.def
+save_stage 5_route.odb

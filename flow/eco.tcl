@@ -1,0 +1,68 @@
+source flow/setup.tcl
+source flow/clock.tcl
+read_views {slow fast}
+set ::clock_tree_built 1
+load_stage 5_route.odb func
+
+# extracted parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_route.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/5_route.spef
+}
+protect_lane_paths
+puts "before the eco"
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+
+# repair on the routed block
+set block [ord::get_db_block]
+remove_fillers
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -repair_tns 100 -setup_margin 3 -skip_pin_swap
+unset_dont_use [get_lib_cells {*/HB?xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin 4 -max_buffer_percent 5
+set_dont_use [get_lib_cells {*/HB?xp67_ASAP7_75t_*}]
+detailed_placement
+
+# The router keeps the old wires of a net whose pins were added, resized or moved,
+# so those nets lose their wiring and are routed again. Locking the other cells in
+# legalisation left a resized cell on top of a locked one, so every cell may move.
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "eco: [dict size $touched] nets routed again"
+global_route -end_incremental
+check_placement -verbose
+connect_supplies
+
+# detailed route of the changed nets
+detailed_route -output_drc $build_dir/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+if {[check_antennas -report_file $build_dir/eco_antennas.rpt]} { error "antenna violations after the eco" }
+
+# fill
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+check_placement -verbose
+connect_supplies
+check_supplies
+
+save_stage 6_final.odb
+write_def $build_dir/6_final.def
