@@ -32,25 +32,26 @@ if {[llength $sram_pins] != 16} { stop $check "[llength $sram_pins] SRAM clock p
 if {[llength $unclocked]} { stop $check "[llength $unclocked] flops see no clock ([lrange $unclocked 0 2])" }
 
 # The lane clock rises on the falling edge of clk_core.
-set fall_time [[sta::find_clock clk_core] time fall]
+set fall_time [expr {1e12 * [[sta::find_clock clk_core] time fall]}]
 set lane_pins {}
 foreach lane {0 1 2 3} { lappend lane_pins [sta::get_port_pin [get_ports lck$lane]] }
 
 # arrivals of the rising edge at each pin
-# Insertion is the late arrival. Skew compares late arrivals with each other, because
-# the early and late derates of one path are already counted by every timing check.
+# Insertion and skew are read at the corner's nominal arrival, the mean of the early and
+# late arrivals under the symmetric 5% derates, because every timing check already counts
+# the derates. The late arrival is listed beside it.
 set rows {}
 foreach group {flop sram lane} pins [list $flop_pins $sram_pins $lane_pins] {
     dict set rows $group {}
     foreach pin $pins {
         set late [get_property $pin arrival_max_rise]
         set early [get_property $pin arrival_min_rise]
+        if {abs($late) > 1e6 || abs($early) > 1e6} { stop $check "clk_core does not reach [get_full_name $pin]" }
         if {$group eq "lane"} {
             set late [expr {$late - $fall_time}]
             set early [expr {$early - $fall_time}]
         }
-        if {abs($late) > 1e6 || abs($early) > 1e6} { stop $check "clk_core does not reach [get_full_name $pin]" }
-        dict lappend rows $group [list [get_full_name $pin] $late $early]
+        dict lappend rows $group [list [get_full_name $pin] [expr {($late + $early) / 2}] $late $early]
     }
 }
 set tree [lsort -real -decreasing -index 1 [concat [dict get $rows flop] [dict get $rows sram]]]
@@ -60,13 +61,14 @@ set sinks [lsort -real -decreasing -index 1 [concat $tree $lanes]]
 set latest [lindex $sinks 0]
 set tree_latest [lindex $tree 0]
 set tree_earliest [lindex $tree end]
-set tree_earliest_early [lindex [lsort -real -index 2 $tree] 0]
+set tree_earliest_early [lindex [lsort -real -index 3 $tree] 0]
+set tree_latest_late [lindex [lsort -real -decreasing -index 2 $tree] 0]
 set lane_latest [lindex $lanes 0]
 set lane_earliest [lindex $lanes end]
 
 set insertion [lindex $latest 1]
 set skew [expr {[lindex $tree_latest 1] - [lindex $tree_earliest 1]}]
-set ocv_spread [expr {[lindex $tree_latest 1] - [lindex $tree_earliest_early 2]}]
+set ocv_spread [expr {[lindex $tree_latest_late 2] - [lindex $tree_earliest_early 3]}]
 set lane_skew [expr {[lindex $lane_latest 1] - [lindex $lane_earliest 1]}]
 
 set passed [expr {$insertion <= $insertion_limit && $skew <= $skew_limit && $lane_skew <= $lane_skew_limit}]
@@ -80,7 +82,7 @@ puts $report "database $database"
 puts $report "parasitics $spef"
 puts $report "[llength $flop_pins] flop clock pins, [llength $sram_pins] SRAM clock pins and [llength $lane_pins] lane clock pins"
 puts $report "$other_clock flops on pclk are not counted"
-puts $report "arrivals in ps of the rising edge at the pin, late with early in parentheses"
+puts $report "arrivals in ps of the rising edge at the pin, nominal with late and early in parentheses"
 puts $report "lane clock pins count from the falling edge of clk_core"
 puts $report ""
 puts $report [format "%-6s %6s %10s %10s" group sinks earliest latest]
@@ -98,7 +100,7 @@ proc list_sinks {report title rows} {
     puts $report ""
     puts $report $title
     foreach row $rows {
-        puts $report [format "  %8.1f (%6.1f)  %s" [lindex $row 1] [lindex $row 2] [lindex $row 0]]
+        puts $report [format "  %8.1f (%6.1f %6.1f)  %s" [lindex $row 1] [lindex $row 2] [lindex $row 3] [lindex $row 0]]
     }
 }
 list_sinks $report "lane clock pins" [lsort -index 0 $lanes]

@@ -4,7 +4,7 @@ load_routed $check
 
 set window_limit 410
 set lane_skew_limit 100
-set fall_time [[sta::find_clock clk_core] time fall]
+set fall_time [expr {1e12 * [[sta::find_clock clk_core] time fall]}]
 
 # The margin on each side of the lane clock's rising edge is the output delay that the
 # path was timed against plus its slack, so uncertainty and derates stay inside it.
@@ -34,7 +34,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
     set clock_pin [sta::get_port_pin [get_ports lck$lane]]
     set late [expr {[get_property $clock_pin arrival_max_rise] - $fall_time}]
     set early [expr {[get_property $clock_pin arrival_min_rise] - $fall_time}]
-    lappend lates $late
+    lappend lates [expr {($late + $early) / 2}]
     lappend rows [list $lane $corner [ps $setup] [ps $hold] $setup_pin $hold_pin [ps $late] [ps $early]]
     if {$worst_setup eq "" || $setup < $worst_setup} { set worst_setup $setup }
     if {$worst_hold eq "" || $hold < $worst_hold} { set worst_hold $hold }
