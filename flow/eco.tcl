@@ -20,41 +20,32 @@ report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 
 # repair on the routed block
-set block [ord::get_db_block]
 remove_fillers
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -setup_margin 3 -skip_pin_swap
 unset_dont_use [get_lib_cells {*/HB?xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 4 -max_buffer_percent 5
 set_dont_use [get_lib_cells {*/HB?xp67_ASAP7_75t_*}]
 detailed_placement
-
-# The router keeps the old wires of a net whose pins were added, resized or moved,
-# so those nets lose their wiring and are routed again. Locking the other cells in
-# legalisation left a resized cell on top of a locked one, so every cell may move.
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
-    }
-}
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-puts "eco: [dict size $touched] nets routed again"
-global_route -end_incremental
 check_placement -verbose
 connect_supplies
 
-# detailed route of the changed nets
+# routing again
+# Detailed routing on top of the old wires lost the connectivity of thousands of
+# untouched nets and then stopped, so every signal wire is taken up and the block is
+# routed again from new global routes on the repaired placement.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_iterations 30 -verbose -congestion_report_file $build_dir/eco_congestion.rpt
+estimate_parasitics -global_routing
+puts "after the eco, on global routes"
+report_worst_slack -max
+report_worst_slack -min
+if {[check_antennas]} { repair_antennas -iterations 3 }
+
+# detailed route
 detailed_route -output_drc $build_dir/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
 if {[check_antennas -report_file $build_dir/eco_antennas.rpt]} { error "antenna violations after the eco" }
 

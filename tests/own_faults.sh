@@ -50,7 +50,7 @@ expect_failure() {
 
 # doctor NAME TCL: a copy of the routed database changed by TCL. The parasitics are
 # copied after it, so they are not older than the database, and nets that TCL adds
-# have none.
+# have none. The flow's do-not-touch marks are lifted first, or the edits stop.
 doctor() {
   local name=$1 script=$2
   cat >"$work/$name.tcl" <<EOF
@@ -58,6 +58,8 @@ source flow/setup.tcl
 read_views slow
 read_db $database
 set block [ord::get_db_block]
+foreach inst [\$block getInsts] { \$inst setDoNotTouch 0 }
+foreach net [\$block getNets] { \$net setDoNotTouch 0 }
 $script
 write_db $work/$name.odb
 EOF
