@@ -24,7 +24,7 @@ remove_fillers
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -setup_margin 3 -skip_pin_swap
 unset_dont_use [get_lib_cells {*/HB?xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 4 -max_buffer_percent 5
+repair_timing -hold -hold_margin 15 -max_buffer_percent 5
 set_dont_use [get_lib_cells {*/HB?xp67_ASAP7_75t_*}]
 detailed_placement
 check_placement -verbose
