@@ -297,26 +297,34 @@ proc centre_lane_windows_tune {corner pairs} {
 # data branch needs less delay in the lane clock branch to centre the window, which
 # keeps the lane clock pins inside the insertion limit.
 proc speed_up_lane_outputs {} {
-    set block [design_block]
     set count 0
-    foreach bterm [$block getBTerms] {
+    foreach link [lane_output_chain] {
+        set inst [lindex $link 0]
+        if {[regsub {_ASAP7_75t_L$} [[$inst getMaster] getName] {_ASAP7_75t_SL} faster]} {
+            replace_cell [$inst getName] $faster
+            incr count
+        }
+    }
+    puts "lane outputs: $count cells moved to SLVT"
+}
+
+# cells from each lane pin back to its register, each with the net that it drives
+proc lane_output_chain {} {
+    set chain {}
+    foreach bterm [[design_block] getBTerms] {
         if {![regexp {^lane\d_(data|valid)} [$bterm getName]]} continue
         set net [$bterm getNet]
         while {$net ne "NULL"} {
             set driver [$net getFirstOutput]
             if {$driver eq "NULL"} break
             set inst [$driver getInst]
-            set master [[$inst getMaster] getName]
-            if {[regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} faster]} {
-                replace_cell [$inst getName] $faster
-                incr count
-            }
+            lappend chain [list $inst $net]
             if {[is_flop $inst]} break
             set input [$inst findITerm A]
             set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
         }
     }
-    puts "lane outputs: $count cells moved to SLVT"
+    return $chain
 }
 
 # lane scan neighbours
@@ -325,18 +333,10 @@ proc speed_up_lane_outputs {} {
 # load (RSZ-3009), so every load off the port path moves behind a delay cell of its own.
 # The cell's output net is then free for hold repair.
 proc split_lane_scan_loads {cell} {
-    set block [design_block]
     set port_path {}
-    foreach bterm [$block getBTerms] {
-        if {![regexp {^lane\d_(data|valid)} [$bterm getName]]} continue
-        set net [$bterm getNet]
-        while {$net ne "NULL"} {
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL" || [is_flop [$driver getInst]]} break
-            dict set port_path [[$driver getInst] getName] 1
-            set input [[$driver getInst] findITerm A]
-            set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
-        }
+    foreach link [lane_output_chain] {
+        set inst [lindex $link 0]
+        if {![is_flop $inst]} { dict set port_path [$inst getName] 1 }
     }
     set count 0
     for {set lane 0} {$lane < 4} {incr lane} {
@@ -372,26 +372,13 @@ proc split_lane_scan_loads {cell} {
 # which may need a hold buffer, and the resizer cannot buffer the net of a held driver.
 proc protect_lane_paths {} {
     set_false_path -to [get_ports {lane*_data[*] lane*_valid}]
-    set block [design_block]
     set count 0
-    foreach bterm [$block getBTerms] {
-        if {![regexp {^lane\d_(data|valid)} [$bterm getName]]} continue
-        set net [$bterm getNet]
-        while {$net ne "NULL"} {
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL"} break
-            set inst [$driver getInst]
-            if {[is_flop $inst]} {
-                $inst setDoNotTouch 0
-                $net setDoNotTouch 0
-                break
-            }
-            $inst setDoNotTouch 1
-            $net setDoNotTouch 1
-            incr count
-            set input [$inst findITerm A]
-            set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
-        }
+    foreach link [lane_output_chain] {
+        lassign $link inst net
+        set held [expr {![is_flop $inst]}]
+        $inst setDoNotTouch $held
+        $net setDoNotTouch $held
+        incr count $held
     }
     puts "lane paths: $count cells kept as they are"
 }
