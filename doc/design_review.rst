@@ -73,7 +73,9 @@ test or run at the last landing.
        a delay cell centres each lane clock in its window. Row 15 revises the
        insertion plan.
      - clock tree script, lane table
-     - open: the clock tree is being built; lane table not yet run
+     - pass: lane clock pins 307.8 to 311.8 ps, lane registers 204.2 to
+       210.9 ps, every lane at least 418.3 ps setup and 421.8 ps hold at its
+       pins at SS and FF (run signoff-1, lane table)
    * - 6
      - ``scan_en`` held in both modes left its tree untimed, and the sign-off
        refuses an inserted enable that keeps one value in every mode.
@@ -83,7 +85,10 @@ test or run at the last landing.
        crossing.
      - ``signoff run --early`` and the full run in both modes, scan shift
        simulation
-     - early check passes in both modes; full run and scan shift simulation on the final netlist not yet run
+     - pass: the full run times ``scan_en`` in shift (setup +1259.5 ps); the
+       scan shift simulation on the routed netlist returns every chain's
+       pattern (run signoff-1). Hold in both modes misses by 10.9 ps at FF
+       on scan inputs, listed as open
    * - 7
      - The grid over the SRAM row was sized for 2 mW per macro, while the
        kit's Liberty charges about 5.9 mW, and adding 2 mW to the Liberty
@@ -93,7 +98,8 @@ test or run at the last landing.
        already exceeds the 2 mW of the requirements, and nothing is added.
      - sign-off ``ir`` check at the bump sites, run record with the macro
        power used
-     - open: no ``ir`` run yet
+     - pass: 2.83% (19.8 mV) at an SRAM, from the bump sites, with the SRAM
+       power that the Liberty gives (run signoff-1)
    * - 8
      - The locked ceiling of 98,000 cells lets a synthesis far above the
        planned 49,000 pass.
@@ -102,7 +108,8 @@ test or run at the last landing.
        settings alone move the count by about half. The size is held by
        ``HDR_QUEUE_DEPTH`` and the placed count is reported against 49,000.
      - run record of the first synthesis and placement
-     - 41,398 placed instances at depth 24 (run place-2)
+     - 41,398 placed instances at depth 24 (run place-2); 50,966 routed, 104%
+       of the estimate (run signoff-1)
    * - 9
      - Skew and insertion delay are not locked as goals on the command's clock
        figures.
@@ -111,7 +118,9 @@ test or run at the last landing.
        insertion limit also covers SRAM clock pins and lane clock pins, so the
        clock tree script measures every sink.
      - clock tree script, seen to fail once on a bad input
-     - script written and seen to fail on a bad input; not yet run on a built tree
+     - insertion 327.5 ps passes; skew 123.2 ps at SS misses 80 ps and is
+       listed (run signoff-1). The script fails on a bad database
+       (``make own-checks-faults``, run route-1)
    * - 10
      - The plan stated that the locked limits name the SRAM macro, and they do
        not.
@@ -150,7 +159,9 @@ test or run at the last landing.
        domain. Its output drives the synchronous resets and the ready gates
        and is timed as an ordinary path.
      - ``core_reset`` and ``apb_reset`` runs, sign-off timing in ``func``
-     - pass (``core_reset``, ``apb_reset``: the four lane valids agree every cycle); timing of the reset paths not yet run after the tree
+     - pass (``core_reset``, ``apb_reset``: the four lane valids agree every
+       cycle); the reset paths meet setup in the full run at SS (run
+       signoff-1)
    * - 14
      - Under sustained host reads and writes, H3 with a DRS header and an NDR
        always outscores H1, so a D2H request with credit waits for as long as
@@ -171,4 +182,7 @@ test or run at the last landing.
        clock pins within 80 ps of them, and the lane clock pins are held to
        their own insertion and lane-to-lane limits.
      - clock tree script, lane table
-     - open: the clock tree is being built
+     - partly: lane registers at 204.2 to 210.9 ps and lane clock pins at
+       311.8 ps or less meet the plan, but other flops reach 327.5 ps, so the
+       skew over flops and SRAM pins is 123.2 ps against 80 (run signoff-1,
+       listed as open)

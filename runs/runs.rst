@@ -53,3 +53,75 @@ the figure.
      - \-
      - \-
      - \-
+   * - `cts-3 <cts-3.rst>`_
+     - clock tree and shift hold (depth 24)
+     - +12.0
+     - 0
+     - -3.2 (5,801 hold buffers, 1,103 more in shift)
+     - \-
+     - \-
+     - 50,511
+     - 60%
+   * - `route-1 <route-1.rst>`_
+     - GDS and full sign-off of cts-3
+     - -17.6 (sign-off)
+     - -107.6 (flow)
+     - -19.2 at the lane pins (sign-off)
+     - 0
+     - 0
+     - 55,890
+     - 63.6%
+   * - `cts-4 <cts-4.rst>`_
+     - clock tree (every tap balanced)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - `cts-5 <cts-5.rst>`_
+     - clock tree and shift hold
+     - +11.9
+     - 0
+     - -2.8 (6,194 hold buffers, 2,728 more in shift)
+     - \-
+     - \-
+     - \-
+     - 60%
+   * - `cts-6 <cts-6.rst>`_
+     - clock tree, stopped at the tap balance (register taps split)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - `route-2 <route-2.rst>`_
+     - routing and ECO stage of cts-5 (6 threads)
+     - +17.1 (flow)
+     - 0
+     - -10.9 at FF (flow)
+     - 0
+     - 0
+     - 53,829
+     - 62.5%
+   * - `signoff-1 <signoff-1.rst>`_
+     - ``make signoff`` from a clean checkout: GDS, sign-off in both modes, own checks
+     - +8.3 (sign-off)
+     - 0
+     - -10.9 at FF, 6 endpoints (sign-off)
+     - 0
+     - 0
+     - 50,958 cells and 8 macros
+     - 62.5%
+   * - `route-3 <route-3.rst>`_
+     - ECO stage of route-2 again, 15 ps hold margin
+     - +26.4 (flow)
+     - 0
+     - +5.1 at FF (flow)
+     - 0
+     - 0
+     - 54,147
+     - 62.7%
