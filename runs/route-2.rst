@@ -27,19 +27,19 @@ The ECO stage now takes up every signal wire after the repair and routes the
 block again from new global routes, which cost 42 minutes of detailed
 routing and ended clean. On the flow's extraction afterwards:
 
-==============================  ==================  ==================
-Figure (SS unless named)        routed (before ECO)  after ECO
-==============================  ==================  ==================
-setup, worst                    -0.5 ps              +17.1 ps
-hold, worst (FF)                -5.1 ps              -10.9 ps
-lane registers                  \-                   204.2 to 210.9 ps
-other flops                     \-                   249.2 to 327.5 ps
-SRAM clock pins                 \-                   252.3 to 261.0 ps
-lane clock pins                 \-                   306.9 to 311.1 ps
-skew, flops and SRAM pins       \-                   123.2 ps
-instances without fill          \-                   53,829
-utilisation                     \-                   62.5%
-==============================  ==================  ==================
+==============================  ====================  ==================
+Figure (SS unless named)        routed (before ECO)   after ECO
+==============================  ====================  ==================
+setup, worst                    -0.5 ps               +17.1 ps
+hold, worst (FF)                -5.1 ps               -10.9 ps
+lane registers                  \-                    204.2 to 210.9 ps
+other flops                     \-                    249.2 to 327.5 ps
+SRAM clock pins                 \-                    252.3 to 261.0 ps
+lane clock pins                 \-                    306.9 to 311.1 ps
+skew, flops and SRAM pins       \-                    123.2 ps
+instances without fill          \-                    53,829
+utilisation                     \-                    62.5%
+==============================  ====================  ==================
 
 Every lane window stayed inside its limits at both corners (D from -4.7 to
 20.2 ps). The new routing undid part of the hold repair, which had been made

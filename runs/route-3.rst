@@ -21,3 +21,31 @@ instances without fill          53,829               54,147
 Every lane window stayed inside its limits (D from -4.9 to 18.5 ps). The
 margin is kept in the ECO stage. The skew over flops and SRAM pins is still
 over its limit, since the stage does not touch the tree.
+
+The block was then streamed and taken through the whole sign-off command (4
+cores, 31 minutes) from a checkout of the present flow whose `build/flow`
+pointed at this build. Hold now passes at every corner and in both modes,
+and the command asked for the hold row of the pending list to be removed::
+
+    fail pending/hold/*/FF: nothing fails under the pending row yamuna_txll:slack:hold/*/FF: remove the row
+    fail port_skew/func/SS/clk_core: 0.050478 ns (at most 0.04705), line_data[368]$_DFF_P_/CLK at 0.3183, mean 0.2678; 4 of 752 port registers over
+    fail slew/func/SS: 5 pins over; worst flit[141]$_SDFF_PP0_/D 0.3293 ns (at most 0.32), _55120_/Y 0.3238 ns (at most 0.32)
+    SIGNOFF FAIL yamuna_txll (not signed off): 25 passed; failed: slack, clocks, record; open: electrical
+
+==========================  ==================  ==================
+Sign-off figure             signoff-1 (4 ps)     route-3 (15 ps)
+==========================  ==================  ==================
+setup slack, SS             +8.3 ps              +6.5 ps
+hold slack, worst           -10.9 ps (FF)        +3.2 ps
+port skew, SS               59.9 ps (113 over)   50.5 ps (4 over)
+clock slew, worst           73.0 ps (TT)         42.5 ps
+slew misses                 13 at SS, 11 at FF   5 at SS
+IR drop                     2.83%                2.82%
+power at TT                 75.0 mW              75.0 mW
+DRC violations              0                    0
+==========================  ==================  ==================
+
+The record check failed only because that checkout had no row yet; against
+the row written from signoff-1 every recorded figure lies within 2% (hold
+differs by 14.1 ps, 1.5% of the period). This run was not a clean checkout,
+so it stands beside signoff-1 rather than in its place.

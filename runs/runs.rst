@@ -117,10 +117,10 @@ the figure.
      - 50,958 cells and 8 macros
      - 62.5%
    * - `route-3 <route-3.rst>`_
-     - ECO stage of route-2 again, 15 ps hold margin
-     - +26.4 (flow)
+     - ECO stage of route-2 again, 15 ps hold margin, then GDS and sign-off
+     - +6.5 (sign-off)
      - 0
-     - +5.1 at FF (flow)
+     - +3.2 (sign-off)
      - 0
      - 0
      - 54,147

@@ -21,12 +21,17 @@ unless another run is named. Since that run the ECO stage's hold margin has
 been raised from 4 to 15 ps (run route-3). That is the only change to what
 the flow does (the clock procedures were also restructured, with the same
 counts on the placed database), so `make signoff` at the present commit
-differs from signoff-1 from the ECO stage on.
+differs from signoff-1 from the ECO stage on. The same routed block with the
+new margin went through the whole sign-off command in run route-3 (not from a
+clean checkout): hold passes at every corner (+3.2 ps), setup +6.5 ps, and
+two of the command's misses remain, port registers up to 50.5 ps from the
+mean (4 of 752) and 5 nets over the slew limit at SS, beside the own checks'
+skew and utilisation misses.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Clock, SS with 5% OCV, 28/8 ps uncertainty | 941 ps | setup +8.3 ps at SS (sign-off, extracted) | signoff-1 (commit 1993012) |
-| Hold, SS and FF, both modes | no violation | -10.9 ps at FF on 6 scan inputs; +11.8 ps at SS | signoff-1 |
+| Hold, SS and FF, both modes | no violation | -10.9 ps at FF on 6 scan inputs; +3.2 ps with the present ECO margin | signoff-1; route-3 (sign-off command, not a clean checkout) |
 | Throughput, sustained workload | 1000 flits per 1000 cycles | 1000 | bench `workload` (signoff-1) |
 | DRS-only stream | at least 800 lines per 1000 cycles | 834 | bench `drs_stream` (signoff-1) |
 | Header latency (data headers included) | at most 7 cycles | 4, data headers 6 | bench `latency`, `model_cases` |
@@ -130,20 +135,19 @@ Every miss stands in `signoff/pending` with its figure, under the sign-off
 command's keys where it judges the item and under plain keys for the own
 checks.
 
-- Hold at FF: -10.9 ps on 6 scan inputs after the ECO stage routed the block
-  again (run signoff-1). Its hold repair had 4 ps of margin on the old
-  wires. With 15 ps the same block read hold +5.1 ps at the flow's
-  extraction (run route-3), which has not yet been through the sign-off
-  command.
+- Hold: run signoff-1 missed by 10.9 ps at FF on 6 scan inputs, because the
+  ECO stage repaired hold with 4 ps of margin and then routed the block
+  again. With 15 ps the same block passes hold in the sign-off command
+  (run route-3), but no clean `make signoff` has yet been run with it.
 - Clock skew: the ungated register tree puts its far leaves at 327.5 ps while
   the lane registers come at 204.2 ps, so the skew over flops and SRAM pins
-  is 123.2 ps against 80, the port registers reach 59.9 ps from the mean
-  (47.05 allowed) and three leaf clock pins see 73 ps of slew at TT
-  (60 allowed). Splitting that tree over eight taps on the present trunks
+  is 123.2 ps against 80 (114.4 ps in route-3), the port registers reach
+  59.9 ps from the mean (50.5 ps in route-3, 47.05 allowed) and, in
+  signoff-1, three leaf clock pins saw 73 ps of slew at TT (60 allowed). Splitting that tree over eight taps on the present trunks
   made the far taps later still (run cts-6); the far taps need a trunk of
   their own.
 - 13 nets over the 320 ps slew limit at SS after the ECO stage's new
-  routing.
+  routing in signoff-1, 5 in route-3 (329.3 ps worst).
 - Utilisation is 62.1% routed against 53%; the outline above is the fix.
 - The tree and the repairs add 10,824 hold buffers, a fifth of the cells.
   Scan chains stitched by location cross the clock groups, and the groups'
