@@ -87,8 +87,9 @@ test or run at the last landing.
        simulation
      - pass: the full run times ``scan_en`` in shift (setup +1259.5 ps); the
        scan shift simulation on the routed netlist returns every chain's
-       pattern (run signoff-1). Hold in both modes misses by 10.9 ps at FF
-       on scan inputs, listed as open
+       pattern (run signoff-1). Hold in both modes missed by 10.9 ps at FF
+       on scan inputs in signoff-1 and passes with the present ECO margin
+       (run route-3)
    * - 7
      - The grid over the SRAM row was sized for 2 mW per macro, while the
        kit's Liberty charges about 5.9 mW, and adding 2 mW to the Liberty
