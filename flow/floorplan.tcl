@@ -6,40 +6,30 @@ link_design $top
 set_cell_rules
 
 # scan flops
-# The swap comes first so that the outline is sized for the scan twins.
 puts "scan flops: [swap_scan_flops]"
 
 # outline
+# The die and core are fixed at RTL freeze (specification, section Floorplan): 44 steps
+# of 2.16 um high, 2.2:1, sized at 53% of the routed cell and macro area.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
-set macro_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master getName] eq $macro_master} {
-        set macro_area [expr {$macro_area + $area}]
         lappend macros $inst
     } else {
-        set cell_area [expr {$cell_area + $area}]
+        set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     }
 }
 if {[llength $macros] != 8} { error "expected 8 $macro_master macros, found [llength $macros]" }
 
-set utilisation 0.53
-set aspect_ratio 2.2
-set core_area [expr {($cell_area + $macro_area) / $utilisation}]
-
-# Height in steps of 2.16 um (8 rows, 45 M4 tracks) keeps macros on rows and tracks,
-# and 2.2 times such a height is a whole number of sites and M5 tracks.
 set row_step 2.16
-set core_height [expr {$row_step * round(sqrt($core_area / $aspect_ratio) / $row_step)}]
-set core_width [expr {$aspect_ratio * $core_height}]
-
-# The margins keep the die at the same aspect ratio as the core.
+set core_height [expr {44 * $row_step}]
+set core_width [expr {2.2 * $core_height}]
 set margin_y 1.08
-set margin_x [expr {$aspect_ratio * $margin_y}]
+set margin_x [expr {2.2 * $margin_y}]
 set core_llx $margin_x
 set core_lly $margin_y
 set core_urx [expr {$core_llx + $core_width}]
@@ -47,11 +37,12 @@ set core_ury [expr {$core_lly + $core_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 
-puts [format "cell area %.1f um2, macro area %.1f um2" $cell_area $macro_area]
-puts [format "core %.3f x %.3f um (%.1f um2), utilisation %.1f%%, aspect %.3f" \
-    $core_width $core_height [expr {$core_width * $core_height}] \
-    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] [expr {$core_width / $core_height}]]
-puts [format "die %.3f x %.3f um, aspect %.3f" $die_width $die_height [expr {$die_width / $die_height}]]
+set macro_master_cell [[lindex $macros 0] getMaster]
+set macro_area [expr {8.0 * [$macro_master_cell getWidth] * [$macro_master_cell getHeight] / $dbu / $dbu}]
+puts [format "core %.3f x %.3f um, die %.3f x %.3f um (%.1f um2)" $core_width $core_height $die_width $die_height \
+    [expr {$die_width * $die_height}]]
+puts [format "synthesised cells %.1f um2 and macros %.1f um2, %.1f%% of the core" $cell_area $macro_area \
+    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \

@@ -74,10 +74,9 @@ foreach name {die core} box [list $die $core] {
     result [expr {abs($aspect - $aspect_limit) <= 0.01 * $aspect_limit}] [format "%s aspect ratio: %.3f, %.1f:1 within 1%%" $name $aspect $aspect_limit]
 }
 
-# instance count against the estimate
-# The count is an estimate that synthesis settings alone move by about half, so the
-# placed count must lie within half of it either way, and the header queue depth,
-# which moves the area most, within the range that the specification accepts. The
+# instance count against the planned size
+# At HDR_QUEUE_DEPTH 24, the largest that the specification accepts, placement gave
+# 41,398 instances before the tree. The placed count must lie within 10% of it, and the
 # database must hold as many request queue entries as the RTL sets, or it is stale.
 set handle [open $rtl]
 set source [read $handle]
@@ -90,11 +89,27 @@ foreach inst [$block getInsts] {
     if {[regexp {^u_req_queue\.g_entry\\?\[(\d+)\\?\]} [$inst getName] -> entry]} { dict set entries $entry 1 }
 }
 result [expr {[dict size $entries] == $depth}] "request queue entries: [dict size $entries] in the database, HDR_QUEUE_DEPTH $depth in the RTL"
-set estimate 49000
-set instances [expr {$cells + $macros}]
-set ratio [expr {double($instances) / $estimate}]
-result [expr {$depth >= 8 && $depth <= 24 && $ratio >= 0.5 && $ratio <= 1.5}] \
-    [format "instances: %d with HDR_QUEUE_DEPTH %d, %.0f%% of the %d estimated, 50%% to 150%% with a depth of 8 to 24" $instances $depth [expr {100 * $ratio}] $estimate]
+
+# clock-tree and hold buffers, counted apart
+set tree 0
+set hold 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^(clkbuf_|clkload|clock_|lane_scan_split_)} $name]} { incr tree }
+    if {[string match hold* $name]} { incr hold }
+}
+result 1 [format "clock-tree cells: %d, hold buffers: %d (%.1f%% of %d cells)" $tree $hold [expr {100.0 * $hold / $cells}] $cells]
+
+set placed_database [expr {[info exists ::env(OWN_PLACED_DB)] ? $::env(OWN_PLACED_DB) : "$build_dir/3_place.odb"}]
+if {![file exists $placed_database]} { stop $check "$placed_database does not exist" }
+set placed_db [odb::dbDatabase_create]
+odb::read_db $placed_db $placed_database
+# taps and macros included, as in the placement report
+set placed [llength [[[$placed_db getChip] getBlock] getInsts]]
+set planned 41398
+set ratio [expr {double($placed) / $planned}]
+result [expr {$depth == 24 && $ratio >= 0.9 && $ratio <= 1.1}] \
+    [format "placed instances before the tree: %d with HDR_QUEUE_DEPTH %d, %.1f%% of the planned %d, 90%% to 110%% at depth 24" $placed $depth [expr {100 * $ratio}] $planned]
 
 set handle [open $own_dir/design.txt w]
 puts $handle "cells and outline of $database, HDR_QUEUE_DEPTH from $rtl"

@@ -23,11 +23,12 @@ proc microns {value} {
 }
 
 # outline
-# Utilisation counts cells, taps and macros over the core. The outline is sized at 53%
-# from the synthesised netlist with its scan flops, and placement repair may add up to
-# five points; 50% to 58% passes.
+# The die is fixed at 213.84 x 97.2 um, sized at 53% of the routed cell and macro area,
+# so the placed design, before the tree and hold repair, uses 53% or less of the core.
 set die [$block getDieArea]
 set core [$block getCoreArea]
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
 set core_width [microns [$core dx]]
 set core_height [microns [$core dy]]
 set die_aspect [expr {double([$die dx]) / [$die dy]}]
@@ -40,7 +41,11 @@ foreach inst [$block getInsts] {
     if {[$master getName] eq $macro_master} { lappend macros $inst }
 }
 set utilisation [expr {100 * $used / ($core_width * $core_height)}]
-check {$utilisation >= 50 && $utilisation <= 58} [format "utilisation %.1f%% (53%%, 50 to 58)" $utilisation]
+check {abs($die_width - 213.84) < 0.001 && abs($die_height - 97.2) < 0.001} \
+    [format "die %.3f x %.3f um (213.84 x 97.2)" $die_width $die_height]
+check {abs($core_width - 209.088) < 0.001 && abs($core_height - 95.04) < 0.001} \
+    [format "core %.3f x %.3f um (209.088 x 95.04)" $core_width $core_height]
+check {$utilisation >= 40 && $utilisation <= 53} [format "utilisation %.1f%% (40 to 53 before the tree)" $utilisation]
 check {abs($die_aspect - 2.2) <= 0.022} [format "die aspect %.3f (2.2 within 1%%)" $die_aspect]
 check {abs($core_aspect - 2.2) <= 0.022} [format "core aspect %.3f (2.2 within 1%%)" $core_aspect]
 
