@@ -3,8 +3,10 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each worked concrete cases through it and reported
-only faults that a failing case shows. Rows 1 to 10 come from the first review
-and rows 11 to 15 from a second review of the revised plan. The specification
+only faults that a failing case shows. Rows 1 to 10 come from the first review,
+rows 11 to 15 from a second review of the revised plan, and rows 16 to 23
+from a review of the spoke distribution in the clock tree plan, made before
+its first run by a reviewer who had no part in it. The specification
 carries every fix listed, and the result column gives the state of each
 test or run at the last landing.
 
@@ -187,3 +189,83 @@ test or run at the last landing.
        311.8 ps or less meet the plan, but other flops reach 327.5 ps, so the
        skew over flops and SRAM pins is 123.2 ps against 80 (run signoff-1,
        listed as open)
+   * - 16
+     - Each clock gate tap sits on an ordinary spoke, and balancing can only
+       add delay. The stage-half gates 200 um out reach their taps at 153 to
+       159 ps at SS, and route-3 measured 164 to 223 ps from a gate tap to
+       its registers, so those registers land at 305 to 335 ps and every
+       other tap is raised to match.
+     - serious
+     - Every gate of 200 registers or more is copied after global placement
+       into copies of at most 130 registers, each placed at its registers'
+       centroid. Gate taps drive their gates directly, without a tree above
+       them, and the spokes with the longest way to their registers, gate
+       groups weighted, start at the root.
+     - clock stage (tap report), own clock check
+     - see the result of run signoff-2
+   * - 17
+     - The lane clock pins lie 99 to 101 ps past their lane registers, not
+       92, and their late arrival is 7.7% over nominal (lck0 306.6 ps
+       nominal, 330.2 ps late), so lane registers at 230 ps put the pins at
+       about 355 ps late. Nothing checked the late arrival.
+     - serious
+     - Lane target 222 ps. The own clock check holds the late arrival to
+       350 ps as well as the nominal one.
+     - own clock check (late insertion)
+     - see the result of run signoff-2
+   * - 18
+     - The 529 line registers hang under one gate and one tree across all
+       four SRAM channels and set the port registers' mean, as in route-3,
+       where port skew failed at 50.5 ps on ``line_data[368]``.
+     - serious
+     - The line gate is copied into five column copies with taps of their
+       own (row 16).
+     - sign-off ``clocks`` (port skew)
+     - see the result of run signoff-2
+   * - 19
+     - An SRAM tap takes the net of a spoke's end but is placed by the
+       spoke's tap point, up to 80 um from the driving buffer, and a spoke
+       short enough to have no buffer hangs its SRAM tap on a hub.
+     - moderate
+     - Each SRAM pair has a spoke of its own.
+     - clock stage (tap report)
+     - fixed in the clock stage (taps ``clock_sram_0`` to ``clock_sram_3``)
+   * - 20
+     - The balance is done at SS. Hold-buffer delay cells shrink to about
+       0.5 to 0.58 of their SS delay at FF and the wire-heavy spokes to
+       0.77 to 0.83, so taps balanced with 100 to 180 ps of delay cells
+       separate by 25 to 35 ps at FF.
+     - moderate
+     - Not changed. Lane target and spoke weighting keep the inserted delay
+       under about 90 ps on every tap; the FF figures are read from the own
+       clock check at FF.
+     - own clock check at FF
+     - see the result of run signoff-2
+   * - 21
+     - Every stage of a tap's delay uses one cell and is not checked again,
+       so a near tap can land 10 to 25 ps from its target, and a lane that
+       needs less than a stage overshoots to about 245 ps.
+     - moderate
+     - Each candidate is tried on every delay at once and each delay keeps
+       its best candidate; the lanes take at most one stage from their
+       natural 206 to 209 ps. A single cell type for all stages of one tap
+       remains.
+     - clock stage (delay report)
+     - partly: taps within -7 and +12 ps of their target in run cts-8
+   * - 22
+     - Regions of equal count stretch where the middle of the die holds
+       gated registers (81 x 58 um), too wide for a two-level tree.
+     - moderate
+     - Regions are cells of a five by two grid over the registers' extent,
+       and a cell of fewer than 60 registers joins the nearest larger one.
+     - clock stage (tap report)
+     - fixed (register taps within 14 ps from earliest to latest register
+       below each, run cts-8)
+   * - 23
+     - The scan stitch by clock group lengthens the chains from 40.3 to
+       64.4 mm, with one hop of 142 um.
+     - minor
+     - Accepted. The hops are few, shift runs at 10 ns, and the chain wires
+       are routed and timed like any other net.
+     - scan shift simulation, sign-off timing in ``shift``
+     - see the result of run signoff-2

@@ -11,7 +11,8 @@ per second), so the ARB/MUX holds the block off when it must.
 
 The block is hardened flat as ``yamuna_txll`` in ASAP7 at 1.0625 GHz (941 ps)
 and signed off at SS, 0.63 V, 100 C with 5% OCV, with hold also at FF. It has
-about 49,000 instances and eight SRAM macros. A flat run takes about two hours
+38,505 synthesised cells, 41,398 placed instances before the clock tree, and
+eight SRAM macros. A flat run takes about two hours
 on eight threads, and a partition boundary would cut the lane clock paths,
 whose window must be closed on one clock tree.
 
@@ -88,9 +89,12 @@ step of depth moves the count by roughly 700 cells. The depth is set once,
 after the first synthesis, to bring the placed instance count nearest
 49,000. At 16 the first synthesis gave 32,560 cells and 35,407 placed
 instances, and at 24 it gives 38,505 cells (about 740 cells a step), so the
-depth is set to 24, the largest accepted. The block is therefore smaller
-than the estimate of 49,000 instances, which assumed about 42,000 logic
-cells where synthesis needs about 26,000.
+depth is set to 24, the largest accepted, which gives 41,398 placed
+instances before the clock tree (taps included). That is the planned size.
+It is smaller than the first estimate of 49,000 instances, which assumed
+about 42,000 logic cells where synthesis needs about 26,000, and nothing is
+added to reach the estimate. The design check counts the placed instances
+against 41,398 (within 10%) and reports clock-tree and hold buffers apart.
 
 Pipeline and latency
 --------------------
@@ -286,15 +290,92 @@ Clock tree plan
 ~~~~~~~~~~~~~~~
 
 The clock enters at the southwest corner, about 190 um from the lane clusters
-and 250 um by Manhattan distance from lane 3. A pre-placed trunk of large
-buffers on M6 and M7 with a non-default rule runs east to the lane clusters
-and to the centre of the die, and the tree builder balances the leaves below
-it. A dedicated east trunk feeds the lane registers, which are planned as
-early sinks. The SRAM clock pins hang on the register tree.
+and 250 um by Manhattan distance from the far corner of the register area.
+Every flop, SRAM clock pin and lane clock pin must lie within 350 ps of the
+port at SS, on the late arrival under the 5% derate as well as the nominal
+one, and the flops and SRAM clock pins within 80 ps of one another. The
+insertion is therefore set by the distance to the far sinks, and the skew by
+how evenly that distance is spread. A single tap at the centre of the die,
+with the tree builder's levels below it, reached the far flops 200 ps after
+the tap. The tree is therefore a set of pre-placed trunks that end at taps
+near their sinks, with a short tree below each tap.
 
-The 350 ps insertion limit binds at the lane clock pins, which lie about
-110 ps past their lane's leaves (60 ps of branch and the 50 ps centring
-cell). Lane registers at 235 ps or less keep the pins at 345 ps or less.
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Part
+     - Structure
+     - Sinks
+   * - root
+     - BUFx24 (SLVT) beside the port
+     - the east trunk and the hubs
+   * - east trunk
+     - BUFx24 every 120 um or less to the lane clusters, one feed buffer a
+       lane
+     - four taps a lane, each driving about 33 lane registers directly, the
+       lane NOR2 on the nearest tap
+   * - hubs
+     - BUFx24 beside the root, six spokes each at most
+     - the first buffer of each spoke
+   * - spokes
+     - BUFx24 every 110 um or less on the straight line from the root to
+       the tap, each driving only the next
+     - one tap each
+   * - register taps
+     - one for each nonempty cell of a five by two grid over the ungated
+       registers' extent (cells about 41 x 47 um), at the centroid of its
+       registers
+     - a two-level tree built by the tree builder
+   * - clock gate taps
+     - one for each clock gate copy of 100 registers or more, and one for
+       the small gates of each module, at their centroid
+     - the gates directly (the 24 small gates of a queue stand within about
+       7 x 5 um), and a tree below each gate
+   * - SRAM taps
+     - one BUFx16f for each pair of SRAMs, in the pair's channel, on a spoke
+       of its own
+     - the four clock pins of the pair (about 100 fF)
+
+Trunk and spoke nets carry double spacing on M4 to M7. The tree builder
+works with M5's wire figures and BUFx4 to BUFx16f.
+
+The six spokes with the longest way to their registers start at the root
+itself, a stage ahead of the others, and the east trunk has a root buffer of
+its own so that the spokes' load does not slow the lanes. The way is the
+distance from the root plus 60 um for a group of small clock gates and 30 um
+for a single gate.
+
+The spokes replace a shared trunk because a trunk point that fed seven taps
+delivered the far taps 120 ps after the near ones. A spoke's buffers each
+drive one wire and one buffer, so its delay follows its length. On route-3's
+extraction the east trunk's 111 um stage took about 0.47 ps per um at SS, so
+the far taps, 250 um from the root, are reached at about 170 ps, and the
+registers of a register tap, two levels further, at about 240 ps.
+
+A clock gate with several hundred registers needs three or four levels
+below it, and on route-3 the registers of the large gates came 164 to 223 ps
+after their tap. Every gate with 200 registers or more is therefore copied
+after global placement, with the same enable and test enable, into copies
+of at most 130 registers, each in a column of its own and placed at its
+registers' centroid. The copies are the same logic, so the netlist stays
+equivalent to the RTL.
+
+Each tap's registers are then brought to a common mean. Tap arrivals are
+read at SS with parasitics estimated from placement, and every tap whose
+register mean lies more than 15 ps before the latest tap's mean gets delay
+stages of about 55 ps, sized to land 5 ps before it. A clock gate tap is
+judged on its registers, not its own output, so the gate's delay is
+counted and the gated groups are fed earlier by that much. The SRAM taps
+are judged at their clock pins.
+
+The 350 ps insertion limit binds at the lane clock pins, which lie 99 to
+101 ps past their lane registers (the NOR2, the centring pair and the output
+buffer on route-3). Their late arrival there was 7.7% over the nominal
+(lck0 at 306.6 ps nominal and 330.2 ps late), more than the 5% derate,
+because slews grow with it. The pins therefore stay at 350 ps or less, late,
+with the lane registers at about 225 ps nominal, and the lane registers are
+held at a target of 222 ps by delay stages in front of their feed buffers.
 
 .. list-table::
    :header-rows: 1
@@ -306,27 +387,41 @@ cell). Lane registers at 235 ps or less keep the pins at 345 ps or less.
      - Limit
    * - lane registers
      - 532
-     - 215 to 235 ps
-     - 235 ps, so that the lane clock pins meet 350 ps
+     - 218 to 224 ps
+     - 225 ps, so that the lane clock pins meet 350 ps late
    * - other flops and SRAM clock pins
-     - about 6,200 and 16
-     - 235 to 290 ps
+     - about 8,950 and 16
+     - 230 to 283 ps
      - 350 ps, and within 80 ps of the earliest lane register
    * - lane clock pins (``lck0`` to ``lck3``)
      - 4
-     - 325 to 345 ps
-     - 350 ps insertion, 100 ps from lane to lane
+     - 318 to 324 ps nominal, 342 to 349 ps late
+     - 350 ps insertion (late), 100 ps from lane to lane
 
-The skew over flops and SRAM clock pins is then at most 75 ps against the
-80 ps limit. The lane clock pins are left out of that figure and held to
-their own insertion and lane-to-lane limits, which the plan meets with about
-20 ps of spread. The ingress, ``rx_`` and stall port registers and the ready
-registers are kept near the mean arrival, because the port budgets count from
-it.
+The plan leaves 65 ps for the skew over flops and SRAM clock pins, 15 ps
+under the limit, because the ECO stage's resizing and new routing moved the
+leaves by up to 10 ps between placement and sign-off. The lane clock pins are
+left out of that figure and held to their own insertion and lane-to-lane
+limits. The port registers (ingress, ``rx_``, stall and ready) belong to the
+register and gate taps, which lie within 15 ps of one another, so they stay
+well inside the 47 ps window that the port budgets allow around the mean
+arrival. The lane registers are listed as offset from that mean.
+
+Clock pin slew at TT must stay at or under 60 ps. A lane tap drives about 33
+register clock pins over 10 um, which gave 42.5 ps on route-3, and the
+tree builder's leaves drive clusters of the same size.
 
 Paths that end at a lane register lose the difference between their launch
-clock and the early lane clock, up to 75 ps. They all start at the slot
-register, and the longest is the CRC tree, about eight XOR2 levels deep.
+clock and the early lane clock, up to the 65 ps spread. They all start at
+the slot register, and the longest is the CRC tree, about eight XOR2 levels
+deep.
+
+Scan chains follow the taps. The flops of each clock group (a lane, a clock
+gate group or a register region) are stitched together, the groups follow
+one another from west to east, and the lane registers, the earliest sinks,
+end the chains. A chain therefore crosses between groups only a few times,
+and into the lanes only from a later group, which keeps shift-mode hold
+repair to the crossings.
 
 Resets
 ------
@@ -399,41 +494,50 @@ bypass is listed as a shift-mode crossing in the sign-off configuration.
 Flops are swapped to their SDFH scan twins after synthesis. These cells have
 only a QN output, so data inverts between neighbours in a chain, which the
 scan shift simulation must allow for. There are eight chains, stitched by
-location after placement. Chains 0 to 6 are on ``clk_core`` and chain 7 on
+clock group after global placement (section *Clock tree plan*). Chains 0 to 6 are on ``clk_core`` and chain 7 on
 ``pclk``, so no chain mixes clocks. The test enable of each clock gate comes
 from ``scan_en``.
 
 Floorplan
 ---------
 
-The outline is derived from the planned counts and then recomputed from
-the first placed area. It is fixed at RTL freeze. Utilisation here is the cell
-and macro area over the core area.
+The outline was fixed at RTL freeze from the routed area of the first full
+run (signoff-1, commit 1993012), so that the routed cells and macros fill 53%
+of the core at 2.2:1. Utilisation here is the cell and macro area over the
+core area.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Derivation
-     - Area
-   * - flops
-     - 6,700 at 0.36 um2 (SDFHx1)
-     - 2,410 um2
-   * - other cells
-     - 42,000 at about 0.09 um2
-     - 3,780 um2
-   * - cells
-     - with about 5% for clock-tree and hold buffers
-     - 6,500 um2
-   * - SRAMs
-     - 8 x 8.36 x 33.6 um
-     - 2,250 um2
-   * - core
-     - 8,750 um2 at 53% utilisation
-     - 16,500 um2
-   * - outline
-     - 2.2:1
-     - 190 x 87 um
+     - Size
+   * - routed cells and macros
+     - signoff-1, fill excluded
+     - 10,707 um2
+   * - core at 53%
+     - 10,707 / 0.53
+     - 20,202 um2
+   * - core height
+     - sqrt(20,202 / 2.2) = 95.8 um, taken down to 44 steps of 2.16 um (8
+       rows, 45 M4 tracks)
+     - 95.04 um
+   * - core width
+     - 2.2 x 95.04 um, a whole number of sites (3,872)
+     - 209.088 um
+   * - margins
+     - 1.08 um above and below, 2.376 um either side, so the die keeps 2.2:1
+     -
+   * - die
+     - 213.84 x 97.2 um
+     - 20,785 um2
+
+The core is then 19,872 um2, so the routed area of signoff-1 would fill
+53.9% of it. The floorplan takes these dimensions as they stand and no
+longer sizes the outline from the netlist. The synthesised cells with their
+scan flops (6,869 um2) and the macros (2,247 um2) fill 45.9% of the core
+before placement. The tree, repair and hold buffers bring the routed figure
+into the 50% to 58% that the design check accepts.
 
 The flops are about 2,500 in the queues, 1,024 in staging, 512 in the
 read-data register and 1,100 in the slot and lane registers, with the rest in

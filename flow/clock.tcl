@@ -426,45 +426,14 @@ proc clock_trunk {prefix master input_net from to spacing} {
         set x [expr {$from_x + ($to_x - $from_x) * $step / $count}]
         set y [expr {$from_y + ($to_y - $from_y) * $step / $count}]
         set net [create_clock_buffer ${prefix}_$step $master $net $x $y]
-        lappend ::clock_trunk_points [list $net $x $y $step]
     }
     return $net
-}
-
-# The trunk buffer that reaches a point earliest, at about 35 ps a stage and 0.5 ps/um
-# of loaded wire to the point. The root is left to the two trunks.
-proc earliest_trunk_net {x y} {
-    set best ""
-    set best_score 1e9
-    foreach point $::clock_trunk_points {
-        lassign $point net trunk_x trunk_y depth
-        if {$depth == 0} continue
-        set score [expr {35 * $depth + 0.5 * (abs($trunk_x - $x) + abs($trunk_y - $y))}]
-        if {$score < $best_score} { set best $net; set best_score $score }
-    }
-    return $best
 }
 
 proc move_pins {iterms net} {
     foreach iterm $iterms {
         $iterm disconnect
         $iterm connect $net
-    }
-}
-
-# Large clock gates are placed at their registers' centroid, so their own trees start
-# among their loads rather than beside the enable logic.
-proc move_clock_gates {minimum_sinks} {
-    foreach inst [[design_block] getInsts] {
-        if {![string match ICG* [[$inst getMaster] getName]]} continue
-        set sinks {}
-        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-            if {[$iterm isInputSignal]} { lappend sinks [$iterm getInst] }
-        }
-        if {[llength $sinks] < $minimum_sinks} continue
-        lassign [centroid $sinks] x y
-        $inst setLocation {*}[snap_location $x $y]
-        puts [format "clock gate %s with %d registers moved to %.1f %.1f" [$inst getName] [llength $sinks] $x $y]
     }
 }
 
@@ -478,15 +447,148 @@ proc clock_gate_group {inst minimum_sinks} {
     return [lindex [split [$inst getName] .] 0]
 }
 
-proc build_clock_trunk {trunk_buffer feed_buffer tap_buffer spacing minimum_sinks} {
+# ungated register regions
+# A grid over the registers' extent, five columns by two rows, so that no region is
+# much wider than 45 um and a two-level tree spans it.
+proc register_regions {insts {columns 5} {rows 2}} {
+    set xs {}
+    set ys {}
+    foreach inst $insts {
+        lassign [instance_centre $inst] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set x_low [tcl::mathfunc::min {*}$xs]
+    set y_low [tcl::mathfunc::min {*}$ys]
+    set width [expr {([tcl::mathfunc::max {*}$xs] - $x_low) / $columns + 1e-3}]
+    set height [expr {([tcl::mathfunc::max {*}$ys] - $y_low) / $rows + 1e-3}]
+    set cells {}
+    foreach inst $insts x $xs y $ys {
+        set cell [expr {int(($x - $x_low) / $width) * $rows + int(($y - $y_low) / $height)}]
+        dict lappend cells $cell $inst
+    }
+    # a cell of fewer than 60 registers joins the nearest larger one
+    set centres {}
+    dict for {cell members} $cells { dict set centres $cell [centroid $members] }
+    foreach cell [dict keys $cells] {
+        set members [dict get $cells $cell]
+        if {[llength $members] >= 60} continue
+        lassign [dict get $centres $cell] x y
+        set nearest ""
+        set best 1e9
+        dict for {other other_members} $cells {
+            if {$other == $cell || [llength $other_members] < 60} continue
+            lassign [dict get $centres $other] other_x other_y
+            set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+            if {$distance < $best} { set nearest $other; set best $distance }
+        }
+        if {$nearest eq ""} continue
+        dict lappend cells $nearest {*}$members
+        dict unset cells $cell
+    }
+    set regions {}
+    foreach cell [lsort -integer [dict keys $cells]] { lappend regions [dict get $cells $cell] }
+    return $regions
+}
+
+# large clock gates
+# A gate with hundreds of registers needs a tree of three or four levels below it, which
+# puts its registers 60 ps or more after those of a register tap. Each such gate is
+# copied, with the same enable and test enable, so that every copy drives at most
+# piece registers in one column of its own, at their centroid.
+proc split_clock_gates {minimum_sinks piece} {
+    set block [design_block]
+    set copies 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set gated [[$inst findITerm GCLK] getNet]
+        set sinks {}
+        foreach iterm [$gated getITerms] {
+            if {[$iterm isInputSignal]} { lappend sinks [list $iterm {*}[instance_centre [$iterm getInst]]] }
+        }
+        if {[llength $sinks] < $minimum_sinks} continue
+        set count [expr {int(ceil(double([llength $sinks]) / $piece))}]
+        set sinks [lsort -real -index 1 $sinks]
+        for {set part 0} {$part < $count} {incr part} {
+            set pins [lmap item [lrange $sinks [expr {$part * [llength $sinks] / $count}] [expr {($part + 1) * [llength $sinks] / $count - 1}]] {lindex $item 0}]
+            lassign [centroid [lmap iterm $pins {$iterm getInst}]] x y
+            if {$part == 0} {
+                set gate $inst
+            } else {
+                set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy$part"]
+                foreach pin {CLK ENA SE} { [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet] }
+                set net [odb::dbNet_create $block "[$gated getName]_copy$part"]
+                [$gate findITerm GCLK] connect $net
+                move_pins $pins $net
+                incr copies
+            }
+            $gate setLocation {*}[snap_location $x $y]
+            $gate setPlacementStatus PLACED
+        }
+        puts [format "clock gate %s: %d registers in %d copies" [$inst getName] [llength $sinks] $count]
+    }
+    return $copies
+}
+
+# clock group of each clk_core flop before the tree: its lane, its clock gate group or
+# its register region
+proc clock_groups {minimum_sinks} {
+    set block [design_block]
+    set groups {}
+    set ungated {}
+    foreach iterm [[$block findNet clk_core] getITerms] {
+        set inst [$iterm getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            set group [clock_gate_group $inst $minimum_sinks]
+            foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+                if {[$load isInputSignal] && [is_flop [$load getInst]]} { dict lappend groups gate:$group [$load getInst] }
+            }
+        } elseif {[regexp {^u_lane(\d)\.} [$inst getName] -> lane]} {
+            if {[is_flop $inst]} { dict lappend groups lane:$lane $inst }
+        } elseif {[is_flop $inst]} {
+            lappend ungated $inst
+        }
+    }
+    set index 0
+    foreach region [register_regions $ungated] {
+        dict set groups region:$index $region
+        incr index
+    }
+    return $groups
+}
+
+proc spoke_angle_order {spokes root_x root_y a b} {
+    lassign [lindex [dict get $spokes $a] 1] ax ay
+    lassign [lindex [dict get $spokes $b] 1] bx by
+    set angle_a [expr {atan2($ay - $root_y, $ax - $root_x)}]
+    set angle_b [expr {atan2($by - $root_y, $bx - $root_x)}]
+    return [expr {$angle_a < $angle_b ? -1 : ($angle_a > $angle_b ? 1 : 0)}]
+}
+
+# Buffers every spacing um or less on the straight line towards a point, none at the
+# point itself, which takes the tap. Returns the last buffer's output net.
+proc spoke_buffers {prefix master input_net from to spacing} {
+    lassign $from from_x from_y
+    lassign $to to_x to_y
+    set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+    set count [expr {int(ceil($length / $spacing)) - 1}]
+    set net $input_net
+    for {set step 1} {$step <= $count} {incr step} {
+        set x [expr {$from_x + ($to_x - $from_x) * $step / ($count + 1)}]
+        set y [expr {$from_y + ($to_y - $from_y) * $step / ($count + 1)}]
+        set net [create_clock_buffer ${prefix}_$step $master $net $x $y]
+    }
+    return $net
+}
+
+proc build_clock_trunk {trunk_buffer feed_buffer tap_buffer sram_buffer spacing spoke_spacing minimum_sinks} {
     set block [design_block]
     set clock_net [$block findNet clk_core]
 
     # sinks of clk_core by kind
     set lane_pins {{} {} {} {}}
     set gate_pins {}
-    set register_pins {}
-    set centre_insts {}
+    set register_insts {}
     foreach iterm [$clock_net getITerms] {
         set inst [$iterm getInst]
         set name [$inst getName]
@@ -495,20 +597,11 @@ proc build_clock_trunk {trunk_buffer feed_buffer tap_buffer spacing minimum_sink
         } elseif {[regexp {^u_lane(\d)\.} $name -> lane]} {
             lset lane_pins $lane [concat [lindex $lane_pins $lane] [list $iterm]]
         } elseif {[is_flop $inst]} {
-            lappend register_pins $iterm
-            lappend centre_insts $inst
+            lappend register_insts $inst
         } else {
             error "unexpected clk_core sink $name/[[$iterm getMTerm] getName]"
         }
     }
-    dict for {group pins} $gate_pins {
-        foreach iterm $pins {
-            foreach load [[[[$iterm getInst] findITerm GCLK] getNet] getITerms] {
-                if {[$load isInputSignal]} { lappend centre_insts [$load getInst] }
-            }
-        }
-    }
-
     # points
     set port_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
     set root_x [expr {[microns [$port_box xMax]] + 1.5}]
@@ -522,16 +615,17 @@ proc build_clock_trunk {trunk_buffer feed_buffer tap_buffer spacing minimum_sink
         set east_x [expr {min($east_x, $x - 12)}]
         set east_y [expr {$east_y + $y / 4}]
     }
-    set centre [centroid $centre_insts]
-    puts [format "clock root %.1f %.1f, east end %.1f %.1f, centre %.1f %.1f" $root_x $root_y $east_x $east_y {*}$centre]
+    puts [format "clock root %.1f %.1f, east end %.1f %.1f" $root_x $root_y $east_x $east_y]
 
     # root, east trunk and lane taps
     # Each lane has four taps, for four bands of its registers from south to north, with
     # no tree below them, which keeps the clock slew at the registers under 60 ps. The
     # lane NOR2 joins the band nearest to it. All four hang on one feed buffer.
+    # The east trunk has a root buffer of its own, so the spokes' load does not slow the
+    # lanes.
     set root_net [create_clock_buffer clock_root $trunk_buffer $clock_net $root_x $root_y]
-    set ::clock_trunk_points [list [list $root_net $root_x $root_y 0]]
-    set east_net [clock_trunk clock_east $trunk_buffer $root_net [list $root_x $root_y] [list $east_x $east_y] $spacing]
+    set east_root_net [create_clock_buffer clock_root_east $trunk_buffer $clock_net [expr {$root_x + 1.5}] $root_y]
+    set east_net [clock_trunk clock_east $trunk_buffer $east_root_net [list $root_x $root_y] [list $east_x $east_y] $spacing]
     set taps {}
     set parts 4
     for {set lane 0} {$lane < 4} {incr lane} {
@@ -569,28 +663,85 @@ proc build_clock_trunk {trunk_buffer feed_buffer tap_buffer spacing minimum_sink
         move_pins [list $gate_pin] [[[$block findInst clock_lane_${lane}_$gate_part] findITerm Y] getNet]
     }
 
-    # centre trunk, then a tap for the other registers and one for each clock gate group
-    # centre trunk, then a tap for the other registers and one for each clock gate group
-    set centre_net [clock_trunk clock_centre $trunk_buffer $root_net [list $root_x $root_y] $centre $spacing]
-    set register_net [create_clock_buffer clock_registers $tap_buffer $centre_net {*}$centre]
-    move_pins $register_pins $register_net
-    lappend taps clock_registers
+    # spokes
+    # Each ungated register region, each clock gate group and each SRAM pair has a tap at
+    # its centroid, reached by a spoke of its own: buffers every spoke_spacing um from a
+    # hub beside the root, each driving only the next. A hub drives at most six spokes.
+    # An SRAM pair's tap drives its four clock pins, about 100 fF, directly.
+    set spokes {}
+    set index 0
+    foreach insts [register_regions $register_insts] {
+        set pins [lmap inst $insts {$inst findITerm CLK}]
+        dict set spokes clock_registers_$index [list $pins [centroid $insts]]
+        incr index
+    }
     set index 0
     dict for {group pins} $gate_pins {
-        set insts {}
-        foreach iterm $pins { lappend insts [$iterm getInst] }
-        set name clock_gates_$index
-        set source [earliest_trunk_net {*}[centroid $insts]]
-        set net [create_clock_buffer $name $tap_buffer $source {*}[centroid $insts]]
-        move_pins $pins $net
-        lappend taps $name
-        puts [format "%s for %s, %d clock gates at %.1f %.1f, fed from %s" $name $group [llength $pins] {*}[centroid $insts] [$source getName]]
+        set insts [lmap iterm $pins {$iterm getInst}]
+        dict set spokes clock_gates_$index [list $pins [centroid $insts]]
+        puts [format "clock_gates_%d for %s, %d clock gates at %.1f %.1f" $index $group [llength $pins] {*}[centroid $insts]]
         incr index
+    }
+    set index 0
+    foreach {left right} [lsort -command {apply {{a b} {expr {[lindex [instance_centre $a] 0] < [lindex [instance_centre $b] 0] ? -1 : 1}}}} [sram_macros]] {
+        set pins {}
+        foreach inst [list $left $right] {
+            foreach name {rclk wclk} {
+                set iterm [$inst findITerm $name]
+                if {[$iterm getNet] ne "NULL"} { error "[$inst getName]/$name is still connected" }
+                lappend pins $iterm
+            }
+        }
+        set x 0.0
+        set y 0.0
+        foreach iterm $pins {
+            set box [$iterm getBBox]
+            set x [expr {$x + [microns [expr {([$box xMin] + [$box xMax]) / 2}]] / 4}]
+            set y [expr {$y + [microns [expr {([$box yMin] + [$box yMax]) / 2}]] / 4}]
+        }
+        dict set spokes clock_sram_$index [list $pins [list $x $y]]
+        incr index
+    }
+    # The six spokes with the longest way to their registers start at the root itself, a
+    # stage ahead of the rest. A group of small clock gates counts 60 um more than its
+    # distance and a single gate 30 um more, for the tree to the gates and the gate.
+    set by_distance {}
+    dict for {name spoke} $spokes {
+        lassign $spoke pins point
+        lassign $point x y
+        set extra 0
+        if {[string match clock_gates_* $name]} { set extra [expr {[llength $pins] > 1 ? 60 : 30}] }
+        lappend by_distance [list $name [expr {abs($x - $root_x) + abs($y - $root_y) + $extra}]]
+    }
+    set far_names [lmap item [lrange [lsort -real -decreasing -index 1 $by_distance] 0 5] {lindex $item 0}]
+    foreach name $far_names {
+        lassign [dict get $spokes $name] pins point
+        set end_net [spoke_buffers ${name}_spoke $trunk_buffer $root_net [list $root_x $root_y] $point $spoke_spacing]
+        set master [expr {[string match clock_sram_* $name] ? $sram_buffer : $tap_buffer}]
+        set tap_net [create_clock_buffer $name $master $end_net {*}$point]
+        move_pins $pins $tap_net
+        lappend taps $name
+        puts [format "%s: %d sinks at %.1f %.1f on the root" $name [llength $pins] {*}$point]
+        dict unset spokes $name
+    }
+    set names [lsort -command [list spoke_angle_order $spokes $root_x $root_y] [dict keys $spokes]]
+    set hub_count [expr {int(ceil([llength $names] / 6.0))}]
+    for {set hub 0} {$hub < $hub_count} {incr hub} {
+        set hub_net [create_clock_buffer clock_hub_$hub $trunk_buffer $root_net [expr {$root_x + 2 + 2 * $hub}] [expr {$root_y + 2}]]
+        foreach name [lrange $names [expr {$hub * [llength $names] / $hub_count}] [expr {($hub + 1) * [llength $names] / $hub_count - 1}]] {
+            lassign [dict get $spokes $name] pins point
+            set end_net [spoke_buffers ${name}_spoke $trunk_buffer $hub_net [list $root_x $root_y] $point $spoke_spacing]
+            set master [expr {[string match clock_sram_* $name] ? $sram_buffer : $tap_buffer}]
+            set tap_net [create_clock_buffer $name $master $end_net {*}$point]
+            move_pins $pins $tap_net
+            lappend taps $name
+            puts [format "%s: %d sinks at %.1f %.1f on hub %d" $name [llength $pins] {*}$point $hub]
+        }
     }
 
     set trunk_nets {}
     foreach net [$block getNets] {
-        if {[regexp {^clock_(root|east_\d+|centre_\d+)_net$} [$net getName]]} { lappend trunk_nets $net }
+        if {[regexp {^clock_(root|root_east|east_\d+|hub_\d+|\w+_spoke_\d+)_net$} [$net getName]]} { lappend trunk_nets $net }
     }
     return [list $trunk_nets $taps]
 }
@@ -645,11 +796,37 @@ proc arrival_statistics {pins corner} {
     return [list [tcl::mathfunc::min {*}$times] [expr {$total / [llength $times]}] [tcl::mathfunc::max {*}$times]]
 }
 
+# The candidate that brings each delay's mean nearest its target, tried in all its
+# stages or in the last alone.
+proc best_delay_cells {plans candidates groups corner stages} {
+    if {![llength $plans]} { return {} }
+    set errors {}
+    foreach candidate $candidates {
+        foreach plan $plans {
+            set buffers [lindex $plan 3]
+            if {$stages eq "last"} { set buffers [lrange $buffers end end] }
+            foreach buffer $buffers { replace_cell $buffer $candidate }
+        }
+        estimate_parasitics -placement
+        foreach plan $plans {
+            lassign $plan label tap_names target
+            set pins {}
+            foreach tap $tap_names { lappend pins {*}[lindex [dict get $groups $tap] 0] }
+            dict set errors $label $candidate [expr {abs([lindex [arrival_statistics $pins $corner] 1] - $target)}]
+        }
+    }
+    set best {}
+    dict for {label by_candidate} $errors {
+        dict set best $label [lindex [lsort -real -stride 2 -index 1 $by_candidate] 0]
+    }
+    return $best
+}
+
 # tap balance
 # Candidates are inserted first and tried afterwards, because the estimator loses track
 # of a buffer inserted after a resize. Parasitics are estimated again after each resize,
 # or the new cell's output net keeps the old load and reads 25 ps early.
-proc balance_clock_taps {taps corner candidates lane_candidates} {
+proc balance_clock_taps {taps corner candidates lane_candidates feed_cells} {
     set block [design_block]
     set groups {}
     # The SRAM clock pins keep their first arrival while delays are tried in front of
@@ -671,19 +848,20 @@ proc balance_clock_taps {taps corner candidates lane_candidates} {
     # delays to insert: {label taps target stages}
     set plans {}
 
-    # The lane registers are held at about 222 ps. Later ones push the lane clock pins past
-    # 350 ps, and earlier ones stretch the skew over the flops past 80 ps. Sign-off lists
-    # them as registers clocked apart from the mean for pin timing.
-    set lane_target 222.0
+    # The lane registers are held at about 216 ps. The lane clock pins lie about 103 ps
+    # later and their late arrival is 7.7% over the nominal, so later lane registers push
+    # the pins past 350 ps late. The smallest delay stage adds 15 ps, so the lanes are
+    # tuned by the size and flavour of their feed buffers instead. Sign-off lists the lane
+    # registers as clocked apart from the mean for pin timing.
+    set lane_target 216.0
+    set lane_feeds {}
     for {set lane 0} {$lane < 4} {incr lane} {
         set feed clock_lane_feed_$lane
         set lane_pins [concat {*}[lmap tap [lsearch -all -inline $taps clock_lane_${lane}_*] {tap_registers $tap}]]
         set lane_mean [lindex [arrival_statistics $lane_pins $corner] 1]
         set offset [expr {$lane_mean - [clock_arrival $feed/Y clk_core $corner]}]
         dict set groups $feed [list [list $feed/Y] [list $lane_mean $lane_mean $lane_mean]]
-        if {$lane_mean < $lane_target - 5} {
-            lappend plans [list $feed [list $feed] [expr {$lane_target - $offset}] [expr {int(ceil(($lane_target - $lane_mean) / 55.0))}]]
-        }
+        lappend lane_feeds [list $feed [list $feed] [expr {$lane_target - $offset}] {}]
     }
     puts [format "lane target %.1f ps" $lane_target]
 
@@ -735,61 +913,38 @@ proc balance_clock_taps {taps corner candidates lane_candidates} {
     centre_lane_windows_insert [lindex $lane_candidates 0]
     estimate_parasitics -placement
 
+    # Every delay takes each candidate at once, since the taps lie on separate spokes,
+    # and each then keeps the candidate that brought it nearest its target. A delay of
+    # several stages then tries each candidate in its last stage alone, since whole
+    # stages of one cell overshot by up to 12 ps.
+    dict for {label best} [best_delay_cells $inserted $candidates $groups $corner all] {
+        foreach buffer [lindex [lsearch -exact -inline -index 0 $inserted $label] 3] { replace_cell $buffer $best }
+    }
+    set tails {}
+    foreach plan $inserted {
+        if {[llength [lindex $plan 3]] > 1} { lappend tails $plan }
+    }
+    dict for {label best} [best_delay_cells $tails $candidates $groups $corner last] {
+        replace_cell [lindex [lsearch -exact -inline -index 0 $inserted $label] 3 end] $best
+    }
+    foreach plan $inserted {
+        foreach buffer [lindex $plan 3] { [$block findInst $buffer] setDoNotTouch 1 }
+    }
+    foreach plan $lane_feeds { [$block findInst [lindex $plan 0]] setDoNotTouch 0 }
+    set feed_plans [lmap plan $lane_feeds {lreplace $plan 3 3 [list [lindex $plan 0]]}]
+    dict for {label best} [best_delay_cells $feed_plans $feed_cells $groups $corner all] {
+        replace_cell $label $best
+        [$block findInst $label] setDoNotTouch 1
+    }
+    estimate_parasitics -placement
     foreach plan $inserted {
         lassign $plan label tap_names target buffers
         set pins {}
         foreach tap $tap_names { lappend pins {*}[lindex [dict get $groups $tap] 0] }
-        set best ""
-        set best_error 1e9
-        foreach candidate $candidates {
-            foreach buffer $buffers { replace_cell $buffer $candidate }
-            estimate_parasitics -placement
-            lassign [arrival_statistics $pins $corner] earliest mean last
-            set error [expr {abs($mean - $target)}]
-            if {$error < $best_error} { set best $candidate; set best_error $error }
-        }
-        foreach buffer $buffers {
-            replace_cell $buffer $best
-            [$block findInst $buffer] setDoNotTouch 1
-        }
-        estimate_parasitics -placement
-        lassign [arrival_statistics $pins $corner] earliest mean last
-        puts [format "delay %-16s %d x %-20s mean %6.1f ps (target %6.1f)" $label [llength $buffers] $best $mean $target]
+        set mean [lindex [arrival_statistics $pins $corner] 1]
+        set cells [lmap buffer $buffers {[[$block findInst $buffer] getMaster] getName}]
+        puts [format "delay %-16s %-44s mean %6.1f ps (target %6.1f)" $label $cells $mean $target]
     }
     centre_lane_windows_tune $corner $lane_candidates
     estimate_parasitics -placement
-}
-
-# sram clock taps
-# One buffer for each pair of SRAMs stands in the channel between their pin edges and
-# drives the four clock pins, 100 fF in all. It is fed from the root of the ungated
-# register tree, which keeps the trunk's own loads unchanged, and is balanced like the
-# other taps.
-proc build_sram_clock_taps {master} {
-    set macros [lsort -command {apply {{a b} {expr {[lindex [instance_centre $a] 0] < [lindex [instance_centre $b] 0] ? -1 : 1}}}} [sram_macros]]
-    set taps {}
-    foreach {left right} $macros {
-        set pins {}
-        foreach inst [list $left $right] {
-            foreach name {rclk wclk} {
-                set iterm [$inst findITerm $name]
-                if {[$iterm getNet] ne "NULL"} { error "[$inst getName]/$name is still connected" }
-                lappend pins $iterm
-            }
-        }
-        set x 0.0
-        set y 0.0
-        foreach iterm $pins {
-            set box [$iterm getBBox]
-            set x [expr {$x + [microns [expr {([$box xMin] + [$box xMax]) / 2}]] / 4}]
-            set y [expr {$y + [microns [expr {([$box yMin] + [$box yMax]) / 2}]] / 4}]
-        }
-        set name clock_sram_[llength $taps]
-        set source [[[[design_block] findInst clock_registers] findITerm Y] getNet]
-        set output [create_clock_buffer $name $master $source $x $y]
-        foreach iterm $pins { $iterm connect $output }
-        lappend taps $name
-        puts [format "%s at %.1f %.1f, fed from %s" $name $x $y [$source getName]]
-    }
-    return $taps
 }

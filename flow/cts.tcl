@@ -5,7 +5,7 @@ load_stage 3_place.odb func
 
 # sram clocks off the tree
 # The tree builder would put the 16 SRAM clock pins on a macro tree of its own. They are
-# taken off here and get taps of their own once the register tree stands.
+# taken off here and get taps of their own on the trunk.
 disconnect_sram_clocks
 
 # lane output cells, and the lane registers' scan neighbours behind delay cells
@@ -18,11 +18,10 @@ split_lane_scan_loads HB1xp67_ASAP7_75t_L
 set_wire_rc -clock -layer M5
 
 # trunk
-# Large clock gates go to their registers' centroid first. SLVT buffers keep the
-# insertion delay low, and the trunk nets get double spacing. Double width is not used
-# because the deck bars metal widths that are even multiples of the minimum.
-move_clock_gates 200
-lassign [build_clock_trunk BUFx24_ASAP7_75t_SL BUFx24_ASAP7_75t_SL BUFx24_ASAP7_75t_SL 120 200] trunk_nets taps
+# SLVT buffers keep the insertion delay low, and the trunk nets get double spacing.
+# Double width is not used because the deck bars metal widths that are even multiples
+# of the minimum.
+lassign [build_clock_trunk BUFx24_ASAP7_75t_SL BUFx24_ASAP7_75t_SL BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL 120 110 100] trunk_nets taps
 create_ndr -name clock_trunk -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
@@ -30,11 +29,13 @@ foreach net $trunk_nets {
 }
 
 # trees below the taps
-# The lane taps drive their registers directly. Every other tap, every gated net and
-# pclk get a tree, and clock_tree_synthesis takes the net names as one plain string.
+# The lane, SRAM and clock gate taps drive their sinks directly. The small gates of a
+# module stand together, so a tree above them would only add a level. Every register
+# tap, every gated net and pclk get a tree, and clock_tree_synthesis takes the net names
+# as one plain string.
 set tree_nets {}
 foreach tap $taps {
-    if {![string match clock_lane_* $tap]} { lappend tree_nets ${tap}_net }
+    if {[string match clock_registers_* $tap]} { lappend tree_nets ${tap}_net }
 }
 foreach net [gated_clock_nets] { lappend tree_nets [$net getName] }
 lappend tree_nets pclk
@@ -42,8 +43,10 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -apply_ndr none -sink_clust
     -root_buf BUFx16f_ASAP7_75t_SL \
     -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 
-# sram clock taps
-lappend taps {*}[build_sram_clock_taps BUFx16f_ASAP7_75t_SL]
+# The tree's buffers are legalised before the taps are balanced. In run cts-8 they were
+# first legalised among five thousand new hold buffers, and the latest registers came
+# 9 ps later than at the balance.
+detailed_placement
 
 # propagated clocks
 # The constraints are read again with the tree in place, so the port budgets count from
@@ -59,7 +62,8 @@ set lane_delay_pairs {
     {HB2xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L} {HB3xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L} {HB4xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L}
     {HB4xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L} {HB4xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L} {HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L}
     {HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}}
-balance_clock_taps $taps slow $delay_cells $lane_delay_pairs
+set lane_feed_cells {BUFx24_ASAP7_75t_SL BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+balance_clock_taps $taps slow $delay_cells $lane_delay_pairs $lane_feed_cells
 report_clock_sinks
 report_lane_windows
 
@@ -74,7 +78,7 @@ repair_timing -setup -repair_tns 100 -setup_margin 10
 # The platform bars the HB delay cells with the other xp sizes. Hold repair may use
 # them, because a 50 ps hold miss would otherwise take three or four buffers.
 unset_dont_use [get_lib_cells {*/HB?xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 8 -max_buffer_percent 40
+repair_timing -hold -hold_margin 8
 set_dont_use [get_lib_cells {*/HB?xp67_ASAP7_75t_*}]
 detailed_placement
 check_placement -verbose

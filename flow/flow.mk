@@ -63,7 +63,7 @@ $(eval $(call content_stamp,pdn,flow/pdn.tcl $(FLOW_COMMON)))
 $(FLOW_BUILD)/2_pdn.odb: $(FLOW_BUILD)/1_floorplan.odb $(STAMPS)/pdn.sha
 	$(OPENROAD) -log $(LOGS)/pdn.log flow/pdn.tcl
 
-$(eval $(call content_stamp,place,flow/place.tcl flow/scan.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
+$(eval $(call content_stamp,place,flow/place.tcl flow/scan.tcl flow/clock.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
 $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/2_pdn.odb $(STAMPS)/place.sha
 	$(OPENROAD) -log $(LOGS)/place.log flow/place.tcl
 
@@ -100,7 +100,7 @@ cts: $(CTS_ODB)
 route: $(ROUTE_ODB)
 eco: $(FINAL_ODB)
 final: $(FLOW_BUILD)/6_final.spef
-gds: $(FINAL_GDS) $(FLOW_BUILD)/final.png
+gds: $(FINAL_GDS) $(FLOW_BUILD)/final.png $(FLOW_BUILD)/units.png
 
 $(eval $(call content_stamp,cts,flow/cts.tcl flow/shift_hold.tcl $(CLOCK_PROCS) $(FLOW_COMMON) $(CONSTRAINTS)))
 $(CTS_ODB): $(PLACED_ODB) $(STAMPS)/cts.sha
@@ -130,6 +130,15 @@ $(FINAL_GDS): $(FINAL_ODB) $(STAMPS)/gds.sha $(FLOW_BUILD)/klayout.lyt
 	klayout -zz -r flow/gds.py -rd tech=$(FLOW_BUILD)/klayout.lyt -rd design=$(FLOW_BUILD)/6_final.def \
 	    -rd streams="$(KIT_STREAMS)" -rd allow_empty='fakeregfile_.*' -rd output=$@ > $(LOGS)/gds.log 2>&1 \
 	    || { cat $(LOGS)/gds.log; exit 1; }
+
+# unit picture from the clock-tree database, which holds the trunk buffers
+$(FLOW_BUILD)/4_cts.def: $(CTS_ODB)
+	echo "read_db $(CTS_ODB); write_def $@" > $(FLOW_BUILD)/cts_def.tcl
+	$(OPENROAD) -log $(LOGS)/cts_def.log $(FLOW_BUILD)/cts_def.tcl
+
+$(eval $(call content_stamp,unit_image,flow/unit_image.py))
+$(FLOW_BUILD)/units.png: $(FLOW_BUILD)/4_cts.def $(STAMPS)/unit_image.sha
+	klayout -zz -r flow/unit_image.py -rd layout=$< -rd lefs="$(KIT_LEFS)" -rd image=$@
 
 $(eval $(call content_stamp,final_image,flow/layout_image.py))
 $(FLOW_BUILD)/final.png: $(FINAL_GDS) $(STAMPS)/final_image.sha

@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/scan.tcl
+source flow/clock.tcl
 read_views slow
 load_stage 2_pdn.odb func
 plan_lane_clocks
@@ -7,7 +8,10 @@ plan_lane_clocks
 # global placement
 global_placement -timing_driven -routability_driven -density 0.62
 
-# scan chains by location
+# large clock gates, one copy for each column of at most 130 registers
+puts "clock gate copies: [split_clock_gates 200 130]"
+
+# scan chains by clock group
 stitch_scan_chains $build_dir/scan_chains.txt
 
 # ports and electrical repair

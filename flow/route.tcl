@@ -21,7 +21,7 @@ repair_timing -setup -repair_tns 100 -setup_margin 5
 # The platform bars the HB delay cells with the other xp sizes. Hold repair may use
 # them, because a 50 ps hold miss would otherwise take three or four buffers.
 unset_dont_use [get_lib_cells {*/HB?xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 15 -max_buffer_percent 40
+repair_timing -hold -hold_margin 15
 set_dont_use [get_lib_cells {*/HB?xp67_ASAP7_75t_*}]
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/route_congestion_repair.rpt

@@ -2,6 +2,7 @@ set scan_chain_count 8
 set scan_core_chains 7
 set scan_async_ports {core_rst_n presetn}
 set synchroniser_first_stage *meta_q*
+set scan_gate_group_size 100
 
 # flop swap
 # SDFH has only QN, like the DFFHQN that synthesis maps to, so D and QN keep their
@@ -91,8 +92,7 @@ proc flop_location {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Orders one band of flops up its west half and down its east half, so a chain
-# starts and ends at the south edge beside its scan ports.
+# one group of flops, up its west half and down its east half
 proc serpentine {flops} {
     set placed {}
     foreach inst $flops { lappend placed [list $inst {*}[flop_location $inst]] }
@@ -124,7 +124,7 @@ proc disconnect_port {bterm} {
 }
 
 proc stitch_scan_chains {report} {
-    global scan_chain_count scan_core_chains
+    global scan_chain_count scan_core_chains scan_gate_group_size
     set block [ord::get_db_block]
 
     set clock_of {}
@@ -139,14 +139,33 @@ proc stitch_scan_chains {report} {
     }
     set first_stages [synchroniser_first_stages $clock_of]
 
-    # chains 0 to 6 split clk_core into bands west to east, chain 7 takes pclk
-    set core [lsort -command {apply {{a b} {expr {[lindex [flop_location $a] 0] - [lindex [flop_location $b] 0]}}}} [dict get $domains clk_core]]
+    # chains 0 to 6 split clk_core in clock groups, chain 7 takes pclk
+    # Each group is one tap of the clock tree. The groups follow one another from west
+    # to east and the lane registers, the earliest sinks, come last, so that a chain
+    # crosses from one group to the next only a few times, and into the lanes only from
+    # a later group.
+    set order {}
+    set lanes {}
+    dict for {group insts} [clock_groups $scan_gate_group_size] {
+        if {[string match lane:* $group]} {
+            lappend lanes [list $group $insts]
+        } else {
+            lappend order [list $group [lindex [centroid $insts] 0] $insts]
+        }
+    }
+    set core {}
+    foreach item [lsort -real -index 1 $order] { lappend core {*}[serpentine [lindex $item 2]] }
+    foreach item [lsort -index 0 $lanes] { lappend core {*}[serpentine [lindex $item 1]] }
+    set core_names [lsort [lmap inst [dict get $domains clk_core] {$inst getName}]]
+    if {[lsort [lmap inst $core {$inst getName}]] ne $core_names} {
+        error "clock groups hold [llength $core] flops, clk_core clocks [llength $core_names]"
+    }
     set count [llength $core]
     set chains {}
     for {set k 0} {$k < $scan_core_chains} {incr k} {
         set first [expr {$k * $count / $scan_core_chains}]
         set last [expr {($k + 1) * $count / $scan_core_chains - 1}]
-        lappend chains [list clk_core [serpentine [lrange $core $first $last]]]
+        lappend chains [list clk_core [lrange $core $first $last]]
     }
     lappend chains [list pclk [serpentine [dict get $domains pclk]]]
 

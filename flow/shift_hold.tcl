@@ -10,7 +10,7 @@ load_stage 4_cts.odb shift
 estimate_parasitics -placement
 protect_lane_paths
 unset_dont_use [get_lib_cells {*/HB?xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 8 -max_buffer_percent 40
+repair_timing -hold -hold_margin 8
 set_dont_use [get_lib_cells {*/HB?xp67_ASAP7_75t_*}]
 detailed_placement
 check_placement -verbose

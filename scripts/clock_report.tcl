@@ -67,13 +67,16 @@ set lane_latest [lindex $lanes 0]
 set lane_earliest [lindex $lanes end]
 
 set insertion [lindex $latest 1]
+# The limit is stated with OCV, so the late arrival under the derate is held to it too.
+set latest_late [lindex [lsort -real -decreasing -index 2 $sinks] 0]
+set insertion_late [lindex $latest_late 2]
 set skew [expr {[lindex $tree_latest 1] - [lindex $tree_earliest 1]}]
 set ocv_spread [expr {[lindex $tree_latest_late 2] - [lindex $tree_earliest_early 3]}]
 set lane_skew [expr {[lindex $lane_latest 1] - [lindex $lane_earliest 1]}]
 
-set passed [expr {$insertion <= $insertion_limit && $skew <= $skew_limit && $lane_skew <= $lane_skew_limit}]
+set passed [expr {$insertion <= $insertion_limit && $insertion_late <= $insertion_limit && $skew <= $skew_limit && $lane_skew <= $lane_skew_limit}]
 set verdict [expr {$passed ? "PASS" : "FAIL"}]
-set summary "$verdict $check: insertion [ps $insertion] ps ($insertion_limit at most), skew [ps $skew] ps ($skew_limit at most), lane clock skew [ps $lane_skew] ps ($lane_skew_limit at most)"
+set summary "$verdict $check: insertion [ps $insertion] ps nominal, [ps $insertion_late] ps late ($insertion_limit at most), skew [ps $skew] ps ($skew_limit at most), lane clock skew [ps $lane_skew] ps ($lane_skew_limit at most)"
 
 # report
 set report [open $own_dir/clock_$corner.txt w]
@@ -92,6 +95,7 @@ dict for {group group_rows} $rows {
 }
 puts $report ""
 puts $report "insertion [ps $insertion] ps at [lindex $latest 0] ($insertion_limit at most)"
+puts $report "late insertion [ps $insertion_late] ps at [lindex $latest_late 0] ($insertion_limit at most)"
 puts $report "skew [ps $skew] ps over flops and SRAM clock pins, [lindex $tree_earliest 0] to [lindex $tree_latest 0] ($skew_limit at most)"
 puts $report "latest late against earliest early arrival: [ps $ocv_spread] ps (for reference)"
 puts $report "lane clock skew [ps $lane_skew] ps, [lindex $lane_earliest 0] to [lindex $lane_latest 0] ($lane_skew_limit at most)"
