@@ -2,17 +2,19 @@ source flow/setup.tcl
 source flow/clock.tcl
 read_views {slow fast}
 set ::clock_tree_built 1
-load_stage 5_route.odb func
+read_db $build_dir/5_route.odb
+set_cell_rules
+set_parasitics_model
 
 # extracted parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/5_route.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/5_route.spef
-}
-protect_lane_paths
+read_extracted_constraints func $build_dir/5_route.spef
 puts "before the eco"
+time_each_corner $build_dir/5_route.odb $build_dir/5_route.spef
+protect_lane_paths
+puts "before the eco, both corners, lane pins aside"
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max
@@ -40,9 +42,26 @@ foreach net [[ord::get_db_block] getNets] {
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_iterations 30 -verbose -congestion_report_file $build_dir/eco_congestion.rpt
 estimate_parasitics -global_routing
-puts "after the eco, on global routes"
+
+# slew on the new routes
+# The new routes run longer than the old wires on some nets, and in route-3 five pins
+# at SS ended 1% to 3% over the 320 ps slew limit. Slew and capacitance are therefore
+# repaired once more on the new global routes, with a 20% margin for the difference
+# between global routes and extracted wires, and the new buffers are routed globally.
+# Repair after detailed routing, followed by detailed routing of only the changed nets,
+# stopped on a pin that lost its access point (DRT-1231, on a flop's SE pin beside a new
+# buffer), so it is done here instead.
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/eco_congestion_slew.rpt
+check_placement -verbose
+connect_supplies
+estimate_parasitics -global_routing
+puts "after the eco, on global routes, lane pins aside"
 report_worst_slack -max
 report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
 if {[check_antennas]} { repair_antennas -iterations 3 }
 
 # detailed route

@@ -2,30 +2,20 @@ source flow/setup.tcl
 source flow/clock.tcl
 read_views {slow fast}
 set ::clock_tree_built 1
-load_stage 6_final.odb func
+read_db $build_dir/6_final.odb
+set_cell_rules
+set_parasitics_model
 
 # extraction
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/6_final.spef
-}
+read_extracted_constraints func $build_dir/6_final.spef
 
 # timing with extracted parasitics
 report_clock_sinks
 report_lane_windows
-protect_lane_paths
-foreach corner {slow fast} {
-    puts "worst paths per group at $corner"
-    report_checks -path_delay max -scenes $corner -group_path_count 1 -format end
-    report_checks -path_delay min -scenes $corner -group_path_count 1 -format end
-}
-report_worst_slack -max
-report_worst_slack -min
-report_tns -max
-report_tns -min
-report_checks -path_delay max -fields {slew cap fanout} -digits 1
+time_each_corner $build_dir/6_final.odb $build_dir/6_final.spef
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 report_cell_usage
@@ -33,7 +23,7 @@ report_cell_usage
 # trunk layers
 set trunk_nets {}
 foreach net [[ord::get_db_block] getNets] {
-    if {[regexp {^clock_(root|east_\d+|centre_\d+)_net$} [$net getName]]} { lappend trunk_nets [$net getName] }
+    if {[regexp {^clock_(root|root_east|east_\d+|hub_\d+|\w+_spoke_\d+)_net$} [$net getName]]} { lappend trunk_nets [$net getName] }
 }
 report_wire_length -net $trunk_nets -detailed_route -verbose
 

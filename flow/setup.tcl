@@ -46,7 +46,8 @@ set pin_layer_horizontal M4
 
 # openroad session: views, corners and parasitics
 proc read_views {{corners slow}} {
-    global tech_lef cell_lefs macro_lef macro_lib threads
+    global tech_lef cell_lefs macro_lef macro_lib threads view_corners
+    set view_corners $corners
     set_thread_count $threads
     suppress_message STA 1212
     read_lef $tech_lef
@@ -95,6 +96,55 @@ proc read_constraints {mode} {
         rename ::unchecked_$query ::$query
     }
     if {$failed} { error "constraints/$mode.sdc: $message" }
+}
+
+# extracted parasitics and constraints
+# The parasitics are read before the constraints and again after them, as sign-off does.
+# The constraints take each port budget's reference register from the clock arrivals,
+# and without parasitics they chose one that put hold on the rx_ inputs 4.3 ps off at FF.
+proc read_parasitics {spef} {
+    global view_corners
+    if {[llength $view_corners] > 1} {
+        foreach corner $view_corners { read_spef -corner $corner $spef }
+    } else {
+        read_spef $spef
+    }
+}
+
+proc read_extracted_constraints {mode spef} {
+    read_parasitics $spef
+    read_constraints $mode
+    read_parasitics $spef
+}
+
+# slack one corner at a time
+# With both corners in one session the timer gives each lane clock the source latency of
+# the fast corner at the slow one too, which put lane1_data[73] at -106.9 ps for +6.5 ps.
+# The ECO stage, which repairs with both corners loaded, keeps the lane pins out of that
+# timing, and every slack figure that is compared with sign-off comes from a session of
+# each corner alone.
+proc report_corner_timing {db spef corner} {
+    read_views $corner
+    read_db $db
+    set_cell_rules
+    set ::clock_tree_built 1
+    read_extracted_constraints func $spef
+    puts "timing at $corner alone"
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns -max
+    report_tns -min
+    report_checks -path_delay max -group_path_count 1 -format end
+    report_checks -path_delay min -group_path_count 1 -format end
+    report_checks -path_delay [dict get {slow max fast min} $corner] -fields {slew cap fanout} -digits 1
+}
+
+proc time_each_corner {db spef} {
+    global threads
+    foreach corner {slow fast} {
+        puts [exec openroad -no_init -no_splash -threads $threads -exit /dev/stdin \
+            << "source flow/setup.tcl\nreport_corner_timing $db $spef $corner" 2>@1]
+    }
 }
 
 # The lane clock ports are the sources of their generated clocks, which check_setup

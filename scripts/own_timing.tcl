@@ -26,8 +26,7 @@ proc load_routed {check} {
     read_db $database
     set_cell_rules
     set ::clock_tree_built 1
-    read_constraints func
-    read_spef $spef
+    read_extracted_constraints func $spef
 }
 
 proc ps {value} {
