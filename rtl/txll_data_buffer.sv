@@ -202,6 +202,7 @@ module txll_data_buffer
   for (genvar k = 0; k < 8; k++) begin : g_sram
     txll_sram_2p u_sram (
       .clk           (clk),
+      .rst_n         (rst_n),
       .write_enable  (line_push),
       .write_address (write_address),
       .write_data    (line_data[64*k +: 64]),
@@ -224,8 +225,21 @@ module txll_data_buffer
   always_ff @(posedge read_data_clock)
     read_data_line <= sram_data;
 
+  // Checks start once the synchronised reset has been low on two edges in a
+  // row. Until then the state is arbitrary (X in Icarus, random values in
+  // a Verilator run), and so are the first two outputs of the synchroniser,
+  // which are its own start values rather than samples of the port.
+  bit reset_low = 1'b0;
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_low <= rst_n === 1'b0;
+    if (reset_low && rst_n === 1'b0)
+      reset_seen <= 1'b1;
+  end
+
   always_ff @(posedge clk)
-    if (rst_n) begin
+    if (reset_seen && rst_n === 1'b1) begin
       assert (!(line_push && launch_moves && write_address == read_address));
       assert (!(read_data_drain && !read_data_valid));
       assert (!(line_push && held[line_drs] == RING_COUNT_BITS'(RING_ENTRIES)));

@@ -123,8 +123,21 @@ module txll_hdr_queue #(
   assign count = settled;
   assign count_ge = count_ge_q;
 
+  // Checks start once the synchronised reset has been low on two edges in a
+  // row. Until then the state is arbitrary (X in Icarus, random values in
+  // a Verilator run), and so are the first two outputs of the synchroniser,
+  // which are its own start values rather than samples of the port.
+  bit reset_low = 1'b0;
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_low <= rst_n === 1'b0;
+    if (reset_low && rst_n === 1'b0)
+      reset_seen <= 1'b1;
+  end
+
   always_ff @(posedge clk)
-    if (rst_n) begin
+    if (reset_seen && rst_n === 1'b1) begin
       assert (!(push && settled == COUNT_BITS'(DEPTH)));
       for (int d = 1; d <= 4; d++)
         if (dequeue[d])

@@ -611,8 +611,21 @@ module txll_scheduler
     return {(waiting0 & waiting1) | ((waiting0 | waiting1) & from_register), waiting0 | waiting1 | from_register};
   endfunction
 
+  // Checks start once the synchronised reset has been low on two edges in a
+  // row. Until then the state is arbitrary (X in Icarus, random values in
+  // a Verilator run), and so are the first two outputs of the synchroniser,
+  // which are its own start values rather than samples of the port.
+  bit reset_low = 1'b0;
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_low <= rst_n === 1'b0;
+    if (reset_low && rst_n === 1'b0)
+      reset_seen <= 1'b1;
+  end
+
   always_ff @(posedge clk)
-    if (rst_n) begin
+    if (reset_seen && rst_n === 1'b1) begin
       assert (dh_ge == lines_now(RING_D2H) && drs_ge == lines_now(RING_DRS));
       assert (owed_four == (headed[current] & (headed[~current] | pointer[1:0] == 2'd0)));
       assert (!owed_some || owed_four || owed == 2'd0 - pointer[1:0]);

@@ -19,6 +19,15 @@ cd "$root"
 rm -rf "$build"
 mkdir -p "$build"
 
+# Icarus reports a failed assertion and carries on, so both simulators' logs
+# are searched for the report as well.
+# assertion_in LOG [FILE]
+assertion_in() {
+  local file=${2:-[A-Za-z0-9_]*.sv}
+  file=${file//./\\.}
+  grep -Eq "(%Error|ERROR): ([^ ]*/)?$file:[0-9]+:" "$1"
+}
+
 # run_test NAME SOURCES...
 run_test() {
   local name=$1
@@ -32,7 +41,8 @@ run_test() {
        --top-module "$top" --Mdir "$build/$name.verilator" -o "$top" \
        "${sources[@]}" >"$log" 2>&1 &&
      "$build/$name.verilator/$top" >>"$log" 2>&1 &&
-     grep -q "^$name: [0-9]* passed, 0 failed$" "$log"; then
+     grep -q "^$name: [0-9]* passed, 0 failed$" "$log" &&
+     ! assertion_in "$log"; then
     echo "PASS $name (verilator)"
     passed=$((passed + 1))
   else
@@ -43,7 +53,8 @@ run_test() {
   log=$build/$name.icarus.log
   if iverilog -g2012 -s "$top" -o "$build/$name.vvp" "${sources[@]}" >"$log" 2>&1 &&
      vvp -n "$build/$name.vvp" >>"$log" 2>&1 &&
-     grep -q "^$name: [0-9]* passed, 0 failed$" "$log"; then
+     grep -q "^$name: [0-9]* passed, 0 failed$" "$log" &&
+     ! assertion_in "$log"; then
     echo "PASS $name (icarus)"
     passed=$((passed + 1))
   else
@@ -88,6 +99,62 @@ run_test yamuna_txll_smoke \
   "$root/rtl/txll_packer.sv" \
   "$root/rtl/yamuna_txll.sv" \
   "$root/tests/unit/yamuna_txll_smoke_tb.sv"
+
+run_test txll_checks \
+  "$root/tests/unit/cells_sim.sv" \
+  "$root/tb/models/fakeregfile_128x64.sv" \
+  "$root/rtl/txll_sync.sv" \
+  "$root/rtl/txll_reset_sync.sv" \
+  "$root/rtl/txll_clock_gate.sv" \
+  "$root/rtl/txll_sram_2p.sv" \
+  "$root/rtl/txll_hdr_queue.sv" \
+  "$root/tests/unit/txll_checks_test.sv"
+
+# checks from random register values
+for seed in 1 2 3 4 5 6; do
+  log=$build/txll_checks.random$seed.log
+  if "$build/txll_checks.verilator/txll_checks_test" +verilator+rand+reset+2 +verilator+seed+$seed >"$log" 2>&1 &&
+     grep -q "^txll_checks: [0-9]* passed, 0 failed$" "$log" &&
+     ! assertion_in "$log"; then
+    echo "PASS txll_checks from random values, seed $seed (verilator)"
+    passed=$((passed + 1))
+  else
+    echo "FAIL txll_checks from random values, seed $seed (verilator), see $log"
+    failed=$((failed + 1))
+  fi
+done
+
+# each violation after reset must trip its check
+# expect_assertion VIOLATION FILE
+expect_assertion() {
+  local violation=$1
+  local file=$2
+  local log
+
+  log=$build/txll_checks.$violation.verilator.log
+  "$build/txll_checks.verilator/txll_checks_test" +violate=$violation >"$log" 2>&1
+  if assertion_in "$log" "$file"; then
+    echo "PASS txll_checks: $violation trips $file (verilator)"
+    passed=$((passed + 1))
+  else
+    echo "FAIL txll_checks: $violation does not trip $file (verilator), see $log"
+    failed=$((failed + 1))
+  fi
+
+  log=$build/txll_checks.$violation.icarus.log
+  vvp -n "$build/txll_checks.vvp" +violate=$violation >"$log" 2>&1
+  if assertion_in "$log" "$file"; then
+    echo "PASS txll_checks: $violation trips $file (icarus)"
+    passed=$((passed + 1))
+  else
+    echo "FAIL txll_checks: $violation does not trip $file (icarus), see $log"
+    failed=$((failed + 1))
+  fi
+}
+
+expect_assertion collision txll_sram_2p.sv
+expect_assertion overflow txll_hdr_queue.sv
+expect_assertion underflow txll_hdr_queue.sv
 
 grep -h "^txll_crc vector" "$build/txll_crc.verilator.log" 2>/dev/null
 echo "unit: $passed passed, $failed failed"

@@ -3,6 +3,7 @@
 module txll_sram_2p_test;
 
   logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
   logic        write_enable = 1'b0;
   logic [6:0]  write_address = '0;
   logic [63:0] write_data = '0;
@@ -17,6 +18,7 @@ module txll_sram_2p_test;
 
   txll_sram_2p dut (
     .clk           (clk),
+    .rst_n         (rst_n),
     .write_enable  (write_enable),
     .write_address (write_address),
     .write_data    (write_data),
@@ -36,6 +38,10 @@ module txll_sram_2p_test;
 
   initial begin
     logic [63:0] held;
+
+    @(posedge clk);
+    #1;
+    rst_n = 1'b1;
 
     // fill every word
     for (int address = 0; address < 128; address++) begin
