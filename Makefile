@@ -9,6 +9,8 @@ SIGNOFF_OUT := build/signoff/yamuna_txll
 include flow/flow.mk
 include model/model.mk
 include scripts/own.mk
+include scripts/handoff.mk
+include scripts/integration.mk
 
 .PHONY: help test unit bench ci signoff early
 
@@ -17,7 +19,8 @@ help:
 	@echo "make ci        what CI runs: test, mutants and the flow through global placement with its checks"
 	@echo "make model     protocol models (rumur), outside CI"
 	@echo "make place     implementation through placement"
-	@echo "make signoff   every stage to GDS, then the sign-off command and the own scripts"
+	@echo "make handoff   hand-off views of the final database in $(HANDOFF_DIR), and their check"
+	@echo "make signoff   every stage to GDS, the hand-off views, then the sign-off command and the own scripts"
 
 unit:
 	bash tests/unit/run.sh
@@ -36,13 +39,15 @@ ci: unit model-ref
 	$(MAKE) ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff_early
 
-# Every stage to GDS, then the sign-off command and the project's own checks. Both run
-# even when the first fails, and either failing fails the target.
+# Every stage to GDS, the hand-off views, then the sign-off command and the project's
+# own checks. The views come first because the command compares the committed ones
+# with them. All three run even when one fails, and any failing fails the target.
 SIGNOFF_FAILED := build/signoff/yamuna_txll.failed
 
 signoff: gds final
 	mkdir -p build/signoff
 	rm -f $(SIGNOFF_FAILED)
+	$(MAKE) handoff || touch $(SIGNOFF_FAILED)
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) || touch $(SIGNOFF_FAILED)
 	if $(MAKE) -n own-checks > /dev/null 2>&1; then \
 	    $(MAKE) own-checks || touch $(SIGNOFF_FAILED); \

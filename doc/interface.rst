@@ -640,3 +640,10 @@ Scan
 In functional use ``scan_mode`` and ``scan_en`` are held low. The chains are
 inserted after synthesis. Each chain's cells and order are listed in the
 build's scan report.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are the supply and ground ports. They are the block's M9
+straps, and their use is given in the *Yamuna-TXLL integration* manual
+(section *Power*).

@@ -149,5 +149,32 @@ puts "[$following getName] now takes the scan input of [$skipped getName]"'; the
     tests/scan/run.sh "$work/scan/yamuna_txll.v"
 fi
 
+# hand-off views: an abstract without the lane0_valid pin and the SS model standing as
+# the FF one, then an FF model with the lane clock arcs as write_timing_model writes them
+views=${HANDOFF_DIR:-build/handoff}
+mkdir -p "$work/views/check" "$work/views_raw/check"
+if [ ! -f "$views/yamuna_txll.lef" ] || [ ! -f "$views/yamuna_txll_ss.lib" ] || [ ! -f "$views/logs/yamuna_txll_ff_raw.lib" ]; then
+  echo "FAIL fault views: the views in $views are not there, make handoff first"
+  failed=$((failed + 1))
+else
+  awk '/^  PIN lane0_valid$/{skip=1} !skip{print} /^  END lane0_valid$/{skip=0}' "$views/yamuna_txll.lef" >"$work/views/yamuna_txll.lef"
+  sed 's/^library (yamuna_txll_ss)/library (yamuna_txll_ff)/' "$views/yamuna_txll_ss.lib" >"$work/views/yamuna_txll_ff.lib"
+  cp "$views/yamuna_txll.lef" "$work/views_raw/"
+  cp "$views/logs/yamuna_txll_ff_raw.lib" "$work/views_raw/yamuna_txll_ff.lib"
+  if env HANDOFF_DIR="$work/views" VIEWS_STEP=flat VIEWS_CORNER=FF VIEWS_DB="$database" VIEWS_SPEF="$spef" \
+      "${openroad[@]}" scripts/check_views.tcl >"$work/views_flat.log" 2>&1; then
+    cp "$work/views/check/flat_FF.tsv" "$work/views_raw/check/"
+    env HANDOFF_DIR="$work/views" VIEWS_STEP=views VIEWS_CORNER=FF "${openroad[@]}" scripts/check_views.tcl >"$work/views.log" 2>&1
+    status=$?
+    judge "views abstract" "views FF: abstract pins against" "$work/views.log" $status
+    judge "views corner" "views FF: tl_d2h_req_ready clock to output" "$work/views.log" $status
+    expect_failure "views lane clocks" "views FF: lane2_data\[77\] lane clock" "$work/views_raw.log" \
+      env HANDOFF_DIR="$work/views_raw" VIEWS_STEP=views VIEWS_CORNER=FF "${openroad[@]}" scripts/check_views.tcl
+  else
+    echo "FAIL fault views: flat timing of the block did not run, see $work/views_flat.log"
+    failed=$((failed + 1))
+  fi
+fi
+
 echo "own faults: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

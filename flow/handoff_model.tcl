@@ -1,0 +1,115 @@
+source flow/setup.tcl
+
+set handoff_dir $::env(HANDOFF_DIR)
+set corner $::env(HANDOFF_CORNER)
+set library ${top}_[string tolower $corner]
+set raw_model $handoff_dir/logs/${library}_raw.lib
+set model $handoff_dir/$library.lib
+file mkdir $handoff_dir/logs
+
+# one corner a session
+# With two corners loaded, write_timing_model gives the fast view the slow corner's
+# clock-to-output.
+read_views [dict get {SS slow FF fast} $corner]
+read_db $build_dir/6_final.odb
+set_cell_rules
+
+# functional constraints for a model
+# write_timing_model adds an input's driving cell to every arc from it, the clock
+# port's included, so set_driving_cell is left out. With port delays counted from a
+# register's clock pin (-reference_pin) and the parasitics read first, its
+# clock-to-output arcs came out 12 ps late at SS, so the copy gives every port delay
+# its plain clock. A model carries no port delays in any case.
+set handle [open constraints/func.sdc]
+set constraints [read $handle]
+close $handle
+set copy {}
+foreach line [split $constraints \n] {
+    if {[string match set_driving_cell* [string trim $line]]} continue
+    lappend copy $line
+    if {[string trim $line] eq "source /opt/signoff/sdc.tcl"} {
+        lappend copy {proc at_mean_arrival {clock} { return [list -clock $clock] }}
+    }
+}
+set model_constraints $handoff_dir/logs/func_$library.sdc
+set handle [open $model_constraints w]
+puts $handle [join $copy \n]
+close $handle
+set ::clock_tree_built 1
+read_sdc $model_constraints
+read_spef $build_dir/6_final.spef
+
+write_timing_model -library_name $library -cell_name $top $raw_model
+
+# lane clock arcs
+# write_timing_model relates each lane clock port to itself, as the source of its
+# generated clock, which leaves a top nothing to trace from clk_core. Its tables are
+# kept and moved to one inverting arc from clk_core: the rise of lckN follows the
+# fall of clk_core, and its fall the rise.
+proc table {group name} {
+    if {![regexp "\n(\\s*$name\\(\\w+\\) \\{\[^\}\]*\\})" $group -> found]} {
+        error "no $name table in a lane clock arc"
+    }
+    return $found
+}
+
+set handle [open $raw_model]
+set text [read $handle]
+close $handle
+
+foreach lane {0 1 2 3} {
+    set clock lck$lane
+    set start [string first "    pin(\"$clock\") \{" $text]
+    set end [string first "\n    \}\n" $text $start]
+    if {$start < 0 || $end < 0} { error "$raw_model has no pin $clock" }
+    set pin [string range $text $start $end]
+    set marker "\n      timing() \{"
+    set head [string range $pin 0 [expr {[string first $marker $pin] - 1}]]
+    set groups {}
+    foreach group [lrange [split [string map [list $marker \u0001] $pin] \u0001] 1 end] {
+        if {![regexp {related_pin : "([^"]*)";\s*timing_type : (\w+);} $group -> related type]} {
+            error "unexpected arc at $clock"
+        }
+        if {$related ne $clock} { error "$clock has an arc from $related, expected its own clock arcs only" }
+        dict set groups $type $group
+    }
+    if {[lsort [dict keys $groups]] ne {falling_edge rising_edge}} {
+        error "$clock has arcs [dict keys $groups], expected rising_edge and falling_edge"
+    }
+    set rising [dict get $groups rising_edge]
+    set falling [dict get $groups falling_edge]
+    set arc [join [list \
+        $head \
+        "      timing() \{" \
+        "        related_pin : \"clk_core\";" \
+        "        timing_sense : negative_unate;" \
+        "        timing_type : combinational;" \
+        [table $rising cell_rise] \
+        [table $rising rise_transition] \
+        [table $falling cell_fall] \
+        [table $falling fall_transition] \
+        "      \}"] \n]
+    set text [string replace $text $start [expr {$end - 1}] $arc]
+}
+
+# supply pins and cell area
+# write_timing_model writes VDD and VSS as plain inputs and leaves the semicolon off
+# the cell area, so the supplies become pg_pin groups and the area line is closed.
+if {![regexp {\n\s*nom_voltage\s*:\s*([0-9.]+);} $text -> volts]} { error "$raw_model has no nom_voltage" }
+set voltages {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} continue
+    set type [dict get {POWER primary_power GROUND primary_ground} [$bterm getSigType]]
+    set name [$bterm getName]
+    lappend voltages "  voltage_map ($name, [expr {$type eq "primary_power" ? $volts : 0.0}]);"
+    set plain "    pin(\"$name\") \{\n      direction : input;\n      capacitance : 0.0000;\n    \}"
+    if {[string first $plain $text] < 0} { error "$raw_model does not write $name as expected" }
+    set text [string map [list $plain "    pg_pin(\"$name\") \{\n      voltage_name : $name;\n      pg_type : $type;\n    \}"] $text]
+}
+if {![regsub {(\n\s*nom_voltage\s*:\s*[0-9.]+;)} $text "\\1\n[join $voltages \n]" text]} { error "voltage map not placed" }
+if {![regsub {(\n    area : [0-9.]+) *\n} $text "\\1;\n" text]} { error "$raw_model has no cell area" }
+
+set handle [open $model w]
+puts $handle "/* generated by make handoff: OpenSTA write_timing_model of the routed $top at $corner with extracted parasitics, lane clock arcs from clk_core by flow/handoff_model.tcl */"
+puts -nonewline $handle $text
+close $handle
