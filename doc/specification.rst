@@ -819,8 +819,8 @@ before it is relied on.
      - Check
    * - clock tree
      - insertion to every flop, SRAM clock pin and lane clock pin at most
-       350 ps, lane registers at most 235 ps, skew over flops and SRAM clock
-       pins at most 80 ps, lane-to-lane skew at most 100 ps
+       350 ps, nominal and late under the derate, skew over flops and SRAM
+       clock pins at most 80 ps, lane-to-lane skew at most 100 ps
    * - lane table
      - worst setup and hold at the pins of each lane against its lane clock,
        per corner, from extracted parasitics
@@ -834,8 +834,27 @@ before it is relied on.
    * - four-state reset
      - an Icarus simulation in which no control output is unknown after
        reset
+   * - design
+     - utilisation of the routed core 50% to 58%, die and core 2.2:1, placed
+       instances before the tree within 10% of 41,398, clock-tree and hold
+       buffers counted apart
+   * - hand-off views
+     - the LEF abstract and both Liberty models read back by OpenROAD and
+       OpenSTA, pins equal to the ports and each on its side, and boundary
+       arcs within 2 ps of flat timing of the routed block at the same corner
 
 The block is flat, so no timing across a hierarchy is needed.
+
+The views' tolerance of 2 ps is five times the largest difference seen on
+route-3 (0.4 ps, from interpolating the clock-to-output tables between
+their 2.88 and 5.76 fF points), and a quarter of the smallest error that a
+wrong recipe gave (7.9 ps on the lane clock arcs from a driving cell on the
+clock port). The models are written without on-chip variation, since
+``write_timing_model`` ignores the timing derates, so the arcs are compared
+with flat timing without the derates. A parent applies its own 5% derate to
+the block's arcs. On route-3 the derate moved the ``tl_`` ready output by
+about 30 ps and input setup by about 25 ps at SS, and the lane table, not the
+models, is the reference for the lane windows.
 
 Sign-off
 ~~~~~~~~
