@@ -55,8 +55,19 @@ scheme = "qualified"
 from = ["u_apb_regs.ctrl_send_q", "u_apb_regs.snapshot_q"]
 reason = "CTRL value and counter snapshot, held stable from request to acknowledge and loaded by the synchronised handshake"
 
+# hand-off views, written by make handoff and copied to views/ by make update-views
+[[rebuilt]]
+committed = "views/yamuna_txll.lef"
+built = "build/handoff/yamuna_txll.lef"
+
+[[rebuilt]]
+committed = "views/yamuna_txll_*.lib"
+built = "build/handoff/yamuna_txll_*.lib"
+
 # Bumps on a 40 um array: VDD at (20 + 40i, 20 + 40j), VSS at (40 + 40i, 40 + 40j).
 # Each bump touches its M9 strap at its centre and 6 um either side along the strap.
+# The VDD bumps of the row at y = 100 um stand over the north edge of the 97.2 um die,
+# so only their point 6 um south of the centre lies on the block's straps.
 [power]
 mode = "func"
 from_ns = "workload_from_ns"       # the 1,000 cycles of sustained traffic that the bench counts
@@ -67,6 +78,7 @@ sources.VDD = [
     ["M9", 100.0, 14.0], ["M9", 100.0, 20.0], ["M9", 100.0, 26.0], ["M9", 100.0, 54.0], ["M9", 100.0, 60.0], ["M9", 100.0, 66.0],
     ["M9", 140.0, 14.0], ["M9", 140.0, 20.0], ["M9", 140.0, 26.0], ["M9", 140.0, 54.0], ["M9", 140.0, 60.0], ["M9", 140.0, 66.0],
     ["M9", 180.0, 14.0], ["M9", 180.0, 20.0], ["M9", 180.0, 26.0], ["M9", 180.0, 54.0], ["M9", 180.0, 60.0], ["M9", 180.0, 66.0],
+    ["M9", 20.0, 94.0], ["M9", 60.0, 94.0], ["M9", 100.0, 94.0], ["M9", 140.0, 94.0], ["M9", 180.0, 94.0],
 ]
 sources.VSS = [
     ["M9", 40.0, 34.0], ["M9", 40.0, 40.0], ["M9", 40.0, 46.0], ["M9", 40.0, 74.0], ["M9", 40.0, 80.0],
