@@ -202,17 +202,20 @@ test or run at the last landing.
        them, and the spokes with the longest way to their registers, gate
        groups weighted, start at the root.
      - clock stage (tap report), own clock check
-     - see the result of run signoff-2
+     - partly: the copied gates' registers end by 279 ps on extracted wires,
+       but the request queue's 24 small gates reach 297 ps, and the skew at
+       SS is 92.2 ps against 80 (run signoff-2, listed as open)
    * - 17
      - The lane clock pins lie 99 to 101 ps past their lane registers, not
        92, and their late arrival is 7.7% over nominal (lck0 306.6 ps
        nominal, 330.2 ps late), so lane registers at 230 ps put the pins at
        about 355 ps late. Nothing checked the late arrival.
      - serious
-     - Lane target 222 ps. The own clock check holds the late arrival to
-       350 ps as well as the nominal one.
+     - Lane target 216 ps, reached by the feed buffers' size. The own clock
+       check holds the late arrival to 350 ps as well as the nominal one.
      - own clock check (late insertion)
-     - see the result of run signoff-2
+     - pass: lane clock pins 313.8 ps nominal and 337.2 ps late at SS (run
+       signoff-2)
    * - 18
      - The 529 line registers hang under one gate and one tree across all
        four SRAM channels and set the port registers' mean, as in route-3,
@@ -221,7 +224,7 @@ test or run at the last landing.
      - The line gate is copied into five column copies with taps of their
        own (row 16).
      - sign-off ``clocks`` (port skew)
-     - see the result of run signoff-2
+     - pass: port registers within 34.4 ps of their mean (run signoff-2)
    * - 19
      - An SRAM tap takes the net of a spoke's end but is placed by the
        spoke's tap point, up to 80 um from the driving buffer, and a spoke
@@ -229,7 +232,7 @@ test or run at the last landing.
      - moderate
      - Each SRAM pair has a spoke of its own.
      - clock stage (tap report)
-     - fixed in the clock stage (taps ``clock_sram_0`` to ``clock_sram_3``)
+     - fixed: SRAM clock pins 248.3 to 266.1 ps at SS (run signoff-2)
    * - 20
      - The balance is done at SS. Hold-buffer delay cells shrink to about
        0.5 to 0.58 of their SS delay at FF and the wire-heavy spokes to
@@ -240,18 +243,21 @@ test or run at the last landing.
        under about 90 ps on every tap; the FF figures are read from the own
        clock check at FF.
      - own clock check at FF
-     - see the result of run signoff-2
+     - partly: skew 66.8 ps at FF passes, but the estimate itself moved
+       more than the corners did (66.4 ps on placement parasitics, 92.2 ps
+       extracted at SS, run signoff-2)
    * - 21
      - Every stage of a tap's delay uses one cell and is not checked again,
        so a near tap can land 10 to 25 ps from its target, and a lane that
        needs less than a stage overshoots to about 245 ps.
      - moderate
-     - Each candidate is tried on every delay at once and each delay keeps
-       its best candidate; the lanes take at most one stage from their
-       natural 206 to 209 ps. A single cell type for all stages of one tap
-       remains.
+     - Each candidate is tried on every delay at once, each delay keeps its
+       best candidate, and the last stage of a delay of several stages is
+       then tuned alone. The lanes are tuned by the size and flavour of
+       their feed buffers instead of a stage.
      - clock stage (delay report)
-     - partly: taps within -7 and +12 ps of their target in run cts-8
+     - fixed: every delayed tap within -3.0 and +4.5 ps of its target at
+       the balance (run cts-9)
    * - 22
      - Regions of equal count stretch where the middle of the die holds
        gated registers (81 x 58 um), too wide for a two-level tree.
@@ -259,8 +265,8 @@ test or run at the last landing.
      - Regions are cells of a five by two grid over the registers' extent,
        and a cell of fewer than 60 registers joins the nearest larger one.
      - clock stage (tap report)
-     - fixed (register taps within 14 ps from earliest to latest register
-       below each, run cts-8)
+     - fixed: each register tap's registers lie within 8 to 16 ps of one
+       another on extracted wires (run signoff-2)
    * - 23
      - The scan stitch by clock group lengthens the chains from 40.3 to
        64.4 mm, with one hop of 142 um.
@@ -268,4 +274,5 @@ test or run at the last landing.
      - Accepted. The hops are few, shift runs at 10 ns, and the chain wires
        are routed and timed like any other net.
      - scan shift simulation, sign-off timing in ``shift``
-     - see the result of run signoff-2
+     - pass: the scan shift simulation returns every pattern on all eight
+       chains, and hold in shift is +1.1 ps at FF (run signoff-2)

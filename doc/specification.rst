@@ -374,8 +374,9 @@ The 350 ps insertion limit binds at the lane clock pins, which lie 99 to
 buffer on route-3). Their late arrival there was 7.7% over the nominal
 (lck0 at 306.6 ps nominal and 330.2 ps late), more than the 5% derate,
 because slews grow with it. The pins therefore stay at 350 ps or less, late,
-with the lane registers at about 225 ps nominal, and the lane registers are
-held at a target of 222 ps by delay stages in front of their feed buffers.
+with the lane registers at about 225 ps nominal. The lane registers are held
+at a target of 216 ps. The smallest delay stage adds 15 ps, so the target is
+reached by the size and flavour of the lane feed buffers instead.
 
 .. list-table::
    :header-rows: 1
@@ -387,7 +388,7 @@ held at a target of 222 ps by delay stages in front of their feed buffers.
      - Limit
    * - lane registers
      - 532
-     - 218 to 224 ps
+     - 214 to 218 ps
      - 225 ps, so that the lane clock pins meet 350 ps late
    * - other flops and SRAM clock pins
      - about 8,950 and 16
@@ -395,7 +396,7 @@ held at a target of 222 ps by delay stages in front of their feed buffers.
      - 350 ps, and within 80 ps of the earliest lane register
    * - lane clock pins (``lck0`` to ``lck3``)
      - 4
-     - 318 to 324 ps nominal, 342 to 349 ps late
+     - 317 to 321 ps nominal, 341 to 346 ps late
      - 350 ps insertion (late), 100 ps from lane to lane
 
 The plan leaves 65 ps for the skew over flops and SRAM clock pins, 15 ps
@@ -410,6 +411,13 @@ arrival. The lane registers are listed as offset from that mean.
 Clock pin slew at TT must stay at or under 60 ps. A lane tap drives about 33
 register clock pins over 10 um, which gave 42.5 ps on route-3, and the
 tree builder's leaves drive clusters of the same size.
+
+As built (run signoff-2), the balance on placement parasitics gave 66.4 ps
+of skew at SS, 72.3 ps on the global routes and 92.2 ps on the extracted
+wires, with the lane registers at 204.8 to 211.1 ps and the lane clock pins
+at 313.8 ps nominal and 337.2 ps late. The leaf and gate nets are routed on
+lower layers than the M5 figures that the placement estimate assumes, so
+the balance must be checked, and finished, on the extracted wires.
 
 Paths that end at a lane register lose the difference between their launch
 clock and the early lane clock, up to the 65 ps spread. They all start at

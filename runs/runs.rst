@@ -125,3 +125,39 @@ the figure.
      - 0
      - 54,147
      - 62.7%
+   * - `cts-7 <cts-7.rst>`_
+     - clock tree with spokes on the fixed outline, stopped at the tap balance (twice)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - `cts-8 <cts-8.rst>`_
+     - clock tree and shift hold, gate taps driving their gates (8 threads)
+     - +15.3 (flow, placement)
+     - 0
+     - +7.9 (flow, placement)
+     - \-
+     - \-
+     - \-
+     - \-
+   * - `cts-9 <cts-9.rst>`_
+     - clock tree and shift hold as committed for signoff-2 (6 threads)
+     - +15.3 (flow, placement)
+     - 0
+     - +6.1 (flow, placement)
+     - \-
+     - \-
+     - \-
+     - \-
+   * - `signoff-2 <signoff-2.rst>`_
+     - ``make signoff`` from a clean checkout of 8895353: GDS, views, sign-off in both modes, own checks
+     - +3.8 (sign-off)
+     - 0
+     - +1.1 at FF in shift (sign-off)
+     - 0
+     - 0
+     - 48,957 cells and 8 macros
+     - 53.1%

@@ -117,7 +117,7 @@ $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] * 11
   env OWN_DIR="$work/design" OWN_DB="$work/design.odb" OWN_RTL="$work/yamuna_txll.sv" \
     "${openroad[@]}" scripts/check_design.tcl >"$work/design.log" 2>&1
   status=$?
-  for item in "slvt share" utilisation "die aspect ratio" "request queue entries" instances; do
+  for item in "slvt share" utilisation "die aspect ratio" "request queue entries" "placed instances"; do
     judge "design $item" "$item" "$work/design.log" $status
   done
 fi
