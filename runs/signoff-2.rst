@@ -1,5 +1,5 @@
 Sign-off of the fixed outline and the spoke clock tree (signoff-2)
-================================================================
+==================================================================
 
 ``make signoff THREADS=8`` from a fresh clone of commit 8895353 with an empty
 ``build/``, 2 h 54 min on this machine: the fixed outline, the spoke
