@@ -21,15 +21,20 @@ set core_llx [expr {double([$core xMin]) / $dbu}]
 
 # core grid
 # Rails on M1 and M2 reach the mesh through M5 and M6 straps. Sparse M7 straps join M6
-# to the M8 and M9 mesh, which holds supply alone.
+# to the M8 and M9 mesh, which holds supply alone. M8 and M9 are resistive in the
+# extraction rules (0.401 ohm a square), so the mesh is wide: the M8 straps of each net
+# every 6 um at 1.6 um (1.4 um apart, the wide-metal spacing being 1.0 um) and 12 um
+# M9 straps under the bump columns. With 4 um M9 and M8 every 10 um the static drop
+# was 3.09% on VDD over the SRAM row (the build of signoff-2); with these widths the
+# same placement read 1.86% on VDD and 1.74% on VSS.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 10.256 -pitch 21.6 -offset 5.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
-set m9_width 4.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.4 -pitch 6.0 -offset 2.0
+set m9_width 12.0
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$bump_pitch / 2 - $m9_width}] \
     -pitch $bump_pitch -offset [expr {$bump_pitch / 2 - $core_llx}] -starts_with POWER
 
@@ -43,8 +48,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # sram row
 # Each macro draws about 5.9 mW at 1.0625 GHz, so the row gets M5 straps at a fifth of
-# the core pitch, dropped onto every M4 supply bar of the macro.
-define_pdn_grid -name sram -macro -cells $macro_master -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
+# the core pitch, dropped onto every M4 supply bar of the macro. The core straps stop
+# 1 um from a macro: with 2 um, the rails in the 12 um channels between pairs reached
+# an M5 strap from one side only and up to 5 um away (VSS 2.33% against 1.74%).
+define_pdn_grid -name sram -macro -cells $macro_master -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
