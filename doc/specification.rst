@@ -419,6 +419,36 @@ at 313.8 ps nominal and 337.2 ps late. The leaf and gate nets are routed on
 lower layers than the M5 figures that the placement estimate assumes, so
 the balance must be checked, and finished, on the extracted wires.
 
+On those wires two groups set the skew. The request queue's 24 clock gates,
+of 78 registers each, were the latest sinks (261 to 297 ps; every other tap's
+registers came by 279.1 ps), because their trees below the gate take 62 to
+77 ps and the ICGx1 gates about 32 ps. The lane registers were the earliest,
+and 6 ps earlier on the final wires than on the route stage's (the east
+trunk's second stage, 146.0 against 140.0 ps at its output, with the same
+wire length, so through its coupling to new neighbours). The ECO stage
+therefore finishes the balance in two steps:
+
+- On the route stage's extracted wires, ahead of timing repair, each lane's
+  feed buffer takes the size and flavour (BUFx24 to BUFx6f) that brings its
+  registers' mean nearest 216 ps, and every clock gate whose latest register
+  comes after 277 ps takes the first of ICGx1 SLVT, ICGx2 LVT and SLVT,
+  ICGx3 LVT and SLVT, ICGx4 and ICGx5 SLVT that brings it to 277 ps, or else
+  the one that brings it earliest. Hold and setup repair then see the clock
+  as it stays.
+- On the final extracted wires, after the last detailed routing, each lane
+  tap takes the LVT or SLVT twin that brings its registers nearest 216 ps,
+  and each gate still after 277 ps its SLVT twin. The kit's flavours share
+  footprint and pin shapes, so no wire changes.
+
+Tried by flavour alone on the final wires of signoff-2, the second step
+took the skew at SS from 92.2 to 79.5 ps (lane registers 209.2 to 215.4 ps,
+the latest gate 288.7 ps) and at FF from 66.8 to 63.3 ps, moved the lane
+clock pins to 318.5 ps nominal, kept every lane window centred and raised
+the worst hold slack from 2.8 to 4.0 ps. The first step brought the latest
+gate on the route stage's wires from 297.7 to 285.5 ps (ICGx2 SLVT); the
+eleven gates that remain after 277 ps need a shorter tree below the gate,
+which the clock stage does not yet build.
+
 Paths that end at a lane register lose the difference between their launch
 clock and the early lane clock, up to the 65 ps spread. They all start at
 the slot register, and the longest is the CRC tree, about eight XOR2 levels
@@ -615,6 +645,41 @@ M4 and are reached from the M5 straps over the row. The block is fed at bump
 sites on M9, in the bump array given in the sign-off configuration, with VDD
 and VSS alternating. The block is flat and is fed directly from the bumps,
 so the whole static drop limit of 3% per rail belongs to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Layer
+     - Straps of each net
+     - Reason
+   * - M5
+     - 0.12 um every 5.4 um, stopped 1 um from each macro; over the macros
+       every 1.08 um onto their M4 bars
+     - with 2 um of clearance, the rails in the 12 um channels between SRAM
+       pairs reached a strap from one side only, up to 5 um away
+   * - M6
+     - 0.288 um every 5.4 um, across the macros
+     - joins the M5 straps
+   * - M7
+     - 0.544 um every 21.6 um
+     - M7 also carries signals and the clock trunks
+   * - M8
+     - 1.6 um every 6 um (1.4 um apart, the wide-metal spacing being 1 um)
+     - the extraction rules give M8 and M9 0.401 ohm a square, so the
+       spreading from a bump runs through wide metal
+   * - M9
+     - 12 um under each bump column, every 40 um
+     - the bump lands on its own net's strap
+
+The SRAM row draws most of the power within 36 um of the north edge. With
+4 um M9 straps and M8 straps every 10 um the static drop on the placement of
+signoff-2 was 3.09% on VDD and 2.81% on VSS, worst in the channel between
+SRAMs 6 and 7. With the sizes above, the same placement read 1.86% and
+1.74% (OpenROAD's static analysis with the sign-off run's instance power,
+the layer resistances of the extraction rules and the bump points of the
+sign-off configuration). M7 every 10.8 um would have taken VDD to about
+1.6%, but costs signal tracks on M7.
 
 The kit's Liberty charges each SRAM clock pin 1.345 pJ per edge. Two pins at
 1.0625 GHz give 5.7 mW per macro, and about 5.9 mW with the input pins

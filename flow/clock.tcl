@@ -948,3 +948,170 @@ proc balance_clock_taps {taps corner candidates lane_candidates feed_cells} {
     centre_lane_windows_tune $corner $lane_candidates
     estimate_parasitics -placement
 }
+
+# clock balance on extracted wires
+# The clock stage balances the taps on placement parasitics. On the extracted wires of
+# signoff-2 the gated branches with the deepest trees came late (the request queue's
+# gates up to 297.0 ps at SS, the other taps 279.1 at most) and the lane registers early
+# (204.8 ps, against their target of 216), so the skew read 92.2 ps for 66.4 at the
+# balance. The ECO stage therefore sizes the latest clock gates, and the lanes' feed
+# buffers, on the routed block's extracted parasitics. A change of size or flavour
+# keeps the cell's pins, so the extracted wires stand while the candidates are tried;
+# the parasitics are not estimated again here.
+
+# feed buffers that the lanes may take, fastest first
+set lane_feed_cells {BUFx24_ASAP7_75t_SL BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+
+# clock gates that the ECO stage may take for a late gate, smallest change first
+set clock_gate_cells {ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_L ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_L ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
+
+# A trunk or tap buffer is held against repair, so the hold is lifted for the change.
+proc swap_cell {name master} {
+    set inst [[design_block] findInst $name]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    replace_cell $name $master
+    $inst setDoNotTouch $held
+}
+
+# registers below an instance's output, through buffers and clock gates
+proc registers_below {inst_name output} {
+    set block [design_block]
+    set pins {}
+    set nets [list [[[$block findInst $inst_name] findITerm $output] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_flop $inst] || [[$inst getMaster] isBlock]} {
+                lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+                continue
+            }
+            foreach next [$inst getITerms] {
+                if {[$next isOutputSignal] && [$next getNet] ne "NULL"} { lappend nets [$next getNet] }
+            }
+        }
+    }
+    return $pins
+}
+
+# the latest pins of a set, each with its arrival
+proc latest_pins {pins corner count} {
+    set rows [lmap pin $pins {list $pin [clock_arrival $pin clk_core $corner]}]
+    return [lrange [lsort -real -decreasing -index 1 $rows] 0 [expr {$count - 1}]]
+}
+
+# the same cell in SLVT or LVT: the kit's flavours share one footprint and pin layout,
+# so a routed block takes the change without new wires
+proc flavour_twin {master flavour} {
+    return [regsub {_ASAP7_75t_S?L$} $master "_ASAP7_75t_$flavour"]
+}
+
+# Clock gates whose latest register arrives after the limit take the first candidate, in
+# the order given, that brings it to the limit or below, or else the one that brings it
+# earliest. All late gates try each candidate at once, since a gate's own size moves its
+# registers far more than its neighbours' do. A gate's ten latest registers stand for it.
+# With the candidates "flavour", each late gate tries its own SLVT twin alone.
+proc trim_late_clock_gates {corner limit candidates} {
+    set block [design_block]
+    set late {}
+    set all 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        incr all
+        set name [$inst getName]
+        set pins [registers_below $name GCLK]
+        if {![llength $pins]} continue
+        set latest [latest_pins $pins $corner 10]
+        if {[lindex $latest 0 1] <= $limit} continue
+        dict set late $name [list [lmap row $latest {lindex $row 0}] [[$inst getMaster] getName] [lindex $latest 0 1]]
+    }
+    puts [format "clock gates %d, %d with registers after %.1f ps at %s" $all [dict size $late] $limit $corner]
+    if {![dict size $late]} { return }
+    set results {}
+    set options {}
+    dict for {name entry} $late {
+        set original [lindex $entry 1]
+        dict set options $name [expr {$candidates eq "flavour" ? [list $original [flavour_twin $original SL]] : $candidates}]
+    }
+    set rounds [tcl::mathfunc::max {*}[lmap {name list} $options {llength $list}]]
+    for {set round 0} {$round < $rounds} {incr round} {
+        set tried {}
+        dict for {name list} $options {
+            if {$round < [llength $list]} { swap_cell $name [lindex $list $round]; lappend tried $name }
+        }
+        foreach name $tried {
+            set latest [tcl::mathfunc::max {*}[lmap pin [lindex [dict get $late $name] 0] {clock_arrival $pin clk_core $corner}]]
+            dict lappend results $name [lindex [dict get $options $name] $round] $latest
+        }
+    }
+    dict for {name entry} $late {
+        lassign $entry pins original before
+        set by_candidate [dict get $results $name]
+        set choice ""
+        foreach {candidate latest} $by_candidate {
+            if {$latest <= $limit} { set choice $candidate; break }
+        }
+        if {$choice eq ""} { set choice [lindex [lsort -real -stride 2 -index 1 $by_candidate] 0] }
+        dict set late $name [list $pins $original $before $choice]
+    }
+    dict for {name entry} $late { swap_cell $name [lindex $entry 3] }
+    dict for {name entry} $late {
+        lassign $entry pins original before choice
+        set after [tcl::mathfunc::max {*}[lmap pin $pins {clock_arrival $pin clk_core $corner}]]
+        puts [format "clock gate %-44s %-22s %6.1f ps -> %-22s %6.1f ps" $name $original $before $choice $after]
+    }
+}
+
+# Each lane's feed buffer takes the candidate that brings the mean of its registers
+# nearest the target.
+proc tune_lane_feeds {corner target candidates} {
+    set block [design_block]
+    set lanes {}
+    for {set lane 0} {$lane < 4} {incr lane} {
+        set feed clock_lane_feed_$lane
+        set sample [sample_pins [registers_below $feed Y] 16]
+        set before [lindex [arrival_statistics $sample $corner] 1]
+        dict set lanes $feed [list $sample [[[$block findInst $feed] getMaster] getName] $before]
+    }
+    set errors {}
+    foreach candidate $candidates {
+        dict for {feed entry} $lanes { swap_cell $feed $candidate }
+        dict for {feed entry} $lanes {
+            set mean [lindex [arrival_statistics [lindex $entry 0] $corner] 1]
+            dict lappend errors $feed $candidate [expr {abs($mean - $target)}]
+        }
+    }
+    dict for {feed entry} $lanes {
+        lassign $entry sample original before
+        set choice [lindex [lsort -real -stride 2 -index 1 [dict get $errors $feed]] 0]
+        swap_cell $feed $choice
+        set after [lindex [arrival_statistics $sample $corner] 1]
+        puts [format "lane feed %-18s %-22s mean %6.1f ps -> %-22s %6.1f ps (target %.1f)" $feed $original $before $choice $after $target]
+    }
+}
+
+# Each lane tap takes the flavour, LVT or SLVT, that brings the mean of its registers
+# nearest the target.
+proc tune_lane_taps_flavour {corner target} {
+    set block [design_block]
+    foreach inst [$block getInsts] {
+        set tap [$inst getName]
+        if {![regexp {^clock_lane_\d+_\d+$} $tap]} continue
+        set sample [sample_pins [registers_below $tap Y] 8]
+        set original [[$inst getMaster] getName]
+        set before [lindex [arrival_statistics $sample $corner] 1]
+        set errors {}
+        foreach flavour {SL L} {
+            set candidate [flavour_twin $original $flavour]
+            swap_cell $tap $candidate
+            dict set errors $candidate [expr {abs([lindex [arrival_statistics $sample $corner] 1] - $target)}]
+        }
+        set choice [lindex [lsort -real -stride 2 -index 1 $errors] 0]
+        swap_cell $tap $choice
+        set after [lindex [arrival_statistics $sample $corner] 1]
+        puts [format "lane tap %-16s %-22s mean %6.1f ps -> %-22s %6.1f ps (target %.1f)" $tap $original $before $choice $after $target]
+    }
+}

@@ -62,7 +62,6 @@ set lane_delay_pairs {
     {HB2xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L} {HB3xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L} {HB4xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L}
     {HB4xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L} {HB4xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L} {HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L}
     {HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}}
-set lane_feed_cells {BUFx24_ASAP7_75t_SL BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 balance_clock_taps $taps slow $delay_cells $lane_delay_pairs $lane_feed_cells
 report_clock_sinks
 report_lane_windows

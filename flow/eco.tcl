@@ -21,9 +21,27 @@ report_tns -max
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 
+# clock balance on the extracted wires
+# The lanes' feed buffers and the latest clock gates are sized on the route stage's
+# extracted wires ahead of timing repair, so that repair and hold repair see the clock
+# as it will stay. The lanes aim at 216 ps, inside the 235 ps that the specification's
+# clock tree plan allows them, since the rerouting below has moved them by several ps
+# (6 ps earlier in signoff-2, through the coupling on the east trunk). Gates whose
+# registers come after 277 ps are sized, so that every register lies within about
+# 65 ps of the lanes' earliest.
+tune_lane_feeds slow 216.0 [concat $lane_feed_cells BUFx6f_ASAP7_75t_L]
+trim_late_clock_gates slow 277.0 $clock_gate_cells
+report_clock_sinks
+
 # repair on the routed block
 remove_fillers
+# The functional constraints hold scan_en and scan_mode at 0, and repair_design leaves a
+# constant net alone, while sign-off judges slew on every pin. Their trees are repaired
+# with the case analysis taken off, as in the earlier stages (signoff-2 had 33 scan
+# enable pins at FF up to 334.9 ps after this stage).
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -repair_tns 100 -setup_margin 3 -skip_pin_swap
 unset_dont_use [get_lib_cells {*/HB?xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 15 -max_buffer_percent 5
@@ -52,7 +70,9 @@ estimate_parasitics -global_routing
 # stopped on a pin that lost its access point (DRT-1231, on a flop's SE pin beside a new
 # buffer), so it is done here instead.
 global_route -start_incremental
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/eco_congestion_slew.rpt
 check_placement -verbose
@@ -62,11 +82,35 @@ puts "after the eco, on global routes, lane pins aside"
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
+unset_case_analysis [get_ports {scan_en scan_mode}]
+puts "scan controls free"
+report_check_types -max_slew -max_capacitance -violators
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 if {[check_antennas]} { repair_antennas -iterations 3 }
 
 # detailed route
 detailed_route -output_drc $build_dir/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
 if {[check_antennas -report_file $build_dir/eco_antennas.rpt]} { error "antenna violations after the eco" }
+
+# clock balance on the final wires, by flavour alone
+# The rerouting moves the clock again, so the lane taps and the late clock gates take
+# the LVT or SLVT twin of their cell on the final extracted wires. The twins share the
+# footprint and the pin shapes, so no wire changes. On the build of signoff-2 this took
+# the skew at SS from 92.2 to 79.5 ps and the worst hold slack from 2.8 to 4.0 ps.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_eco.spef
+read_parasitics $build_dir/6_eco.spef
+puts "clock on the final wires"
+report_clock_sinks
+report_worst_slack -max
+report_worst_slack -min
+tune_lane_taps_flavour slow 216.0
+trim_late_clock_gates slow 277.0 flavour
+puts "clock on the final wires after the flavour changes"
+report_clock_sinks
+report_lane_windows
+report_worst_slack -max
+report_worst_slack -min
 
 # fill
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
