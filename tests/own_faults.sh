@@ -132,6 +132,17 @@ else
   expect_failure xprop xprop "$work/xprop.log" env OWN_DIR="$work/xprop" tests/xprop/run.sh "$work/rtl"
 fi
 
+# four-state simulation: a header queue assertion that fires on every push
+mkdir -p "$work/rtl_assert"
+sed 's/assert (!(push \&\& settled == COUNT_BITS.(DEPTH)));/assert (!push);/' rtl/txll_hdr_queue.sv >"$work/rtl_assert/txll_hdr_queue.sv"
+if cmp -s rtl/txll_hdr_queue.sv "$work/rtl_assert/txll_hdr_queue.sv"; then
+  echo "FAIL fault xprop assertion: the push assertion was not found in rtl/txll_hdr_queue.sv"
+  failed=$((failed + 1))
+else
+  expect_failure "xprop assertion" "xprop: [0-9]+ assertion" "$work/xprop_assert.log" \
+    env OWN_DIR="$work/xprop_assert" tests/xprop/run.sh "$work/rtl_assert"
+fi
+
 # scan: chain 3 bypasses its tenth flop
 chain_flop() {
   awk -v wanted="$1" '/^chain 3 /{found=1; next} found && /^chain /{exit} found && $1 == wanted {print $2}' "$chains"

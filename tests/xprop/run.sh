@@ -35,6 +35,10 @@ iverilog -g2012 -s yamuna_txll_xprop_tb -o "$build/xprop.vvp" "${sources[@]}" >"
   fail "compile failed, see $build/compile.log"
 vvp -n "$build/xprop.vvp" >"$build/sim.log" 2>&1 || fail "simulation failed, see $build/sim.log"
 
+# Icarus reports a failed immediate assertion as an ERROR line and still exits 0.
+if grep -qE '^(ERROR|FATAL)' "$build/sim.log"; then
+  fail "$(grep -cE '^(ERROR|FATAL)' "$build/sim.log") assertion or error lines in $build/sim.log, first: $(grep -m1 -E '^(ERROR|FATAL)' "$build/sim.log")"
+fi
 result=$(grep -E '^xprop: [0-9]+ passed, [0-9]+ failed$' "$build/sim.log") || fail "no result line in $build/sim.log"
 figures=$(grep -E '^xprop: flits [0-9]+' "$build/sim.log" | sed 's/^xprop: //')
 failed=$(echo "$result" | sed -E 's/.* ([0-9]+) failed$/\1/')
