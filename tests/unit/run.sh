@@ -63,6 +63,38 @@ run_test() {
   fi
 }
 
+# run_random_start NAME SEEDS SOURCES...
+# Verilator with every variable's start value drawn from the seed, for state that the
+# reset leaves alone.
+run_random_start() {
+  local name=$1 seeds=$2
+  shift 2
+  local sources=("$@")
+  local top=${name}_test
+  local log=$build/$name.random.log
+  local missed=()
+  if ! verilator --binary --timing --timescale 1ps/1ps -j "$threads" --x-assign unique --x-initial unique \
+       --top-module "$top" --Mdir "$build/$name.random" -o "$top" "${sources[@]}" >"$log" 2>&1; then
+    echo "FAIL $name (verilator, random start), see $log"
+    failed=$((failed + 1))
+    return
+  fi
+  for seed in $seeds; do
+    local run=$build/$name.random.$seed.log
+    if ! "$build/$name.random/$top" +verilator+rand+reset+2 +verilator+seed+$seed >"$run" 2>&1 ||
+       ! grep -q "^$name: [0-9]* passed, 0 failed$" "$run" || assertion_in "$run"; then
+      missed+=("$seed")
+    fi
+  done
+  if [ ${#missed[@]} -eq 0 ]; then
+    echo "PASS $name (verilator, random start, seeds $seeds)"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name (verilator, random start), seeds ${missed[*]}, see $build/$name.random.<seed>.log"
+    failed=$((failed + 1))
+  fi
+}
+
 run_test txll_crc \
   "$root/rtl/txll_crc.sv" \
   "$root/tests/unit/txll_crc_test.sv"
@@ -78,27 +110,30 @@ run_test txll_sram_2p \
   "$root/tb/models/fakeregfile_128x64.sv" \
   "$root/tests/unit/txll_sram_2p_test.sv"
 
-run_test yamuna_txll_smoke \
-  "$root/tests/unit/cells_sim.sv" \
-  "$root/tb/models/fakeregfile_128x64.sv" \
-  "$root/rtl/txll_pkg.sv" \
-  "$root/rtl/txll_sync.sv" \
-  "$root/rtl/txll_reset_sync.sv" \
-  "$root/rtl/txll_clock_gate.sv" \
-  "$root/rtl/txll_lane_clock.sv" \
-  "$root/rtl/txll_lane_tx.sv" \
-  "$root/rtl/txll_crc.sv" \
-  "$root/rtl/txll_sram_2p.sv" \
-  "$root/rtl/txll_apb_regs.sv" \
-  "$root/rtl/txll_hdr_queue.sv" \
-  "$root/rtl/txll_ingress.sv" \
-  "$root/rtl/txll_data_buffer.sv" \
-  "$root/rtl/txll_stage.sv" \
-  "$root/rtl/txll_credit.sv" \
-  "$root/rtl/txll_scheduler.sv" \
-  "$root/rtl/txll_packer.sv" \
-  "$root/rtl/yamuna_txll.sv" \
+smoke_sources=(
+  "$root/tests/unit/cells_sim.sv"
+  "$root/tb/models/fakeregfile_128x64.sv"
+  "$root/rtl/txll_pkg.sv"
+  "$root/rtl/txll_sync.sv"
+  "$root/rtl/txll_reset_sync.sv"
+  "$root/rtl/txll_clock_gate.sv"
+  "$root/rtl/txll_lane_clock.sv"
+  "$root/rtl/txll_lane_tx.sv"
+  "$root/rtl/txll_crc.sv"
+  "$root/rtl/txll_sram_2p.sv"
+  "$root/rtl/txll_apb_regs.sv"
+  "$root/rtl/txll_hdr_queue.sv"
+  "$root/rtl/txll_ingress.sv"
+  "$root/rtl/txll_data_buffer.sv"
+  "$root/rtl/txll_stage.sv"
+  "$root/rtl/txll_credit.sv"
+  "$root/rtl/txll_scheduler.sv"
+  "$root/rtl/txll_packer.sv"
+  "$root/rtl/yamuna_txll.sv"
   "$root/tests/unit/yamuna_txll_smoke_tb.sv"
+)
+run_test yamuna_txll_smoke "${smoke_sources[@]}"
+run_random_start yamuna_txll_smoke "1 2 3 4 5 6 7 8 9 21 31 44 56" "${smoke_sources[@]}"
 
 run_test txll_checks \
   "$root/tests/unit/cells_sim.sv" \

@@ -673,6 +673,10 @@ module yamuna_txll_smoke_test
   initial begin
     check_generic_plans();
     wait_edges(6);
+    // presetn takes effect at its second sampled pclk edge, and a core that leaves reset
+    // first copies CTRL from an APB side that has not been reset
+    repeat (3) @(posedge pclk);
+    @(negedge clk_core);
     core_rst_n = 1'b1;
     presetn = 1'b1;
     wait (tl_d2h_req_ready);
