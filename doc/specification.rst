@@ -667,19 +667,23 @@ so the whole static drop limit of 3% per rail belongs to it.
    * - M8
      - 1.6 um every 6 um (1.4 um apart, the wide-metal spacing being 1 um)
      - the extraction rules give M8 and M9 0.401 ohm a square, so the
-       spreading from a bump runs through wide metal
+       spreading from a bump runs through many straps
    * - M9
-     - 12 um under each bump column, every 40 um
-     - the bump lands on its own net's strap
+     - 4 um under each bump column, every 40 um
+     - the bump lands on its own net's strap, and the deck's M9.W.5 rule
+       bars wider straps
 
 The SRAM row draws most of the power within 36 um of the north edge. With
-4 um M9 straps and M8 straps every 10 um the static drop on the placement of
-signoff-2 was 3.09% on VDD and 2.81% on VSS, worst in the channel between
-SRAMs 6 and 7. With the sizes above, the same placement read 1.86% and
-1.74% (OpenROAD's static analysis with the sign-off run's instance power,
-the layer resistances of the extraction rules and the bump points of the
-sign-off configuration). M7 every 10.8 um would have taken VDD to about
-1.6%, but costs signal tracks on M7.
+M8 straps every 10 um and the core straps 2 um from the macros, the static
+drop on the placement of signoff-2 was 3.09% on VDD and 2.81% on VSS, worst
+in the channel between SRAMs 6 and 7. With the sizes above, the same
+placement read 2.13% and 2.12% (OpenROAD's static analysis with the sign-off
+run's instance power, the layer resistances of the extraction rules and the
+bump points of the sign-off configuration). M9 straps of 12 um read 1.86%
+and 1.74% there and 1.78% and 1.62% in signoff-3, but the deck's M9.W.5 rule
+caps M9 at 2 um and flagged them, while the 4 um straps of signoff-1 and
+signoff-2 passed it. M7 every 10.8 um would take VDD to about 1.8%, but
+costs signal tracks on M7.
 
 The kit's Liberty charges each SRAM clock pin 1.345 pJ per edge. Two pins at
 1.0625 GHz give 5.7 mW per macro, and about 5.9 mW with the input pins

@@ -755,28 +755,9 @@ proc gated_clock_nets {} {
 }
 
 
-# registers below a tap, through buffers and clock gates
+# registers below a tap, through buffers and clock gates, the SRAM taps aside
 proc tap_registers {tap} {
-    set block [design_block]
-    set pins {}
-    set nets [list [[[$block findInst $tap] findITerm Y] getNet]]
-    while {[llength $nets]} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            if {[is_flop $inst] || [[$inst getMaster] isBlock]} {
-                lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
-                continue
-            }
-            if {[string match clock_sram_* [$inst getName]]} continue
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
-            }
-        }
-    }
-    return $pins
+    return [registers_below $tap Y clock_sram_*]
 }
 
 # A delay in front of a tap shifts all its registers alike, so a sample of them is
@@ -974,8 +955,9 @@ proc swap_cell {name master} {
     $inst setDoNotTouch $held
 }
 
-# registers below an instance's output, through buffers and clock gates
-proc registers_below {inst_name output} {
+# registers below an instance's output, through buffers and clock gates, except below
+# the instances whose names match skip
+proc registers_below {inst_name output {skip ""}} {
     set block [design_block]
     set pins {}
     set nets [list [[[$block findInst $inst_name] findITerm $output] getNet]]
@@ -989,6 +971,7 @@ proc registers_below {inst_name output} {
                 lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
                 continue
             }
+            if {$skip ne "" && [string match $skip [$inst getName]]} continue
             foreach next [$inst getITerms] {
                 if {[$next isOutputSignal] && [$next getNet] ne "NULL"} { lappend nets [$next getNet] }
             }

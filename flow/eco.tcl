@@ -97,8 +97,18 @@ if {[check_antennas -report_file $build_dir/eco_antennas.rpt]} { error "antenna 
 # the LVT or SLVT twin of their cell on the final extracted wires. The twins share the
 # footprint and the pin shapes, so no wire changes. On the build of signoff-2 this took
 # the skew at SS from 92.2 to 79.5 ps and the worst hold slack from 2.8 to 4.0 ps.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_eco.spef
+# extract_parasitics drops the router's patch wires from the database it runs in, which
+# in signoff-3 left 11,812 V1 enclosure and 8,800 corner spacing errors and four M2
+# shapes out of the GDS, so the extraction runs in a session of its own on the saved
+# routing, and this session keeps every patch.
+save_stage 6_final.odb
+exec openroad -no_init -no_splash -threads $threads -exit /dev/stdin << [join [list \
+    "source flow/setup.tcl" \
+    "read_views slow" \
+    "read_db $build_dir/6_final.odb" \
+    "define_process_corner -ext_model_index 0 X" \
+    "extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules" \
+    "write_spef $build_dir/6_eco.spef"] "\n"] >@stdout 2>@1
 read_parasitics $build_dir/6_eco.spef
 puts "clock on the final wires"
 report_clock_sinks

@@ -22,11 +22,11 @@ set core_llx [expr {double([$core xMin]) / $dbu}]
 # core grid
 # Rails on M1 and M2 reach the mesh through M5 and M6 straps. Sparse M7 straps join M6
 # to the M8 and M9 mesh, which holds supply alone. M8 and M9 are resistive in the
-# extraction rules (0.401 ohm a square), so the mesh is wide: the M8 straps of each net
-# every 6 um at 1.6 um (1.4 um apart, the wide-metal spacing being 1.0 um) and 12 um
-# M9 straps under the bump columns. With 4 um M9 and M8 every 10 um the static drop
-# was 3.09% on VDD over the SRAM row (the build of signoff-2); with these widths the
-# same placement read 1.86% on VDD and 1.74% on VSS.
+# extraction rules (0.401 ohm a square), so each net has an M8 strap every 6 um
+# (1.4 um apart, the wide-metal spacing being 1.0 um). With M8 every 10 um the static
+# drop was 3.09% on VDD over the SRAM row (the build of signoff-2); every 6 um, the
+# same placement read 2.13% on VDD and 2.12% on VSS. M9 stays at 4 um: 12 um straps
+# read 1.86% but break the deck's M9.W.5 width rule (signoff-3).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -34,7 +34,7 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 10.256 -pitch 21.6 -offset 5.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.4 -pitch 6.0 -offset 2.0
-set m9_width 12.0
+set m9_width 4.0
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$bump_pitch / 2 - $m9_width}] \
     -pitch $bump_pitch -offset [expr {$bump_pitch / 2 - $core_llx}] -starts_with POWER
 

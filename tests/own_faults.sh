@@ -122,26 +122,28 @@ $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] * 11
   done
 fi
 
+# xprop_fault NAME PATTERN RTL_FILE WHAT SED_SCRIPT
+# Runs the four-state check with one RTL file edited by SED_SCRIPT.
+xprop_fault() {
+  local name=$1 pattern=$2 file=$3 what=$4 script=$5
+  local dir="$work/${name// /_}"
+  mkdir -p "$dir/rtl"
+  sed "$script" "$file" >"$dir/rtl/$(basename "$file")"
+  if cmp -s "$file" "$dir/rtl/$(basename "$file")"; then
+    echo "FAIL fault $name: $what was not found in $file"
+    failed=$((failed + 1))
+  else
+    expect_failure "$name" "$pattern" "$dir.log" env OWN_DIR="$dir" tests/xprop/run.sh "$dir/rtl"
+  fi
+}
+
 # four-state simulation: the core copy of tx_enable left out of the reset
-mkdir -p "$work/rtl"
-sed '/if (!rst_n) begin/,/end else/{/ctrl_tx_enable <= CTRL_RESET\[0\];/d}' rtl/txll_apb_regs.sv >"$work/rtl/txll_apb_regs.sv"
-if cmp -s rtl/txll_apb_regs.sv "$work/rtl/txll_apb_regs.sv"; then
-  echo "FAIL fault xprop: the reset of ctrl_tx_enable was not found in rtl/txll_apb_regs.sv"
-  failed=$((failed + 1))
-else
-  expect_failure xprop xprop "$work/xprop.log" env OWN_DIR="$work/xprop" tests/xprop/run.sh "$work/rtl"
-fi
+xprop_fault xprop xprop rtl/txll_apb_regs.sv "the reset of ctrl_tx_enable" \
+  '/if (!rst_n) begin/,/end else/{/ctrl_tx_enable <= CTRL_RESET\[0\];/d}'
 
 # four-state simulation: a header queue assertion that fires on every push
-mkdir -p "$work/rtl_assert"
-sed 's/assert (!(push \&\& settled == COUNT_BITS.(DEPTH)));/assert (!push);/' rtl/txll_hdr_queue.sv >"$work/rtl_assert/txll_hdr_queue.sv"
-if cmp -s rtl/txll_hdr_queue.sv "$work/rtl_assert/txll_hdr_queue.sv"; then
-  echo "FAIL fault xprop assertion: the push assertion was not found in rtl/txll_hdr_queue.sv"
-  failed=$((failed + 1))
-else
-  expect_failure "xprop assertion" "xprop: [0-9]+ assertion" "$work/xprop_assert.log" \
-    env OWN_DIR="$work/xprop_assert" tests/xprop/run.sh "$work/rtl_assert"
-fi
+xprop_fault "xprop assertion" "xprop: [0-9]+ assertion" rtl/txll_hdr_queue.sv "the push assertion" \
+  's/assert (!(push \&\& settled == COUNT_BITS.(DEPTH)));/assert (!push);/'
 
 # scan: chain 3 bypasses its tenth flop
 chain_flop() {
