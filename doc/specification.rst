@@ -449,6 +449,13 @@ gate on the route stage's wires from 297.7 to 285.5 ps (ICGx2 SLVT); the
 eleven gates that remain after 277 ps need a shorter tree below the gate,
 which the clock stage does not yet build.
 
+In signoff-3 the first step sized 22 gates and left the lane feeds as they
+were, for 72.0 ps of skew at SS on the route stage's wires. The rerouting
+moved the lane registers 8 ps earlier, to 202.2 ps, and the final wires
+read 81.4 ps. The second step put every lane tap on LVT, which gave 77.1 ps
+at SS and 63.7 ps at FF in the own clock check, with the lane clock pins at
+315.2 ps nominal and 338.8 ps late.
+
 Paths that end at a lane register lose the difference between their launch
 clock and the early lane clock, up to the 65 ps spread. They all start at
 the slot register, and the longest is the CRC tree, about eight XOR2 levels

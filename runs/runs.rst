@@ -161,3 +161,12 @@ the figure.
      - 0
      - 48,957 cells and 8 macros
      - 53.1%
+   * - `signoff-3 <signoff-3.rst>`_
+     - ``make signoff`` from a clean checkout of adc040f: wider mesh, clock balance in the ECO stage; patch wires lost to the ECO stage's extraction
+     - +4.1 (sign-off)
+     - 0
+     - +1.7 at FF (sign-off)
+     - 0
+     - 26,163 (router), 13,579 (deck)
+     - 48,940 cells and 8 macros
+     - 53.1%

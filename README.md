@@ -8,52 +8,53 @@ appends CRC-16 and drives each 528-bit flit on four forwarded-clock lanes
 toward the ARB/MUX. The block `yamuna_txll` is implemented flat in ASAP7 at
 1.0625 GHz (941 ps) with eight `fakeregfile_128x64` SRAM macros.
 
-![placed yamuna_txll with its SRAM row, units and clock trunks (run signoff-2)](runs/images/signoff-2-units.png)
+![placed yamuna_txll with its SRAM row, units and clock trunks (run signoff-3)](runs/images/signoff-3-units.png)
 
-The block is **not signed off**. The last full run, `make signoff` from a
-clean checkout of commit 8895353 (run signoff-2, 2 h 54 min on 8 threads),
-reached GDS and the hand-off views and ended `SIGNOFF FAIL` with 25 checks
-passed. Timing, port skew and clock slew pass at every corner in both
-modes. The command then ran once more on the same build with `--record`,
-after the VDD bump row at the north edge had been added to the power
-sources and the pending list brought up to date (commit 1b284e5): 27 checks
-passed, IR drop failed on VDD (3.09%, 3% allowed), and slew stays open on 33
-scan enable pins at FF. Of the own checks, the clock tree check fails on
-skew at SS (92.2 ps, 80 allowed). The figures below are from signoff-2 unless
-another run is named, and `runs/signoff.csv` holds the record row of that
-build.
+The block is **not signed off**, and release 1.0 has not been made. The
+last full run, `make signoff` from a clean checkout of commit adc040f (run
+signoff-3, 3 h 34 min on 8 threads), met timing in both modes at every
+corner, the clock tree targets of the own checks (skew 77.1 ps at SS) and
+the static drop limit (1.78% on VDD), but ended `SIGNOFF FAIL`: the ECO
+stage extracted its final wires in the session that saved the routing,
+which dropped the router's patch wires, so routing, DRC and the GDS
+comparison failed, and the 12 um M9 straps broke the deck's M9 width rule.
+Both are changed in the ECO stage and the power grid after that run
+(M9 back to 4 um), and no full run has judged those changes yet. Slew stays
+open on 26 scan enable pins at FF. The figures below are from signoff-3
+unless another run is named, and `runs/signoff.csv` holds the record row
+of its build (commit 481c699).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, SS with 5% OCV, 28/8 ps uncertainty | 941 ps | setup +3.8 ps at SS, +10.5 at TT, +14.7 at FF (sign-off, extracted) | signoff-2 (commit 8895353) |
-| Hold, SS and FF, both modes | no violation | +1.1 ps (FF, shift), +2.8 ps (FF, func) | signoff-2 |
-| Throughput, sustained workload | 1000 flits per 1000 cycles | 1000 | bench `workload` (signoff-2) |
-| DRS-only stream | at least 800 lines per 1000 cycles | 834 | bench `drs_stream` (signoff-2) |
+| Clock, SS with 5% OCV, 28/8 ps uncertainty | 941 ps | setup +4.1 ps at SS, +10.4 at TT, +14.6 at FF (sign-off, extracted) | signoff-3 (commit adc040f) |
+| Hold, SS and FF, both modes | no violation | +1.7 ps (FF, both modes) | signoff-3 |
+| Throughput, sustained workload | 1000 flits per 1000 cycles | 1000 | bench `workload` (signoff-3) |
+| DRS-only stream | at least 800 lines per 1000 cycles | 834 | bench `drs_stream` (signoff-3) |
 | Header latency (data headers included) | at most 7 cycles | 4, data headers 6 | bench `latency`, `model_cases` |
 | Line latency | at most 9 cycles | 7 | bench `latency`, `model_cases` |
-| clk_core insertion, every flop, SRAM and lane clock pin | at most 350 ps | 313.8 ps nominal, 337.2 ps late (lck0) | signoff-2, own clock check |
-| Skew over flops and SRAM clock pins | at most 80 ps | **92.2 ps at SS**, 66.8 ps at FF | signoff-2, own clock check |
-| Port registers from their mean clock arrival | 47.05 ps | 34.4 ps | signoff-2 (sign-off `clocks`) |
-| Clock pin slew at TT | at most 60 ps | 34.9 ps | signoff-2 (sign-off `clocks`) |
-| Pin slew | at most 320 ps | **33 pins over at FF** (334.9 ps worst), none at SS | signoff-2 (sign-off `electrical`) |
-| Lane registers | at most 235 ps | 204.8 to 211.1 ps at SS | signoff-2, own clock check |
-| Lane setup and hold at the pins, both corners | at least 410 ps each | 413.8 ps setup, 417.0 ps hold | signoff-2, lane table |
-| Lane clock skew | at most 100 ps | 3.8 ps | signoff-2, lane table |
-| Static IR drop, bump sites | at most 3% per rail | **3.09% on VDD** (21.6 mV), 2.81% on VSS, with the north bump row; 3.66% on VDD without it | record run on the build of signoff-2; signoff-2 |
-| Power at TT, workload | (reported) | 76.7 mW, of which SRAMs 47.1 mW | signoff-2 |
-| DRC, LVS | clean | 0 violations, LVS passes | signoff-2 |
-| Vt mix | SLVT at most 28% of cells | 10.0% | signoff-2, own design check |
-| Outline | 2.2:1 at 53%, die 20,700 to 21,123 um2 | die 213.84 x 97.2 um (20,785 um2), 53.1% routed | signoff-2, own design check, sign-off `goals` |
-| Size | 41,398 placed instances before the tree at depth 24 | 41,657 (38,499 synthesised cells); 48,957 cells routed, of them 8,505 hold buffers and 1,883 clock-tree cells | signoff-2, own design check |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (default draw) | signoff-2 |
-| Coverage | 90% of lines and branches | 99.0% and 99.1% | signoff-2 |
+| clk_core insertion, every flop, SRAM and lane clock pin | at most 350 ps | 315.2 ps nominal, 338.8 ps late (SS) | signoff-3, own clock check |
+| Skew over flops and SRAM clock pins | at most 80 ps | 77.1 ps at SS, 63.7 ps at FF | signoff-3, own clock check |
+| Port registers from their mean clock arrival | 47.05 ps | 26.4 ps | signoff-3 (sign-off `clocks`) |
+| Clock pin slew at TT | at most 60 ps | 31.7 ps | signoff-3 (sign-off `clocks`) |
+| Pin slew | at most 320 ps | **26 pins over at FF** (330.5 ps worst), none at SS | signoff-3 (sign-off `electrical`) |
+| Lane registers | at most 235 ps | 206.6 to 213.9 ps at SS (flow) | signoff-3, ECO stage |
+| Lane setup and hold at the pins, both corners | at least 410 ps each | 414.1 ps setup, 416.9 ps hold (SS) | signoff-3, own lane check |
+| Lane clock skew | at most 100 ps | 2.7 ps | signoff-3, own lane check |
+| Static IR drop, bump sites | at most 3% per rail | 1.78% on VDD (12.5 mV), 1.62% on VSS with 12 um M9; 2.13% and 2.12% estimated for the 4 um M9 now committed | signoff-3; OpenROAD static analysis on signoff-2's placement |
+| Power at TT, workload | (reported) | 76.6 mW, clock 9.6 mW | signoff-3 |
+| DRC, LVS | clean | **26,163 router and 13,579 deck violations, 4 shapes missing from the GDS** (patch wires dropped, M9 width); 0 in signoff-2 | signoff-3 |
+| Vt mix | SLVT at most 28% of cells | 10.1% | signoff-3, own design check |
+| Outline | 2.2:1 at 53%, die 20,700 to 21,123 um2 | die 213.84 x 97.2 um (20,785 um2), 53.1% routed | signoff-3, own design check, sign-off `goals` |
+| Size | 41,398 placed instances before the tree at depth 24 | 41,657 (38,499 synthesised cells); 48,940 cells routed, of them 8,477 hold buffers and 1,883 clock-tree cells | signoff-3, own design check |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (default draw) | signoff-3 |
+| Coverage | 90% of lines and branches | 99.0% and 99.1% | signoff-3 |
 
 The documents in `doc/` are the *Yamuna-TXLL specification*, the
 *Yamuna-TXLL interface* (what is seen at the ports and registers), the
 *Yamuna-TXLL integration* manual (outline, clocks, budgets, power, scan,
 the east-edge pin order and the lane table), the *Yamuna-TXLL protocol and
 reference models* and the *Design review* table. `views/` holds the LEF
-abstract and the SS and FF timing models of signoff-2, which the sign-off
+abstract and the SS and FF timing models of signoff-3, which the sign-off
 command compares with each new build.
 `runs/` keeps the run table and a record of each run.
 
@@ -72,7 +73,7 @@ Debian's `rumur` package.
 | `make ci` | what CI runs (`.ci/run` calls it): the unit tests, the reference model, the testbench with mutants, the flow through global placement with the floorplan check, and the sign-off command's early check on the placed database |
 | `make model` | both Murphi models (outside CI, about five minutes) |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/flow` |
-| `make signoff` | every stage to GDS (clock tree, routing, the ECO stage on the routed block, extraction, stream), the hand-off views, then the sign-off command and the project's own checks; a clean checkout took 2 h 54 min on 8 threads (signoff-2) |
+| `make signoff` | every stage to GDS (clock tree, routing, the ECO stage on the routed block, extraction, stream), the hand-off views, then the sign-off command and the project's own checks; a clean checkout took 3 h 34 min on 8 threads (signoff-3) |
 | `make handoff` | the hand-off views of the final database in `build/handoff/` (GDS, LEF abstract, Liberty at SS and FF, netlists, SPEF, SDC of each mode) and their check; `make signoff` runs it |
 | `make integration-doc RUN_NAME=... COMMIT=...` | writes the east-edge pin order and the lane table of the final database into the integration manual |
 | `make own-checks-faults` | feeds each own check a deliberately bad database, netlist or view and expects it to fail |
@@ -80,13 +81,14 @@ Debian's `rumur` package.
 `build/` may be a link to a folder elsewhere, so that results survive a clean
 checkout. A stage is redone when the checksums of its scripts and sources
 change, not their dates. The flow gave the same result at 6 and 8 threads
-(runs route-2 and signoff-1), and the clock stage of signoff-2 repeated that
-of run cts-9 to the tenth of a ps at 8 and 6 threads.
+(runs route-2 and signoff-1), the clock stage of signoff-2 repeated that
+of run cts-9 to the tenth of a ps at 8 and 6 threads, and signoff-3's
+placement and clock stage repeated signoff-2's.
 
 The sign-off command's `record` check compares a run's main figures with
 `runs/signoff.csv`, within 2%. The row there was written by
 `signoff run signoff/yamuna_txll.toml --record` on the build of run
-signoff-2, after the bump row was added; it is to be written again, and
+signoff-3 (commit 481c699); it is to be written again, and
 committed, whenever a change to the design or the flow is meant to move
 those figures. `make update-views` copies the hand-off views of a build
 into `views/` for the `rebuilt` check.
@@ -104,8 +106,7 @@ HDR_QUEUE_DEPTH 32`), but the fault script still looked for the line's old
 name; the pattern was corrected afterwards and matched against that log.
 Insertion and skew are read at each corner's nominal arrival, the mean of
 the early and late arrivals under the symmetric 5% derates, and the late
-arrival is held to the insertion limit as well (337.2 ps at lck0 in
-signoff-2).
+arrival is held to the insertion limit as well (338.8 ps in signoff-3).
 
 | Check | Script | Limit |
 |---|---|---|
@@ -140,29 +141,38 @@ Every miss stands in `signoff/pending` with its figure, under the sign-off
 command's keys where it judges the item and under plain keys for the own
 checks.
 
-- Clock skew at SS: 92.2 ps against 80 (66.8 ps at FF). The tap balance
-  reads placement parasitics; the same tree read 66.4 ps there, 72.3 ps on
-  global routes and 92.2 ps extracted. The lane registers came 10 ps earlier
-  and the request queue's gated registers (261 to 297 ps) 16 ps later than
-  estimated, while every other tap ends by 279 ps. The next step is to
-  balance on the extracted wires in the ECO stage, by flavour and size
-  changes that need no new routing, and to move the lanes up to about
-  216 ps, which the lane clock pins' late arrival (337.2 ps) allows.
-- Slew at FF: 33 scan enable pins of the NDR queue's clock gates and the
-  packer's message registers reach 334.9 ps (320 allowed), none at SS. The
-  route and ECO stages repair with `scan_en` held by case analysis, so these
-  nets, lengthened by the new routing, were left alone. Those stages should
-  free the scan controls while they repair, as placement and the clock stage
-  do.
-- IR drop: signoff-2 read 3.66% on VDD at the north edge, because the bump
-  list stopped at the row at y = 60 um while the die now reaches under the
-  row at y = 100 um. That row's points on the block were added after the
-  run, and the record run on the same build read 3.09% (21.6 mV) on VDD at
-  the same place, (153.6, 92.6) um over the SRAM row, and 2.81% on VSS. The
-  SRAM row draws 47 mW within 13 um of the north edge, and the nearest VDD
-  point is 13.6 um from the hot spot. More M9 or M8 metal over the row, or
-  wider straps there, is the fix; it needs a new power grid and a new run.
-- Hold buffers are 17.4% of the cells (8,505). In the clock stage 4,322 of
+- Routing, DRC and the GDS comparison (signoff-3): the ECO stage extracted
+  its final wires with `extract_parasitics` in the session that then saved
+  the routing, and the extraction drops the router's patch wires (97,946 in
+  signoff-2's DEF, none in signoff-3's). The command counted 26,163 router
+  and 13,579 deck violations, and four M2 shapes were missing from the GDS.
+  The extraction now runs in a session of its own on the saved routing; on
+  signoff-2's final database a session that read its SPEF and changed two
+  cells wrote a DEF with every patch. The 12 um M9
+  straps also broke the deck's M9.W.5 rule (2 um at most) in ten places; they
+  are 4 um again, as in signoff-2, where the deck passed them. Neither change
+  has had a full run, so the rows stay in `signoff/pending`.
+- Slew at FF: 26 scan enable pins of the NDR queue's flops and the request
+  queue's clock gates reach 330.5 ps (320 allowed), none at SS. The ECO
+  stage now repairs with `scan_en` free (signoff-2 had 33 pins at 334.9 ps),
+  and its global routes showed no miss, but these nets run long on M2 and
+  M3 and read up to 3% over on the extracted wires. Swapping their BUFx24
+  drivers to SLVT moved the worst by 1.5 ps only, so the fix needs new
+  buffers and routing, such as a larger slew margin for the scan enable tree
+  in the ECO stage.
+- Clock skew passes with 2.9 ps to spare at SS (77.1 ps, 80 allowed), less
+  than the 15 ps that the clock tree plan keeps for the ECO stage. The
+  rerouting in the ECO stage moved the lane registers 7 to 9 ps earlier in
+  signoff-2, signoff-3 and a trial on signoff-2's routing, through the
+  coupling on the east trunk, and the request queue's latest gate
+  (ICGx2 SLVT) still ends at 283.6 ps. A shorter tree below each request
+  queue gate is the next step.
+- IR drop passed in signoff-3 (1.78% on VDD) with 12 um M9 straps. With the
+  4 um straps now committed, OpenROAD's static analysis on signoff-2's
+  placement reads 2.13% on VDD and 2.12% on VSS, which leaves the parent
+  about 0.9% of the 3% limit. The sign-off command has not measured that
+  grid yet.
+- Hold buffers are 17.3% of the cells (8,477 in signoff-3). In the clock stage 4,322 of
   7,383 sit on scan links between two flops of the same tap (run cts-9):
   each link is a direct wire that needs the scan input's hold time, the 8 ps
   uncertainty and the 8 ps margin. Stitching by clock group removed the
@@ -201,5 +211,13 @@ checks.
   lane pins untimed and read the constraints before the parasitics.
 - The Liberty views carry no on-chip variation (`write_timing_model`
   ignores the derates), so a parent applies its own derate to their arcs.
-- Icarus prints a failed immediate assertion and still exits 0; the unit
-  runs fail on its report, but `tests/xprop/run.sh` does not look for one.
+- Icarus prints a failed immediate assertion and still exits 0. The unit
+  runs and now `tests/xprop/run.sh` fail on its ERROR line; the fault script
+  feeds the four-state check a header queue whose push assertion fires.
+- The smoke bench's header latency check failed from random start values
+  on seeds 9, 21 and 44, because the bench released `presetn` after one
+  sampled `pclk` edge, while the interface asks for two. The core then
+  copied CTRL from an APB side that had not been reset. The bench now holds
+  both resets past the third `pclk` edge, and the unit tests run it from
+  random start values on 13 seeds, which fails on the bench before the
+  change.
