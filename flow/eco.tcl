@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/clock.tcl
+source flow/scan_enable.tcl
 read_views {slow fast}
 set ::clock_tree_built 1
 read_db $build_dir/5_route.odb
@@ -35,6 +36,10 @@ report_clock_sinks
 
 # repair on the routed block
 remove_fillers
+# The scan enable trees' widest nets are split ahead of the reroute (see
+# split_scan_enable_nets): 40 loads at most on each, behind a BUFx6f at each group's
+# centre. On signoff-3's route-stage database this split 147 tree nets with 302 buffers.
+puts "scan enable buffers added: [split_scan_enable_nets 40 BUFx6f_ASAP7_75t_L]"
 # The functional constraints hold scan_en and scan_mode at 0, and repair_design leaves a
 # constant net alone, while sign-off judges slew on every pin. Their trees are repaired
 # with the case analysis taken off, as in the earlier stages (signoff-2 had 33 scan

@@ -112,7 +112,7 @@ $(ROUTE_ODB): $(CTS_ODB) $(STAMPS)/route.sha
 	$(OPENROAD) -log $(LOGS)/route.log flow/route.tcl
 
 # timing repair on the routed block with extracted parasitics
-$(eval $(call content_stamp,eco,flow/eco.tcl $(CLOCK_PROCS) $(FLOW_COMMON)))
+$(eval $(call content_stamp,eco,flow/eco.tcl flow/scan_enable.tcl $(CLOCK_PROCS) $(FLOW_COMMON)))
 $(FINAL_ODB): $(ROUTE_ODB) $(STAMPS)/eco.sha
 	$(OPENROAD) -log $(LOGS)/eco.log flow/eco.tcl
 
