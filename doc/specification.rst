@@ -543,6 +543,18 @@ clock group after global placement (section *Clock tree plan*). Chains 0 to 6 ar
 ``pclk``, so no chain mixes clocks. The test enable of each clock gate comes
 from ``scan_en``.
 
+The ``scan_en`` and ``scan_mode`` trees are built by slew repair with the
+case analysis taken off, in the placement, clock tree and route stages. That
+repair judges slew on estimated wires and left nets of 55 to 90 SE pins on one
+BUFx24. Routed, each such net is a long chain of short segments and vias, and
+an SE pin has 1.20 fF at FF against 0.97 fF at SS, so the far pins read up to
+330.5 ps at FF against the 320 ps limit (run signoff-3, 26 pins on two nets of
+86 loads; every tree net then read 200 ps or more at its worst pin). The ECO
+stage therefore splits every tree net of more than 40 loads into groups of
+neighbouring loads, each behind a BUFx6f at the group's centre, before it
+routes the block again. The extra stage adds a buffer delay to the shift-mode
+``scan_en`` path, which has 70% of the 10 ns shift period.
+
 Floorplan
 ---------
 

@@ -78,6 +78,16 @@ global_route -start_incremental
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
+# hold on the new routes
+# Hold was repaired above on the route stage's extracted wires, which the rerouting
+# replaces. On signoff-3's route-stage database with this stage's scan enable split,
+# the worst hold slack was +2.79 ps on the new global routes and -1.52 ps at FF on the
+# extracted final wires (chunk[644], alone at FF). Hold is therefore repaired again on
+# the new global routes, with the same 15 ps margin, which covers the 4.3 ps that the
+# path moved between the global routes and the extracted wires.
+unset_dont_use [get_lib_cells {*/HB?xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin 15 -max_buffer_percent 5
+set_dont_use [get_lib_cells {*/HB?xp67_ASAP7_75t_*}]
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/eco_congestion_slew.rpt
 check_placement -verbose

@@ -5,8 +5,9 @@
 # at FF (26 pins over the 320 ps limit, on two nets of 86 loads), where the SE pin has
 # 1.20 fF against 0.97 at SS. Each net of the trees from scan_en and scan_mode with more
 # loads than the limit is split into groups of neighbouring loads, each behind a buffer
-# of its own at the group's centre. The trees are held constant in both modes, so the
-# extra stage costs no timed path.
+# of its own at the group's centre. The trees are held constant in functional mode; in
+# shift mode scan_en is timed from its port with 70% of the 10 ns shift period, which
+# one more buffer stage barely touches.
 proc scan_enable_tree_nets {} {
     set block [ord::get_db_block]
     set nets {}
