@@ -456,6 +456,13 @@ read 81.4 ps. The second step put every lane tap on LVT, which gave 77.1 ps
 at SS and 63.7 ps at FF in the own clock check, with the lane clock pins at
 315.2 ps nominal and 338.8 ps late.
 
+In signoff-5 (commit 3f6c952) the own clock check read 71.2 ps of skew at
+SS and 57.5 ps at FF, and the latest insertion at 323.7 ps nominal and
+347.9 ps late at SS, 2.1 ps under the 350 ps limit; the ECO stage's final
+report put the lane registers at 210.9 to 217.4 ps and the lane clock pins,
+the latest sinks, at 316.5 to 322.8 ps nominal. The east trunk that feeds the
+lane clock pins is therefore the next place for insertion margin.
+
 Paths that end at a lane register lose the difference between their launch
 clock and the early lane clock, up to the 65 ps spread. They all start at
 the slot register, and the longest is the CRC tree, about eight XOR2 levels

@@ -170,3 +170,21 @@ the figure.
      - 26,163 (router), 13,579 (deck)
      - 48,940 cells and 8 macros
      - 53.1%
+   * - `signoff-4 <signoff-4.rst>`_
+     - ``make signoff`` from a clean checkout of 3889c98: ECO extraction in its own session, scan enable split, 4 um M9
+     - +4.7 (sign-off)
+     - 0
+     - -0.6 at FF, one endpoint (sign-off)
+     - 0
+     - 0
+     - 49,237 cells and 8 macros
+     - 53.3%
+   * - `signoff-5 <signoff-5.rst>`_
+     - ``make signoff`` at 3f6c952 from signoff-4's stages up to routing: hold repaired again on the ECO stage's new routes
+     - +5.2 (sign-off)
+     - 0
+     - +2.2 (sign-off)
+     - 0
+     - 0
+     - 49,326 cells and 8 macros
+     - 53.4%

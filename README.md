@@ -8,53 +8,54 @@ appends CRC-16 and drives each 528-bit flit on four forwarded-clock lanes
 toward the ARB/MUX. The block `yamuna_txll` is implemented flat in ASAP7 at
 1.0625 GHz (941 ps) with eight `fakeregfile_128x64` SRAM macros.
 
-![placed yamuna_txll with its SRAM row, units and clock trunks (run signoff-3)](runs/images/signoff-3-units.png)
+![placed yamuna_txll with its SRAM row, units and clock trunks (runs signoff-3 to signoff-5, whose placement and clock stages are the same)](runs/images/signoff-3-units.png)
 
-The block is **not signed off**, and release 1.0 has not been made. The
-last full run, `make signoff` from a clean checkout of commit adc040f (run
-signoff-3, 3 h 34 min on 8 threads), met timing in both modes at every
-corner, the clock tree targets of the own checks (skew 77.1 ps at SS) and
-the static drop limit (1.78% on VDD), but ended `SIGNOFF FAIL`: the ECO
-stage extracted its final wires in the session that saved the routing,
-which dropped the router's patch wires, so routing, DRC and the GDS
-comparison failed, and the 12 um M9 straps broke the deck's M9 width rule.
-Both are changed in the ECO stage and the power grid after that run
-(M9 back to 4 um), and no full run has judged those changes yet. Slew stays
-open on 26 scan enable pins at FF. The figures below are from signoff-3
-unless another run is named, and `runs/signoff.csv` holds the record row
-of its build (commit 481c699).
+**Signed off in the build of run signoff-5: release 1.0 candidate.** The
+sign-off command gave `SIGNOFF PASS` on that build in a record run and then
+in a `--release` run of its own (commit 7dc0602 with the record row that
+the record run wrote; 30 checks passed, 4 not applicable: frozen, antenna,
+levels, faults), and the project's eight own
+checks passed. Signoff-5 is `make signoff THREADS=8` at commit 3f6c952 on a
+copy of the stages up to routing of run signoff-4, a `make signoff` from a
+clean checkout of 3889c98 with an empty `build/` (3 h 15 min); the commits
+between change only the ECO stage and the specification, so make redid the
+ECO stage and every step after it. A `make signoff` from an empty `build/`
+at the release commit has not been run yet; the block is named release 1.0
+once that run gives the same verdict. Figures below are from signoff-5
+unless another run is named, and `runs/signoff.csv` holds the record row of
+its build.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, SS with 5% OCV, 28/8 ps uncertainty | 941 ps | setup +4.1 ps at SS, +10.4 at TT, +14.6 at FF (sign-off, extracted) | signoff-3 (commit adc040f) |
-| Hold, SS and FF, both modes | no violation | +1.7 ps (FF, both modes) | signoff-3 |
-| Throughput, sustained workload | 1000 flits per 1000 cycles | 1000 | bench `workload` (signoff-3) |
-| DRS-only stream | at least 800 lines per 1000 cycles | 834 | bench `drs_stream` (signoff-3) |
+| Clock, SS with 5% OCV, 28/8 ps uncertainty | 941 ps | setup +5.2 ps at SS, +11.5 at TT, +15.9 at FF (sign-off, extracted) | signoff-5 (commit 3f6c952) |
+| Hold, SS and FF, both modes | no violation | +2.2 ps (SS, lane output), +2.4 ps at FF | signoff-5 |
+| Throughput, sustained workload | 1000 flits per 1000 cycles | 1000 | bench `workload` (signoff-5) |
+| DRS-only stream | at least 800 lines per 1000 cycles | 834 | bench `drs_stream` (signoff-5) |
 | Header latency (data headers included) | at most 7 cycles | 4, data headers 6 | bench `latency`, `model_cases` |
 | Line latency | at most 9 cycles | 7 | bench `latency`, `model_cases` |
-| clk_core insertion, every flop, SRAM and lane clock pin | at most 350 ps | 315.2 ps nominal, 338.8 ps late (SS) | signoff-3, own clock check |
-| Skew over flops and SRAM clock pins | at most 80 ps | 77.1 ps at SS, 63.7 ps at FF | signoff-3, own clock check |
-| Port registers from their mean clock arrival | 47.05 ps | 26.4 ps | signoff-3 (sign-off `clocks`) |
-| Clock pin slew at TT | at most 60 ps | 31.7 ps | signoff-3 (sign-off `clocks`) |
-| Pin slew | at most 320 ps | **26 pins over at FF** (330.5 ps worst), none at SS | signoff-3 (sign-off `electrical`) |
-| Lane registers | at most 235 ps | 206.6 to 213.9 ps at SS (flow) | signoff-3, ECO stage |
-| Lane setup and hold at the pins, both corners | at least 410 ps each | 414.1 ps setup, 416.9 ps hold (SS) | signoff-3, own lane check |
-| Lane clock skew | at most 100 ps | 2.7 ps | signoff-3, own lane check |
-| Static IR drop, bump sites | at most 3% per rail | 1.78% on VDD (12.5 mV), 1.62% on VSS with 12 um M9; 2.13% and 2.12% estimated for the 4 um M9 now committed | signoff-3; OpenROAD static analysis on signoff-2's placement |
-| Power at TT, workload | (reported) | 76.6 mW, clock 9.6 mW | signoff-3 |
-| DRC, LVS | clean | **26,163 router and 13,579 deck violations, 4 shapes missing from the GDS** (patch wires dropped, M9 width); 0 in signoff-2 | signoff-3 |
-| Vt mix | SLVT at most 28% of cells | 10.1% | signoff-3, own design check |
-| Outline | 2.2:1 at 53%, die 20,700 to 21,123 um2 | die 213.84 x 97.2 um (20,785 um2), 53.1% routed | signoff-3, own design check, sign-off `goals` |
-| Size | 41,398 placed instances before the tree at depth 24 | 41,657 (38,499 synthesised cells); 48,940 cells routed, of them 8,477 hold buffers and 1,883 clock-tree cells | signoff-3, own design check |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (default draw) | signoff-3 |
-| Coverage | 90% of lines and branches | 99.0% and 99.1% | signoff-3 |
+| clk_core insertion, every flop, SRAM and lane clock pin | at most 350 ps | 323.7 ps nominal, 347.9 ps late (SS) | signoff-5, own clock check |
+| Skew over flops and SRAM clock pins | at most 80 ps | 71.2 ps at SS, 57.5 ps at FF | signoff-5, own clock check |
+| Port registers from their mean clock arrival | 47.05 ps | 23.7 ps (FF) | signoff-5 (sign-off `clocks`) |
+| Clock pin slew at TT | at most 60 ps | 31.1 ps | signoff-5 (sign-off `clocks`) |
+| Pin slew | at most 320 ps | 302.4 ps worst (FF), 0 pins over | signoff-5 (sign-off `electrical`) |
+| Lane registers | at most 235 ps | 210.9 to 217.4 ps at SS (flow) | signoff-5, ECO stage |
+| Lane setup and hold at the pins, both corners | at least 410 ps each | 415.2 ps setup, 412.2 ps hold (SS) | signoff-5, own lane check |
+| Lane clock skew | at most 100 ps | 6.4 ps | signoff-5, own lane check |
+| Static IR drop, bump sites | at most 3% per rail | 2.13% on VDD (14.9 mV), 1.98% on VSS | signoff-5 (sign-off `ir`) |
+| Power at TT, workload | (reported) | 76.7 mW, clock 9.6 mW | signoff-5 |
+| DRC, LVS | clean | 0 router and 0 deck violations; GDS equal to the database | signoff-5 |
+| Vt mix | SLVT at most 28% of cells | 10.0% | signoff-5, own design check |
+| Outline | 2.2:1 at 53%, die 20,700 to 21,123 um2 | die 213.84 x 97.2 um (20,785 um2), 53.4% routed | signoff-5, own design check, sign-off `goals` |
+| Size | 41,398 placed instances before the tree at depth 24 | 41,657 (38,499 synthesised cells); 49,326 cells routed, of them 8,566 hold buffers and 1,883 clock-tree cells | signoff-5, own design check |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (default draw) | signoff-5 |
+| Coverage | 90% of lines and branches | 99.0% and 99.1% | signoff-5 |
 
 The documents in `doc/` are the *Yamuna-TXLL specification*, the
 *Yamuna-TXLL interface* (what is seen at the ports and registers), the
 *Yamuna-TXLL integration* manual (outline, clocks, budgets, power, scan,
 the east-edge pin order and the lane table), the *Yamuna-TXLL protocol and
 reference models* and the *Design review* table. `views/` holds the LEF
-abstract and the SS and FF timing models of signoff-3, which the sign-off
+abstract and the SS and FF timing models of signoff-5, which the sign-off
 command compares with each new build.
 `runs/` keeps the run table and a record of each run.
 
@@ -73,7 +74,7 @@ Debian's `rumur` package.
 | `make ci` | what CI runs (`.ci/run` calls it): the unit tests, the reference model, the testbench with mutants, the flow through global placement with the floorplan check, and the sign-off command's early check on the placed database |
 | `make model` | both Murphi models (outside CI, about five minutes) |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/flow` |
-| `make signoff` | every stage to GDS (clock tree, routing, the ECO stage on the routed block, extraction, stream), the hand-off views, then the sign-off command and the project's own checks; a clean checkout took 3 h 34 min on 8 threads (signoff-3) |
+| `make signoff` | every stage to GDS (clock tree, routing, the ECO stage on the routed block, extraction, stream), the hand-off views, then the sign-off command and the project's own checks; a clean checkout took 3 h 15 min on 8 threads (signoff-4) |
 | `make handoff` | the hand-off views of the final database in `build/handoff/` (GDS, LEF abstract, Liberty at SS and FF, netlists, SPEF, SDC of each mode) and their check; `make signoff` runs it |
 | `make integration-doc RUN_NAME=... COMMIT=...` | writes the east-edge pin order and the lane table of the final database into the integration manual |
 | `make own-checks-faults` | feeds each own check a deliberately bad database, netlist or view and expects it to fail |
@@ -82,13 +83,13 @@ Debian's `rumur` package.
 checkout. A stage is redone when the checksums of its scripts and sources
 change, not their dates. The flow gave the same result at 6 and 8 threads
 (runs route-2 and signoff-1), the clock stage of signoff-2 repeated that
-of run cts-9 to the tenth of a ps at 8 and 6 threads, and signoff-3's
-placement and clock stage repeated signoff-2's.
+of run cts-9 to the tenth of a ps at 8 and 6 threads, and the placement
+and clock stages of signoff-3 and signoff-4 repeated signoff-2's.
 
 The sign-off command's `record` check compares a run's main figures with
 `runs/signoff.csv`, within 2%. The row there was written by
 `signoff run signoff/yamuna_txll.toml --record` on the build of run
-signoff-3 (commit 481c699); it is to be written again, and
+signoff-5 (commit 7dc0602); it is to be written again, and
 committed, whenever a change to the design or the flow is meant to move
 those figures. `make update-views` copies the hand-off views of a build
 into `views/` for the `rebuilt` check.
@@ -100,13 +101,14 @@ The sign-off command does not measure every target, so `make own-checks`
 runs these on the final database with the flow's extracted parasitics and
 writes its reports under `build/own/`. `make own-checks-faults` feeds each
 check a deliberately bad input and expects it to fail. On the routed database
-of signoff-2, 11 of its 12 cases passed. In the twelfth the design check did
-fail on the bad input (`FAIL placed instances before the tree: 41657 with
-HDR_QUEUE_DEPTH 32`), but the fault script still looked for the line's old
-name; the pattern was corrected afterwards and matched against that log.
+of signoff-4 (commit 3889c98) all 13 cases failed their check as they should
+(`own faults: 13 passed, 0 failed`). On signoff-2's, 11 of the 12 cases of
+the time passed; in the twelfth the design check did fail on the bad input,
+but the fault script still looked for the line's old name, and the pattern
+was corrected afterwards.
 Insertion and skew are read at each corner's nominal arrival, the mean of
 the early and late arrivals under the symmetric 5% derates, and the late
-arrival is held to the insertion limit as well (338.8 ps in signoff-3).
+arrival is held to the insertion limit as well (347.9 ps in signoff-5).
 
 | Check | Script | Limit |
 |---|---|---|
@@ -137,42 +139,28 @@ floorplan now takes it as stated: core 209.088 x 95.04 um (44 steps of
 Open items
 ----------
 
-Every miss stands in `signoff/pending` with its figure, under the sign-off
-command's keys where it judges the item and under plain keys for the own
-checks.
+`signoff/pending` is empty: in signoff-5 every check of the sign-off command
+that judges the design passed, and so did the own checks. What stays open
+or thin:
 
-- Routing, DRC and the GDS comparison (signoff-3): the ECO stage extracted
-  its final wires with `extract_parasitics` in the session that then saved
-  the routing, and the extraction drops the router's patch wires (97,946 in
-  signoff-2's DEF, none in signoff-3's). The command counted 26,163 router
-  and 13,579 deck violations, and four M2 shapes were missing from the GDS.
-  The extraction now runs in a session of its own on the saved routing; on
-  signoff-2's final database a session that read its SPEF and changed two
-  cells wrote a DEF with every patch. The 12 um M9
-  straps also broke the deck's M9.W.5 rule (2 um at most) in ten places; they
-  are 4 um again, as in signoff-2, where the deck passed them. Neither change
-  has had a full run, so the rows stay in `signoff/pending`.
-- Slew at FF: 26 scan enable pins of the NDR queue's flops and the request
-  queue's clock gates reach 330.5 ps (320 allowed), none at SS. The ECO
-  stage now repairs with `scan_en` free (signoff-2 had 33 pins at 334.9 ps),
-  and its global routes showed no miss, but these nets run long on M2 and
-  M3 and read up to 3% over on the extracted wires. Swapping their BUFx24
-  drivers to SLVT moved the worst by 1.5 ps only, so the fix needs new
-  buffers and routing, such as a larger slew margin for the scan enable tree
-  in the ECO stage.
-- Clock skew passes with 2.9 ps to spare at SS (77.1 ps, 80 allowed), less
-  than the 15 ps that the clock tree plan keeps for the ECO stage. The
-  rerouting in the ECO stage moved the lane registers 7 to 9 ps earlier in
-  signoff-2, signoff-3 and a trial on signoff-2's routing, through the
-  coupling on the east trunk, and the request queue's latest gate
-  (ICGx2 SLVT) still ends at 283.6 ps. A shorter tree below each request
-  queue gate is the next step.
-- IR drop passed in signoff-3 (1.78% on VDD) with 12 um M9 straps. With the
-  4 um straps now committed, OpenROAD's static analysis on signoff-2's
-  placement reads 2.13% on VDD and 2.12% on VSS, which leaves the parent
-  about 0.9% of the 3% limit. The sign-off command has not measured that
-  grid yet.
-- Hold buffers are 17.3% of the cells (8,477 in signoff-3). In the clock stage 4,322 of
+- Signoff-5 was not built from an empty `build/`. Make redid the ECO stage
+  and everything after it at commit 3f6c952 on a copy of signoff-4's stages
+  up to routing (signoff-4: a clean checkout of 3889c98, which differs from
+  3f6c952 only in the ECO stage's scripts and the specification). A
+  `make signoff` from an empty folder at the release commit is still to be
+  run.
+- Margins. Hold is +2.2 ps (lane output hold at SS) and +2.4 ps at FF; the
+  ECO stage repairs it on its new global routes with a 15 ps margin, and the
+  extracted wires took 4 to 6 ps of it back in signoff-4 and signoff-5. The
+  latest insertion is 347.9 ps late at SS against 350, at the lane clock
+  pins, which the east trunk feeds; the lane table's hold is 412.2 ps
+  against 410. Setup is +5.2 ps at SS.
+- The scan enable trees: repair_design left nets of up to 90 SE pins on one
+  BUFx24, whose far pins read 330.5 ps at FF in signoff-3. The ECO stage now
+  splits every tree net over 40 loads (302 buffers); the worst slew in the
+  block is 302.4 ps, on a logic pin. The placement, clock and route stages
+  still build the wide nets, and only the ECO stage splits them.
+- Hold buffers are 17.4% of the cells (8,566 in signoff-5). In the clock stage 4,322 of
   7,383 sit on scan links between two flops of the same tap (run cts-9):
   each link is a direct wire that needs the scan input's hold time, the 8 ps
   uncertainty and the 8 ps margin. Stitching by clock group removed the
@@ -181,8 +169,8 @@ checks.
 - Detailed routing of only the nets that an ECO changed stopped on a pin
   without an access point (`[ERROR DRT-1231] Pin u_drs_queue.entry\[958\]$_DFF_P_/SE
   does not have access point`), also with the new cells padded by a site, so
-  the ECO stage still routes the whole block again and repairs slew on its
-  new global routes first.
+  the ECO stage still routes the whole block again and repairs slew and
+  hold on its new global routes first.
 - Mutants that survive, with the reason each is taken as equivalent at the
   ports (none is killed by a weaker draw or a changed design):
   - default draw, scheduler line 196 (two mutants of the aged-format mask):
