@@ -1,14 +1,14 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan. Each worked concrete cases through it and reported
-only faults that a failing case shows. Rows 1 to 10 come from the first review,
-rows 11 to 15 from a second review of the revised plan, and rows 16 to 23
-from a review of the spoke distribution in the clock tree plan, made before
-its first run by a reviewer who had no part in it. The specification
-carries every fix listed, and the result column gives the state of each
-test or run at the last landing.
+Each row is a failing case worked through the plan before design work, from
+the plan and the *Yamuna-TXLL requirements* alone, and only faults that a
+failing case shows are listed. Rows 1 to 10 concern the first plan, rows 11
+to 15 the revised plan, and rows 16 to 23 the spoke distribution of the clock
+tree plan before its first run. The specification carries every fix listed.
+The result column gives the state at run signoff-5 (commit 3f6c952), the
+latest recorded run, and names an earlier run only for a figure that later
+runs did not report.
 
 .. list-table::
    :header-rows: 1
@@ -75,9 +75,9 @@ test or run at the last landing.
        a delay cell centres each lane clock in its window. Row 15 revises the
        insertion plan.
      - clock tree script, lane table
-     - pass: lane clock pins 307.8 to 311.8 ps, lane registers 204.2 to
-       210.9 ps, every lane at least 418.3 ps setup and 421.8 ps hold at its
-       pins at SS and FF (run signoff-1, lane table)
+     - pass: lane clock pins 317.2 to 323.7 ps nominal at SS (own clock
+       check), every lane at least 415.2 ps setup and 412.2 ps hold at its
+       pins at SS and FF (own lane check, run signoff-5)
    * - 6
      - ``scan_en`` held in both modes left its tree untimed, and the sign-off
        refuses an inserted enable that keeps one value in every mode.
@@ -87,32 +87,34 @@ test or run at the last landing.
        crossing.
      - ``signoff run --early`` and the full run in both modes, scan shift
        simulation
-     - pass: the full run times ``scan_en`` in shift (setup +1259.5 ps); the
-       scan shift simulation on the routed netlist returns every chain's
-       pattern (run signoff-1). Hold in both modes missed by 10.9 ps at FF
-       on scan inputs in signoff-1 and passes with the present ECO margin
-       (run route-3)
+     - pass: the full run times ``scan_en`` in shift (setup +1259.5 ps, run
+       signoff-1). Hold passes in both modes at SS and FF, worst +2.2 ps, and
+       the scan shift simulation on the routed netlist returns every chain's
+       pattern (run signoff-5)
    * - 7
      - The grid over the SRAM row was sized for 2 mW per macro, while the
        kit's Liberty charges about 5.9 mW, and adding 2 mW to the Liberty
        figure would count 7.9 mW.
      - serious
      - The straps over the SRAM row are sized for the Liberty figure, which
-       already exceeds the 2 mW of the requirements, and nothing is added.
+       already exceeds the 2 mW per macro that the *Yamuna-TXLL
+       requirements* take, and nothing is added.
      - sign-off ``ir`` check at the bump sites, run record with the macro
        power used
-     - pass: 2.83% (19.8 mV) at an SRAM, from the bump sites, with the SRAM
-       power that the Liberty gives (run signoff-1)
+     - pass: 2.13% on VDD and 1.98% on VSS, from the bump sites, with the
+       SRAM power that the Liberty gives (run signoff-5)
    * - 8
      - The locked ceiling of 98,000 cells lets a synthesis far above the
        planned 49,000 pass.
      - minor
      - None. The ceiling is twice the estimate on purpose, because synthesis
        settings alone move the count by about half. The size is held by
-       ``HDR_QUEUE_DEPTH`` and the placed count is reported against 49,000.
+       ``HDR_QUEUE_DEPTH``, and the design check holds the placed count
+       before the tree within 10% of 41,398, the size planned at depth 24.
      - run record of the first synthesis and placement
-     - 41,398 placed instances at depth 24 (run place-2); 50,966 routed, 104%
-       of the estimate (run signoff-1)
+     - 41,398 placed instances before the tree at depth 24 (run place-2).
+       The design check passes with 49,326 cells routed, of them 8,566 hold
+       buffers and 1,883 clock-tree cells (run signoff-5)
    * - 9
      - Skew and insertion delay are not locked as goals on the command's clock
        figures.
@@ -121,9 +123,9 @@ test or run at the last landing.
        insertion limit also covers SRAM clock pins and lane clock pins, so the
        clock tree script measures every sink.
      - clock tree script, seen to fail once on a bad input
-     - insertion 327.5 ps passes; skew 123.2 ps at SS misses 80 ps and is
-       listed (run signoff-1). The script fails on a bad database
-       (``make own-checks-faults``, run route-1)
+     - pass: insertion 323.7 ps nominal and 347.9 ps late, skew 71.2 ps at
+       SS and 57.5 ps at FF (run signoff-5). The script fails on a bad
+       database (``make own-checks-faults``, run signoff-4)
    * - 10
      - The plan stated that the locked limits name the SRAM macro, and they do
        not.
@@ -163,8 +165,8 @@ test or run at the last landing.
        and is timed as an ordinary path.
      - ``core_reset`` and ``apb_reset`` runs, sign-off timing in ``func``
      - pass (``core_reset``, ``apb_reset``: the four lane valids agree every
-       cycle); the reset paths meet setup in the full run at SS (run
-       signoff-1)
+       cycle). The reset paths meet setup in the full run at SS (run
+       signoff-5)
    * - 14
      - Under sustained host reads and writes, H3 with a DRS header and an NDR
        always outscores H1, so a D2H request with credit waits for as long as
@@ -181,20 +183,22 @@ test or run at the last landing.
        branch leaves 2.5 ps before an OCV of about 35 ps, and counting the
        lane clock pins breaks the 80 ps skew limit.
      - serious
-     - Lane registers are planned at 235 ps or less, other flops and SRAM
+     - Lane registers are planned within their 235 ps window (revised by
+       row 17 to a 225 ps limit and a 216 ps target), other flops and SRAM
        clock pins within 80 ps of them, and the lane clock pins are held to
        their own insertion and lane-to-lane limits.
      - clock tree script, lane table
-     - partly: lane registers at 204.2 to 210.9 ps and lane clock pins at
-       311.8 ps or less meet the plan, but other flops reach 327.5 ps, so the
-       skew over flops and SRAM pins is 123.2 ps against 80 (run signoff-1,
-       listed as open)
+     - pass: flops at 210.9 to 282.1 ps and SRAM clock pins at 249.7 to
+       265.1 ps, for 71.2 ps of skew at SS, and lane clock pins at 317.2 to
+       323.7 ps nominal and 347.9 ps late (own clock check, run signoff-5)
    * - 16
      - Each clock gate tap sits on an ordinary spoke, and balancing can only
-       add delay. The stage-half gates 200 um out reach their taps at 153 to
-       159 ps at SS, and route-3 measured 164 to 223 ps from a gate tap to
-       its registers, so those registers land at 305 to 335 ps and every
-       other tap is raised to match.
+       add delay. The clock gates of the two staging halves, 200 um out,
+       reach their taps at 153 to 159 ps at SS, and the registers of the
+       large gates lie 164 to 223 ps below their tap, so those registers
+       land at 305 to 335 ps and every other tap is raised to match. No run
+       record keeps these figures (the second was read on the database of
+       route-3).
      - serious
      - Every gate of 200 registers or more is copied after global placement
        into copies of at most 130 registers, each placed at its registers'
@@ -202,20 +206,21 @@ test or run at the last landing.
        them, and the spokes with the longest way to their registers, gate
        groups weighted, start at the root.
      - clock stage (tap report), own clock check
-     - partly: the copied gates' registers end by 279 ps on extracted wires,
-       but the request queue's 24 small gates reach 297 ps, and the skew at
-       SS is 92.2 ps against 80 (run signoff-2, listed as open)
+     - pass: with the ECO stage's balance on extracted wires the latest flop
+       is at 282.1 ps, and the skew is 71.2 ps at SS and 57.5 ps at FF (own
+       clock check, run signoff-5)
    * - 17
      - The lane clock pins lie 99 to 101 ps past their lane registers, not
        92, and their late arrival is 7.7% over nominal (lck0 306.6 ps
        nominal, 330.2 ps late), so lane registers at 230 ps put the pins at
-       about 355 ps late. Nothing checked the late arrival.
+       about 355 ps late. Nothing checked the late arrival. Of these
+       route-3 figures only the 7.7% is kept in a run record (run cts-8).
      - serious
      - Lane target 216 ps, reached by the feed buffers' size. The own clock
        check holds the late arrival to 350 ps as well as the nominal one.
      - own clock check (late insertion)
-     - pass: lane clock pins 313.8 ps nominal and 337.2 ps late at SS (run
-       signoff-2)
+     - pass: lane clock pins at 323.7 ps nominal and 347.9 ps late at SS
+       (run signoff-5)
    * - 18
      - The 529 line registers hang under one gate and one tree across all
        four SRAM channels and set the port registers' mean, as in route-3,
@@ -224,7 +229,7 @@ test or run at the last landing.
      - The line gate is copied into five column copies with taps of their
        own (row 16).
      - sign-off ``clocks`` (port skew)
-     - pass: port registers within 34.4 ps of their mean (run signoff-2)
+     - pass: port registers within 23.7 ps of their mean (run signoff-5)
    * - 19
      - An SRAM tap takes the net of a spoke's end but is placed by the
        spoke's tap point, up to 80 um from the driving buffer, and a spoke
@@ -232,7 +237,8 @@ test or run at the last landing.
      - moderate
      - Each SRAM pair has a spoke of its own.
      - clock stage (tap report)
-     - fixed: SRAM clock pins 248.3 to 266.1 ps at SS (run signoff-2)
+     - fixed: SRAM clock pins at 249.7 to 265.1 ps at SS (own clock check,
+       run signoff-5)
    * - 20
      - The balance is done at SS. Hold-buffer delay cells shrink to about
        0.5 to 0.58 of their SS delay at FF and the wire-heavy spokes to
@@ -243,9 +249,10 @@ test or run at the last landing.
        under about 90 ps on every tap; the FF figures are read from the own
        clock check at FF.
      - own clock check at FF
-     - partly: skew 66.8 ps at FF passes, but the estimate itself moved
-       more than the corners did (66.4 ps on placement parasitics, 92.2 ps
-       extracted at SS, run signoff-2)
+     - pass: skew 57.5 ps at FF and 71.2 ps at SS (own clock check, run
+       signoff-5). The placement estimate moved more than the corners did
+       (66.4 ps on placement parasitics, 92.2 ps extracted at SS, run
+       signoff-2), which the ECO stage's balance on extracted wires takes up
    * - 21
      - Every stage of a tap's delay uses one cell and is not checked again,
        so a near tap can land 10 to 25 ps from its target, and a lane that
@@ -269,10 +276,10 @@ test or run at the last landing.
        another on extracted wires (run signoff-2)
    * - 23
      - The scan stitch by clock group lengthens the chains from 40.3 to
-       64.4 mm, with one hop of 142 um.
+       64.4 mm, with one hop of 142 um. No run record keeps these figures.
      - minor
      - Accepted. The hops are few, shift runs at 10 ns, and the chain wires
        are routed and timed like any other net.
      - scan shift simulation, sign-off timing in ``shift``
      - pass: the scan shift simulation returns every pattern on all eight
-       chains, and hold in shift is +1.1 ps at FF (run signoff-2)
+       chains, and hold passes in shift at SS and FF (run signoff-5)

@@ -153,33 +153,43 @@ unsigned and may be nonzero in any cycle.
 
    * - Port
      - Width
+     - Direction
      - Description
    * - ``rx_txcrd_req``
      - 4
+     - in
      - transmit credits granted for D2H requests
    * - ``rx_txcrd_rsp``
      - 4
+     - in
      - transmit credits granted for D2H responses
    * - ``rx_txcrd_dh``
      - 4
+     - in
      - transmit credits granted for D2H data (a data header with its line)
    * - ``rx_txcrd_ndr``
      - 4
+     - in
      - transmit credits granted for S2M NDR
    * - ``rx_txcrd_drs``
      - 4
+     - in
      - transmit credits granted for S2M DRS (a header with its line)
    * - ``rx_rxcrd_req``
      - 4
+     - in
      - request buffers freed, to be returned in ``ReqCrd``
    * - ``rx_rxcrd_rsp``
      - 4
+     - in
      - response buffers freed, to be returned in ``RspCrd``
    * - ``rx_rxcrd_data``
      - 4
+     - in
      - data buffers freed, to be returned in ``DataCrd``
    * - ``rx_ack``
      - 1
+     - in
      - one ack owed, to be returned as ``Ak``
 
 ``rx_`` inputs are counted from the first ``clk_core`` edge at which
@@ -625,16 +635,20 @@ Scan
 
    * - Port
      - Width
+     - Direction
      - Description
    * - ``scan_mode``
      - 1
+     - in
      - 1 in scan test: bypasses the reset synchronisers and holds the lane
        clocks low
    * - ``scan_en``
      - 1
+     - in
      - 1 to shift the scan chains
    * - ``scan_in``, ``scan_out``
      - 8 each
+     - in, out
      - chains 0 to 6 on ``clk_core``, chain 7 on ``pclk``
 
 In functional use ``scan_mode`` and ``scan_en`` are held low. The chains are
@@ -644,6 +658,6 @@ build's scan report.
 Supply
 ------
 
-``VDD`` and ``VSS`` are the supply and ground ports. They are the block's M9
-straps, and their use is given in the *Yamuna-TXLL integration* manual
-(section *Power*).
+``VDD`` and ``VSS`` are the supply and ground pins of the abstract only, and
+not ports of the RTL. They are the block's M9 straps, and their use is given
+in the *Yamuna-TXLL integration* manual (section *Power*).

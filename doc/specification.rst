@@ -11,10 +11,11 @@ per second), so the ARB/MUX holds the block off when it must.
 
 The block is hardened flat as ``yamuna_txll`` in ASAP7 at 1.0625 GHz (941 ps)
 and signed off at SS, 0.63 V, 100 C with 5% OCV, with hold also at FF. It has
-38,505 synthesised cells, 41,398 placed instances before the clock tree, and
-eight SRAM macros. A flat run takes about two hours
-on eight threads, and a partition boundary would cut the lane clock paths,
-whose window must be closed on one clock tree.
+38,499 synthesised cells and eight SRAM macros, and in run signoff-5 it was
+routed with 49,326 cells, 8,566 of them hold buffers and 1,883 clock-tree
+cells. A flat run from an empty build took 2 h 34 min to 3 h 34 min on eight
+threads (runs signoff-1 to signoff-4), and a partition boundary would cut the
+lane clock paths, whose window must be closed on one clock tree.
 
 What is seen at the ports and registers is defined in the interface
 specification (*Yamuna-TXLL interface*). The flit, slot formats, rollover,
@@ -83,18 +84,21 @@ Units
      - the SRAM macro, the ICG cell, the lane clock NOR2, two-flop
        synchronisers and reset synchronisers
 
-The sizing parameter is ``HDR_QUEUE_DEPTH``, planned at 16 and accepted from
-8 to 24. One entry in each of the five queues adds 181 bits of header, so one
+The sizing parameter is ``HDR_QUEUE_DEPTH``, planned at 16 and accepted from 8
+to 24. One entry in each of the five queues adds 181 bits of header, so one
 step of depth moves the count by roughly 700 cells. The depth is set once,
-after the first synthesis, to bring the placed instance count nearest
-49,000. At 16 the first synthesis gave 32,560 cells and 35,407 placed
-instances, and at 24 it gives 38,505 cells (about 740 cells a step), so the
-depth is set to 24, the largest accepted, which gives 41,398 placed
-instances before the clock tree (taps included). That is the planned size.
-It is smaller than the first estimate of 49,000 instances, which assumed
-about 42,000 logic cells where synthesis needs about 26,000, and nothing is
-added to reach the estimate. The design check counts the placed instances
-against 41,398 (within 10%) and reports clock-tree and hold buffers apart.
+after the first synthesis, to bring the placed instance count nearest 49,000.
+At 16 the first synthesis gave 32,560 cells and 35,407 placed instances (run
+place-1), and at 24 it gave 38,505 cells with the eight macros (run place-2,
+about 740 cells a step), so the depth is set to 24, the largest accepted,
+which gave 41,398 placed instances before the clock tree, taps included (run
+place-2). That is the planned size. The frozen RTL now synthesises to 38,499
+standard cells besides the macros (run signoff-5). The planned size is smaller
+than the first estimate of 49,000 instances, which assumed about 42,000 cells
+besides the flops, where synthesis at depth 24 gave 25,428 logic cells and
+3,374 buffers (run place-2), and nothing is added to reach the estimate. The
+design check counts the placed instances against 41,398 (within 10%) and
+reports clock-tree and hold buffers apart.
 
 Pipeline and latency
 --------------------
@@ -263,8 +267,8 @@ delay cell and the output buffer follow it to the pin. The lane's 133
 registers hang on the same subtree, so data and clock share the path from
 the corner to one buffer level before the pins. The lane clock's rising edge
 is the falling edge of ``clk_core``. The shared buffers carry opposite edges
-for the two paths, so they earn little common-path credit, and the tree is
-balanced for both edges.
+for the two paths, so they get little CPPR (common path pessimism removal)
+credit, and the tree is balanced for both edges.
 
 Let D be the arrival of the lane clock at its pin minus the arrival of the
 lane data at the pins, both measured from the same rising edge of ``clk_core``
@@ -282,7 +286,7 @@ The window is 85 ps wide, centred at +10 ps, before OCV. At SS the data branch
 (clock-to-output and output buffer) is about 100 ps and the bare clock branch
 (NOR2 and output buffer) about 60 ps. A delay cell of about 50 ps brings the
 clock branch to 110 ps and D to +10 ps, which leaves 42.5 ps on each side. OCV
-of 5% on two paths of about 350 ps with little common-path credit can take
+of 5% on two paths of about 350 ps with little CPPR credit can take
 about 35 ps of that. The window does not depend on the corner, while D scales
 with the cell delays, so a lane centred at SS stays inside it at FF.
 
@@ -297,8 +301,8 @@ one, and the flops and SRAM clock pins within 80 ps of one another. The
 insertion is therefore set by the distance to the far sinks, and the skew by
 how evenly that distance is spread. A single tap at the centre of the die,
 with the tree builder's levels below it, reached the far flops 200 ps after
-the tap. The tree is therefore a set of pre-placed trunks that end at taps
-near their sinks, with a short tree below each tap.
+the tap (run cts-6). The tree is therefore a set of pre-placed trunks that
+end at taps near their sinks, with a short tree below each tap.
 
 .. list-table::
    :header-rows: 1
@@ -340,26 +344,27 @@ near their sinks, with a short tree below each tap.
 Trunk and spoke nets carry double spacing on M4 to M7. The tree builder
 works with M5's wire figures and BUFx4 to BUFx16f.
 
-The six spokes with the longest way to their registers start at the root
-itself, a stage ahead of the others, and the east trunk has a root buffer of
-its own so that the spokes' load does not slow the lanes. The way is the
-distance from the root plus 60 um for a group of small clock gates and 30 um
-for a single gate.
+The six spokes with the longest weighted distance to their registers start
+at the root itself, a stage ahead of the others, and the east trunk has a
+root buffer of its own so that the spokes' load does not slow the lanes. The
+weighted distance is the distance from the root plus 60 um for a group of
+small clock gates and 30 um for a single gate.
 
 The spokes replace a shared trunk because a trunk point that fed seven taps
-delivered the far taps 120 ps after the near ones. A spoke's buffers each
-drive one wire and one buffer, so its delay follows its length. On route-3's
-extraction the east trunk's 111 um stage took about 0.47 ps per um at SS, so
+delivered the far taps 120 ps after the near ones (run cts-6). A spoke's
+buffers each drive one wire and one buffer, so its delay follows its length.
+On the extracted wires of route-3 (a reading that its run record does not
+keep) the east trunk's 111 um stage took about 0.47 ps per um at SS, so
 the far taps, 250 um from the root, are reached at about 170 ps, and the
 registers of a register tap, two levels further, at about 240 ps.
 
-A clock gate with several hundred registers needs three or four levels
-below it, and on route-3 the registers of the large gates came 164 to 223 ps
-after their tap. Every gate with 200 registers or more is therefore copied
-after global placement, with the same enable and test enable, into copies
-of at most 130 registers, each in a column of its own and placed at its
-registers' centroid. The copies are the same logic, so the netlist stays
-equivalent to the RTL.
+A clock gate with several hundred registers needs three or four levels below
+it, and on the database of route-3 the registers of the large gates came 164
+to 223 ps after their tap (not kept in its run record). Every gate with 200
+registers or more is therefore copied after global placement, with the same
+enable and test enable, into copies of at most 130 registers, each in a column
+of its own and placed at its registers' centroid. The copies are the same
+logic, so the netlist stays equivalent to the RTL.
 
 Each tap's registers are then brought to a common mean. Tap arrivals are
 read at SS with parasitics estimated from placement, and every tap whose
@@ -369,14 +374,15 @@ judged on its registers, not its own output, so the gate's delay is
 counted and the gated groups are fed earlier by that much. The SRAM taps
 are judged at their clock pins.
 
-The 350 ps insertion limit binds at the lane clock pins, which lie 99 to
-101 ps past their lane registers (the NOR2, the centring pair and the output
-buffer on route-3). Their late arrival there was 7.7% over the nominal
-(lck0 at 306.6 ps nominal and 330.2 ps late), more than the 5% derate,
-because slews grow with it. The pins therefore stay at 350 ps or less, late,
-with the lane registers at about 225 ps nominal. The lane registers are held
-at a target of 216 ps. The smallest delay stage adds 15 ps, so the target is
-reached by the size and flavour of the lane feed buffers instead.
+The 350 ps insertion limit binds at the lane clock pins, which lie 99 to 101
+ps past their lane registers (the NOR2, the centring pair and the output
+buffer on route-3). Their late arrival there was 7.7% over the nominal (lck0
+at 306.6 ps nominal and 330.2 ps late), more than the 5% derate, because slews
+grow with it. Run cts-8 keeps the 7.7%, and no run record keeps the other
+route-3 figures of this paragraph. The pins therefore stay at 350 ps or less,
+late, with the lane registers at about 225 ps nominal. The lane registers are
+held at a target of 216 ps. The smallest delay stage adds 15 ps, so the target
+is reached by the size and flavour of the lane feed buffers instead.
 
 .. list-table::
    :header-rows: 1
@@ -399,14 +405,14 @@ reached by the size and flavour of the lane feed buffers instead.
      - 317 to 321 ps nominal, 341 to 346 ps late
      - 350 ps insertion (late), 100 ps from lane to lane
 
-The plan leaves 65 ps for the skew over flops and SRAM clock pins, 15 ps
-under the limit, because the ECO stage's resizing and new routing moved the
-leaves by up to 10 ps between placement and sign-off. The lane clock pins are
-left out of that figure and held to their own insertion and lane-to-lane
-limits. The port registers (ingress, ``rx_``, stall and ready) belong to the
-register and gate taps, which lie within 15 ps of one another, so they stay
-well inside the 47 ps window that the port budgets allow around the mean
-arrival. The lane registers are listed as offset from that mean.
+The plan leaves 65 ps for the skew over flops and SRAM clock pins, 15 ps under
+the limit, because the ECO stage's new routing moves the leaves (the lane
+registers by 8 ps in run signoff-3). The lane clock pins are left out of that
+figure and held to their own insertion and lane-to-lane limits. The port
+registers (ingress, ``rx_``, stall and ready) belong to the register and gate
+taps, which lie within 15 ps of one another, so they stay well inside the
+47 ps window that the port budgets allow around the mean arrival. The lane
+registers are listed as offset from that mean.
 
 Clock pin slew at TT must stay at or under 60 ps. A lane tap drives about 33
 register clock pins over 10 um, which gave 42.5 ps on route-3, and the
@@ -440,14 +446,17 @@ therefore finishes the balance in two steps:
   and each gate still after 277 ps its SLVT twin. The kit's flavours share
   footprint and pin shapes, so no wire changes.
 
-Tried by flavour alone on the final wires of signoff-2, the second step
-took the skew at SS from 92.2 to 79.5 ps (lane registers 209.2 to 215.4 ps,
-the latest gate 288.7 ps) and at FF from 66.8 to 63.3 ps, moved the lane
-clock pins to 318.5 ps nominal, kept every lane window centred and raised
-the worst hold slack from 2.8 to 4.0 ps. The first step brought the latest
-gate on the route stage's wires from 297.7 to 285.5 ps (ICGx2 SLVT); the
-eleven gates that remain after 277 ps need a shorter tree below the gate,
-which the clock stage does not yet build.
+Tried by flavour alone on the final wires of signoff-2, in a trial that
+was not kept as a run (commit 0b505db), the second step took the skew at SS
+from 92.2 to 79.5 ps (lane registers 209.2 to 215.4 ps, the latest gate
+288.7 ps) and at FF from 66.8 to 63.3 ps, moved the lane clock pins to
+318.5 ps nominal and kept every lane window centred. The trial's own timing
+raised the worst hold slack from 2.8 to 4.0 ps, with its mode and corner not
+recorded, while the sign-off command read +1.1 ps at FF in shift on that
+build (run signoff-2). A trial of the first step, also not kept as a run,
+brought the latest gate on the route stage's wires from 297.7 to 285.5 ps
+(ICGx2 SLVT). The eleven gates that remained after 277 ps need a shorter
+tree below the gate, which the clock stage does not yet build.
 
 In signoff-3 the first step sized 22 gates and left the lane feeds as they
 were, for 72.0 ps of skew at SS on the route stage's wires. The rerouting
@@ -457,11 +466,10 @@ at SS and 63.7 ps at FF in the own clock check, with the lane clock pins at
 315.2 ps nominal and 338.8 ps late.
 
 In signoff-5 (commit 3f6c952) the own clock check read 71.2 ps of skew at
-SS and 57.5 ps at FF, and the latest insertion at 323.7 ps nominal and
-347.9 ps late at SS, 2.1 ps under the 350 ps limit; the ECO stage's final
-report put the lane registers at 210.9 to 217.4 ps and the lane clock pins,
-the latest sinks, at 316.5 to 322.8 ps nominal. The east trunk that feeds the
-lane clock pins is therefore the next place for insertion margin.
+SS and 57.5 ps at FF, with the flops at 210.9 to 282.1 ps and the lane clock
+pins, the latest sinks, at 317.2 to 323.7 ps nominal at SS. Their latest
+late arrival is 347.9 ps, 2.1 ps under the 350 ps limit. The east trunk that
+feeds the lane clock pins is therefore the next place for insertion margin.
 
 Paths that end at a lane register lose the difference between their launch
 clock and the early lane clock, up to the 65 ps spread. They all start at
@@ -598,10 +606,15 @@ core area.
 
 The core is then 19,872 um2, so the routed area of signoff-1 would fill
 53.9% of it. The floorplan takes these dimensions as they stand and no
-longer sizes the outline from the netlist. The synthesised cells with their
-scan flops (6,869 um2) and the macros (2,247 um2) fill 45.9% of the core
-before placement. The tree, repair and hold buffers bring the routed figure
-into the 50% to 58% that the design check accepts.
+longer sizes the outline from the netlist. The sign-off configuration holds
+the die area as a goal of 20,700 to 21,123 um2. The range was set from
+the die of 215.6 x 98.0 um that 53% and 2.2:1 gave at RTL freeze. The chosen die of 213.84 x 97.2 um
+(20,785 um2) lies inside it.
+
+No run recorded the area of the synthesised cells before placement. The
+macros take 2,247 um2, and with the tree, repair and hold buffers the routed
+cells and macros fill 53.4% of the core (run signoff-5), inside the 50% to
+58% that the design check accepts.
 
 The flops are about 2,500 in the queues, 1,024 in staging, 512 in the
 read-data register and 1,100 in the slot and lane registers, with the rest in
@@ -689,15 +702,15 @@ so the whole static drop limit of 3% per rail belongs to it.
      - joins the M5 straps
    * - M7
      - 0.544 um every 21.6 um
-     - M7 also carries signals and the clock trunks
+     - M7 also carries signals
    * - M8
      - 1.6 um every 6 um (1.4 um apart, the wide-metal spacing being 1 um)
      - the extraction rules give M8 and M9 0.401 ohm a square, so the
        spreading from a bump runs through many straps
    * - M9
      - 4 um under each bump column, every 40 um
-     - the bump lands on its own net's strap, and the deck's M9.W.5 rule
-       bars wider straps
+     - the bump lands on its own net's strap, and straps of this width pass
+       the deck's M9.W.5 check
 
 The SRAM row draws most of the power within 36 um of the north edge. With
 M8 straps every 10 um and the core straps 2 um from the macros, the static
@@ -706,18 +719,21 @@ in the channel between SRAMs 6 and 7. With the sizes above, the same
 placement read 2.13% and 2.12% (OpenROAD's static analysis with the sign-off
 run's instance power, the layer resistances of the extraction rules and the
 bump points of the sign-off configuration). M9 straps of 12 um read 1.86%
-and 1.74% there and 1.78% and 1.62% in signoff-3, but the deck's M9.W.5 rule
-caps M9 at 2 um and flagged them, while the 4 um straps of signoff-1 and
-signoff-2 passed it. M7 every 10.8 um would take VDD to about 1.8%, but
-costs signal tracks on M7.
+and 1.74% there and 1.78% and 1.62% in signoff-3. The deck's M9.W.5 check,
+whose message reads 'Max. width of M9 : 2000nm', flagged the 12 um straps of
+signoff-3 in ten places, and the 4 um straps of signoff-1, signoff-2,
+signoff-4 and signoff-5 passed it. M7 straps every 10.8 um were estimated to
+take VDD to about 1.8%, in an analysis that was not kept as a run, but they
+cost signal tracks on M7.
 
 The kit's Liberty charges each SRAM clock pin 1.345 pJ per edge. Two pins at
 1.0625 GHz give 5.7 mW per macro, and about 5.9 mW with the input pins
-switching. This already exceeds the 2 mW per macro of the requirements, so
-the drop analysis uses the Liberty figure and adds nothing. Adding 2 mW on
-top would count the macro power twice. The eight macros draw about 47 mW
-(about 67 mA at the nominal 0.7 V) in the 115 x 34 um strip, which is about
-12 uW per um2, and the straps over the SRAM row are sized for that density.
+switching. This already exceeds the 2 mW per macro that the *Yamuna-TXLL
+requirements* take, so the drop analysis uses the Liberty figure and adds
+nothing. Adding 2 mW on top would count the macro power twice. The eight
+macros draw about 47 mW (about 67 mA at the nominal 0.7 V) in the 115 x 34 um
+strip, which is about 12 uW per um2, and the straps over the SRAM row are
+sized for that density.
 
 Timing budgets
 --------------
@@ -837,7 +853,7 @@ model that runs past five minutes is cut down.
        while needed, four lines in five flits for a DRS stream
 
 What each model leaves out, and what it found, is kept in the models
-chapter (*Yamuna-TXLL protocol models*).
+chapter (*Yamuna-TXLL protocol and reference models*).
 
 Each counterexample becomes a testbench case.
 
@@ -948,16 +964,17 @@ before it is relied on.
 
 The block is flat, so no timing across a hierarchy is needed.
 
-The views' tolerance of 2 ps is five times the largest difference seen on
-route-3 (0.4 ps, from interpolating the clock-to-output tables between
-their 2.88 and 5.76 fF points), and a quarter of the smallest error that a
-wrong recipe gave (7.9 ps on the lane clock arcs from a driving cell on the
-clock port). The models are written without on-chip variation, since
+The views' tolerance of 2 ps is five times the largest difference seen in
+trials of the views on the database of route-3, which were not kept as runs
+(0.4 ps, from interpolating the clock-to-output tables between their 2.88
+and 5.76 fF points), and a quarter of the smallest error that a wrong recipe
+gave in those trials (7.9 ps on the lane clock arcs from a driving cell on
+the clock port). The models are written without on-chip variation, since
 ``write_timing_model`` ignores the timing derates, so the arcs are compared
 with flat timing without the derates. A parent applies its own 5% derate to
-the block's arcs. On route-3 the derate moved the ``tl_`` ready output by
-about 30 ps and input setup by about 25 ps at SS, and the lane table, not the
-models, is the reference for the lane windows.
+the block's arcs. In the same trials the derate moved the ``tl_`` ready
+output by about 30 ps and input setup by about 25 ps at SS, and the lane
+table, not the models, is the reference for the lane windows.
 
 Sign-off
 ~~~~~~~~

@@ -1,9 +1,19 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. WNS, TNS and hold
-are at SS in functional mode, in ps. A dash means the stage did not produce
-the figure.
+Each row is one run of the flow that decided something. WNS and TNS are
+setup figures at SS in functional mode. Hold is the worst over the corners
+and modes that the run timed, with the corner and mode named where the run
+record gives them. Figures are in ps, and a dash means the stage did not
+produce the figure.
+
+Up to route-3 the instances are the flow's count without fill, tap cells
+included. From signoff-1 on they are the cells that the own design check
+counts, which leaves out the tap cells, and the eight macros. Signoff-1
+equals route-2, whose 53,829 instances are the 50,958 cells and 8 macros of
+signoff-1 and 2,863 tap cells. Utilisation is the flow's figure up to
+route-3 and the own design check's (cell and macro area over core area)
+from signoff-1 on.
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +76,7 @@ the figure.
      - GDS and full sign-off of cts-3
      - -17.6 (sign-off)
      - -107.6 (flow)
-     - -19.2 at the lane pins (sign-off)
+     - -19.2 at SS at the lane pins (sign-off)
      - 0
      - 0
      - 55,890
@@ -115,7 +125,7 @@ the figure.
      - 0
      - 0
      - 50,958 cells and 8 macros
-     - 62.5%
+     - 62.1%
    * - `route-3 <route-3.rst>`_
      - ECO stage of route-2 again, 15 ps hold margin, then GDS and sign-off
      - +6.5 (sign-off)
@@ -171,7 +181,7 @@ the figure.
      - 48,940 cells and 8 macros
      - 53.1%
    * - `signoff-4 <signoff-4.rst>`_
-     - ``make signoff`` from a clean checkout of 3889c98: ECO extraction in its own session, scan enable split, 4 um M9
+     - ``make signoff`` from a clean checkout of 3889c98: ECO extraction in a separate OpenROAD run, scan enable split, 4 um M9
      - +4.7 (sign-off)
      - 0
      - -0.6 at FF, one endpoint (sign-off)
@@ -183,7 +193,7 @@ the figure.
      - ``make signoff`` at 3f6c952 from signoff-4's stages up to routing: hold repaired again on the ECO stage's new routes
      - +5.2 (sign-off)
      - 0
-     - +2.2 (sign-off)
+     - +2.2 at SS on a lane output, +2.4 at FF (sign-off)
      - 0
      - 0
      - 49,326 cells and 8 macros

@@ -1,5 +1,5 @@
 Sign-off with the wider supply mesh and the clock balance on extracted wires (signoff-3)
-=======================================================================================
+========================================================================================
 
 ``make signoff THREADS=8`` from a fresh clone of commit adc040f with an empty
 ``build/``, 3 h 34 min on this machine with the own checks: the
@@ -28,23 +28,23 @@ the balance). The verdict was ``SIGNOFF FAIL``::
 
 .. image:: images/signoff-3.png
 
-============================================  ==================  ==================
-Figure                                        signoff-2           signoff-3
-============================================  ==================  ==================
-setup, SS (command)                           +3.8 ps             +4.1 ps
-hold, worst (command)                         +1.1 ps (FF, shift) +1.7 ps (FF, both modes)
-port registers from their mean, SS            34.4 ps             26.4 ps
-clock pin slew, worst                         34.9 ps             31.7 ps
-skew, flops and SRAM pins, SS / FF (own)      92.2 / 66.8 ps      77.1 / 63.7 ps
-insertion, nominal / late (own, SS)           313.8 / 337.2 ps    315.2 / 338.8 ps
-lane table, setup / hold (own, SS)            413.8 / 417.0 ps    414.1 / 416.9 ps
-slew misses at FF                             33                  26
-IR drop, VDD / VSS                            3.09 / 2.81%        1.78 / 1.62%
-power at TT                                   76.7 mW             76.6 mW
-cells, of them hold buffers                   48,957, 8,505       48,940, 8,477
-router violations (command)                   0                   26,163
-DRC                                           0                   13,579
-============================================  ==================  ==================
+============================================  ====================  ==========================
+Figure                                        signoff-2             signoff-3
+============================================  ====================  ==========================
+setup, SS (command)                           +3.8 ps               +4.1 ps
+hold, worst (command)                         +1.1 ps (FF, shift)   +1.7 ps (FF, both modes)
+port registers from their mean, SS            34.4 ps               26.4 ps
+clock pin slew, worst                         34.9 ps               31.7 ps
+skew, flops and SRAM pins, SS / FF (own)      92.2 / 66.8 ps        77.1 / 63.7 ps
+insertion, nominal / late (own, SS)           313.8 / 337.2 ps      315.2 / 338.8 ps
+lane table, setup / hold (own, SS)            413.8 / 417.0 ps      414.1 / 416.9 ps
+slew misses at FF                             33                    26
+IR drop, VDD / VSS                            3.09 / 2.81%          1.78 / 1.62%
+power at TT                                   76.7 mW               76.6 mW
+cells, of them hold buffers                   48,957, 8,505         48,940, 8,477
+router violations (command)                   0                     26,163
+DRC                                           0                     13,579
+============================================  ====================  ==========================
 
 The clock and the power grid met their limits, and the routing broke.
 

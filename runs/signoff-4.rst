@@ -1,5 +1,5 @@
-Sign-off with the ECO extraction in its own session and the scan enable split (signoff-4)
-========================================================================================
+Sign-off with the ECO extraction in its own OpenROAD process and the scan enable split (signoff-4)
+==================================================================================================
 
 ``make signoff THREADS=8`` from a fresh clone of commit 3889c98 with an empty
 ``build/``, 3 h 15 min on this machine with the own checks (a second

@@ -1,5 +1,5 @@
 Sign-off with hold repaired again on the ECO stage's new routes (signoff-5)
-==========================================================================
+===========================================================================
 
 ``make signoff THREADS=8`` at commit 3f6c952, in a fresh clone whose
 ``build/flow`` held a copy of signoff-4's stages up to the route stage (the

@@ -38,7 +38,7 @@ its build.
 | Port registers from their mean clock arrival | 47.05 ps | 23.7 ps (FF) | signoff-5 (sign-off `clocks`) |
 | Clock pin slew at TT | at most 60 ps | 31.1 ps | signoff-5 (sign-off `clocks`) |
 | Pin slew | at most 320 ps | 302.4 ps worst (FF), 0 pins over | signoff-5 (sign-off `electrical`) |
-| Lane registers | at most 235 ps | 210.9 to 217.4 ps at SS (flow) | signoff-5, ECO stage |
+| Lane registers | at most 225 ps (target 216 ps, window 235 ps) | 210.9 to 217.4 ps at SS (flow) | signoff-5, ECO stage |
 | Lane setup and hold at the pins, both corners | at least 410 ps each | 415.2 ps setup, 412.2 ps hold (SS) | signoff-5, own lane check |
 | Lane clock skew | at most 100 ps | 6.4 ps | signoff-5, own lane check |
 | Static IR drop, bump sites | at most 3% per rail | 2.13% on VDD (14.9 mV), 1.98% on VSS | signoff-5 (sign-off `ir`) |
@@ -97,13 +97,16 @@ into `views/` for the `rebuilt` check.
 Own checks
 ----------
 
-The sign-off command does not measure every target, so `make own-checks`
-runs these on the final database with the flow's extracted parasitics and
-writes its reports under `build/own/`. `make own-checks-faults` feeds each
+The sign-off command does not measure every target, so the project checks
+the rest itself on the final database with the flow's extracted parasitics.
+`make own-checks` runs the first six rows of the table below (eight checks,
+the clock and lane checks once at SS and once at FF) and writes its reports
+under `build/own/`. The view check runs in `make handoff` and the floorplan
+check in CI. `make own-checks-faults` feeds each
 check a deliberately bad input and expects it to fail. On the routed database
 of signoff-4 (commit 3889c98) all 13 cases failed their check as they should
-(`own faults: 13 passed, 0 failed`). On signoff-2's, 11 of the 12 cases of
-the time passed; in the twelfth the design check did fail on the bad input,
+(`own faults: 13 passed, 0 failed`). On signoff-2's, 11 of the 12 cases
+passed; in the twelfth the design check did fail on the bad input,
 but the fault script still looked for the line's old name, and the pattern
 was corrected afterwards.
 Insertion and skew are read at each corner's nominal arrival, the mean of
@@ -125,8 +128,10 @@ RTL freeze and outline
 
 The RTL logic is frozen at commit 6f27bb8. Commit 2a4d33d changed only the
 immediate assertions, which now wait until the synchronised reset is known;
-synthesis maps the same logic to 38,499 cells instead of 38,505, because ABC
-sees different input (the sign-off command's equivalence check passes). A
+synthesis maps the same logic to two more cells, because ABC sees
+different input: 38,499 standard cells in the sign-off command's count
+(38,507 with the eight macros in the flow's synthesis report) against
+38,497 (38,505) before. The sign-off command's equivalence check passes. A
 later change needs a reason from a report, a review finding or a failing
 test.
 
@@ -172,7 +177,8 @@ or thin:
   the ECO stage still routes the whole block again and repairs slew and
   hold on its new global routes first.
 - Mutants that survive, with the reason each is taken as equivalent at the
-  ports (none is killed by a weaker draw or a changed design):
+  ports, except the last, which is a real difference that no test catches
+  (none was removed by a weaker draw or a changed design):
   - default draw, scheduler line 196 (two mutants of the aged-format mask):
     the changed comparison can only matter when H1 or H4 would carry more
     than H0, and H0 carries an aged or legal NDR or response head whenever
@@ -190,11 +196,14 @@ or thin:
   - seed 2, `snapshot_ack_q` inverted in the APB registers: the snapshot is
     reloaded until the request falls, so reads return values 2 to 3 `pclk`
     cycles newer, inside the age limit of the interface specification.
-    In silicon this would change the multi-bit snapshot at the edge where
-    the APB side copies it, which RTL simulation cannot show.
+    This one is not equivalent. In the netlist it would let the multi-bit
+    snapshot change at the edge where the APB side copies it, which a
+    zero-delay RTL simulation cannot show, so it stays open.
 - The flow's timing now equals the sign-off command's on the same database
-  (+6.46 ps setup and +7.06 ps hold on route-3 in both; +3.77 ps and
-  +2.79 ps on signoff-2 in the flow against +3.8 and +2.8 in the command).
+  in functional mode (+6.46 ps setup at SS and +7.06 ps hold at FF on
+  route-3 in both; +3.77 ps setup and +2.79 ps hold on signoff-2 in the
+  flow against +3.8 and +2.8 in the command, whose worst hold there was
+  +1.1 ps at FF in shift).
   The flow read +26.4 ps before, because the ECO and final stages left the
   lane pins untimed and read the constraints before the parasitics.
 - The Liberty views carry no on-chip variation (`write_timing_model`
