@@ -425,14 +425,16 @@ at 313.8 ps nominal and 337.2 ps late. The leaf and gate nets are routed on
 lower layers than the M5 figures that the placement estimate assumes, so
 the balance must be checked, and finished, on the extracted wires.
 
-On those wires two groups set the skew. The request queue's 24 clock gates,
-of 78 registers each, were the latest sinks (261 to 297 ps; every other tap's
-registers came by 279.1 ps), because their trees below the gate take 62 to
-77 ps and the ICGx1 gates about 32 ps. The lane registers were the earliest,
+On those wires two groups set the skew. The request queue's 24 clock gates, of
+78 registers each, were the latest sinks (261 to 297 ps; every other tap's
+registers came by 279.1 ps), because their trees below the gate take 62 to 77
+ps and the ICGx1 gates about 32 ps (a reading of the same database that the
+run record of signoff-2 does not keep). The lane registers were the earliest,
 and 6 ps earlier on the final wires than on the route stage's (the east
-trunk's second stage, 146.0 against 140.0 ps at its output, with the same
-wire length, so through its coupling to new neighbours). The ECO stage
-therefore finishes the balance in two steps:
+trunk's second stage, 146.0 against 140.0 ps at its output, with the same wire
+length, so through its coupling to new neighbours, also read on that database
+and not kept in the record). The ECO stage therefore finishes the balance in
+two steps:
 
 - On the route stage's extracted wires, ahead of timing repair, each lane's
   feed buffer takes the size and flavour (BUFx24 to BUFx6f) that brings its
@@ -558,17 +560,18 @@ clock group after global placement (section *Clock tree plan*). Chains 0 to 6 ar
 ``pclk``, so no chain mixes clocks. The test enable of each clock gate comes
 from ``scan_en``.
 
-The ``scan_en`` and ``scan_mode`` trees are built by slew repair with the
-case analysis taken off, in the placement, clock tree and route stages. That
-repair judges slew on estimated wires and left nets of 55 to 90 SE pins on one
+The ``scan_en`` and ``scan_mode`` trees are built by slew repair with the case
+analysis taken off, in the placement, clock tree and route stages. That repair
+judges slew on estimated wires and left nets of 55 to 90 SE pins on one
 BUFx24. Routed, each such net is a long chain of short segments and vias, and
 an SE pin has 1.20 fF at FF against 0.97 fF at SS, so the far pins read up to
-330.5 ps at FF against the 320 ps limit (run signoff-3, 26 pins on two nets of
-86 loads; every tree net then read 200 ps or more at its worst pin). The ECO
-stage therefore splits every tree net of more than 40 loads into groups of
-neighbouring loads, each behind a BUFx6f at the group's centre, before it
-routes the block again. The extra stage adds a buffer delay to the shift-mode
-``scan_en`` path, which has 70% of the 10 ns shift period.
+330.5 ps at FF against the 320 ps limit (run signoff-3, 26 pins on two nets,
+whose load count and the 200 ps or more that every tree net then read at its
+worst pin come from a reading of that database that its record does not keep).
+The ECO stage therefore splits every tree net of more than 40 loads into
+groups of neighbouring loads, each behind a BUFx6f at the group's centre,
+before it routes the block again. The extra stage adds a buffer delay to the
+shift-mode ``scan_en`` path, which has 70% of the 10 ns shift period.
 
 Floorplan
 ---------
