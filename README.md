@@ -198,7 +198,10 @@ or thin:
     cycles newer, inside the age limit of the interface specification.
     This one is not equivalent. In the netlist it would let the multi-bit
     snapshot change at the edge where the APB side copies it, which a
-    zero-delay RTL simulation cannot show, so it stays open.
+    zero-delay RTL simulation cannot show at the ports, so it stays open.
+    The test still to be tried is a testbench check, through the hierarchy,
+    that the snapshot has been stable for a `pclk` period when the APB side
+    copies it.
 - The flow's timing now equals the sign-off command's on the same database
   in functional mode (+6.46 ps setup at SS and +7.06 ps hold at FF on
   route-3 in both; +3.77 ps setup and +2.79 ps hold on signoff-2 in the
