@@ -204,7 +204,7 @@ or thin:
     block, and its mutant builds are one flattened module in which the
     snapshot's names are gone. The seed 2 draw passes both bars with this
     survivor (26 of 30 and 20 of 20, `signoff run --only mutants --seed 2`
-    at commit 11df2e2).
+    at commit 3921f2f).
 - The flow's timing now equals the sign-off command's on the same database
   in functional mode (+6.46 ps setup at SS and +7.06 ps hold at FF on
   route-3 in both; +3.77 ps setup and +2.79 ps hold on signoff-2 in the
