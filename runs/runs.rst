@@ -198,3 +198,12 @@ from signoff-1 on.
      - 0
      - 49,326 cells and 8 macros
      - 53.4%
+   * - `signoff-6 <signoff-6.rst>`_
+     - ``make signoff`` from a clean checkout of 6660718 with an empty ``build/``: release run, equal to signoff-5; record and release runs
+     - +5.2 (sign-off)
+     - 0
+     - +2.2 at SS on a lane output, +2.4 at FF (sign-off)
+     - 0
+     - 0
+     - 49,326 cells and 8 macros
+     - 53.4%
