@@ -138,3 +138,23 @@ The ``runs/signoff.csv`` that it wrote equals the committed one (signoff-5's
 row) byte for byte: ``git status`` in its clone showed no change, so there
 was nothing new to commit.
 
+
+The release run (``-j 3``, 18:08 to 19:18; the ``runs/signoff.csv`` it
+compared with is the file that the record run wrote again unchanged) gave::
+
+    PASS  rebuilt      3 of 3 items passed, 4 s
+    PASS  lvs          7 of 7 items passed, 469 s
+    PASS  electrical   13 of 13 items passed, 1181 s
+    PASS  slack        36 of 36 items passed, 1190 s
+    PASS  routing      6 of 6 items passed, 1936 s
+    PASS  ir           2 of 2 items passed, 2570 s
+    PASS  drc          3 of 3 items passed, 3908 s
+    PASS  clocks       16 of 16 items passed, 4085 s
+    PASS  mutants      2 of 2 items passed, 4193 s
+    PASS  record       19 of 19 items passed, 0 s
+    figures: ... setup_slack_ns=0.00515 hold_slack_ns=0.002205 ... power_mw=76.712 ...
+    SIGNOFF PASS yamuna_txll: 30 passed; not applicable: frozen, antenna, levels, faults
+
+This is the release verdict of release 1.0. The release commit adds this
+record, the README and the integration manual's regenerated sections to
+6660718 and changes no RTL, constraint, flow, script or view file.

@@ -8,47 +8,46 @@ appends CRC-16 and drives each 528-bit flit on four forwarded-clock lanes
 toward the ARB/MUX. The block `yamuna_txll` is implemented flat in ASAP7 at
 1.0625 GHz (941 ps) with eight `fakeregfile_128x64` SRAM macros.
 
-![placed yamuna_txll with its SRAM row, units and clock trunks (runs signoff-3 to signoff-5, whose placement and clock stages are the same)](runs/images/signoff-3-units.png)
+![placed yamuna_txll with its SRAM row, units and clock trunks (runs signoff-3 to signoff-6, whose placement and clock stages are the same)](runs/images/signoff-3-units.png)
 
-**Signed off in the build of run signoff-5: release 1.0 candidate.** The
-sign-off command gave `SIGNOFF PASS` on that build in a record run and then
-in a `--release` run of its own (commit 7dc0602 with the record row that
-the record run wrote; 30 checks passed, 4 not applicable: frozen, antenna,
-levels, faults), and the project's eight own
-checks passed. Signoff-5 is `make signoff THREADS=8` at commit 3f6c952 on a
-copy of the stages up to routing of run signoff-4, a `make signoff` from a
-clean checkout of 3889c98 with an empty `build/` (3 h 15 min); the commits
-between change only the ECO stage and the specification, so make redid the
-ECO stage and every step after it. A `make signoff` from an empty `build/`
-at the release commit has not been run yet; the block is named release 1.0
-once that run gives the same verdict. Figures below are from signoff-5
-unless another run is named, and `runs/signoff.csv` holds the record row of
-its build.
+**Release 1.0, signed off in run signoff-6.** Signoff-6 is `make signoff
+THREADS=8` from a clean checkout of commit 6660718 with an empty `build/`
+(6 h 7 min on its machine). In that run the sign-off command gave
+`SIGNOFF PASS` (30 checks passed, 4 not applicable: frozen, antenna,
+levels, faults) and the project's eight own checks passed. On the same
+build, a `--record` run passed and wrote `runs/signoff.csv` again, byte
+for byte the committed file, and a `--release` run of its own gave
+`SIGNOFF PASS` (30 checks passed, the same 4 not applicable); see the run
+record of signoff-6. The release commit differs from 6660718 only in documents and
+run records. Signoff-6 repeated signoff-5 (commit 3f6c952, the same RTL,
+constraints and flow): its hand-off views equal those of signoff-5 byte for
+byte, and so do the figures below, which are from signoff-6 unless another
+run is named.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, SS with 5% OCV, 28/8 ps uncertainty | 941 ps | setup +5.2 ps at SS, +11.5 at TT, +15.9 at FF (sign-off, extracted) | signoff-5 (commit 3f6c952) |
-| Hold, SS and FF, both modes | no violation | +2.2 ps (SS, lane output), +2.4 ps at FF | signoff-5 |
-| Throughput, sustained workload | 1000 flits per 1000 cycles | 1000 | bench `workload` (signoff-5) |
-| DRS-only stream | at least 800 lines per 1000 cycles | 834 | bench `drs_stream` (signoff-5) |
+| Clock, SS with 5% OCV, 28/8 ps uncertainty | 941 ps | setup +5.2 ps at SS, +11.5 at TT, +15.9 at FF (sign-off, extracted) | signoff-6 (commit 6660718) |
+| Hold, SS and FF, both modes | no violation | +2.2 ps (SS, lane output), +2.4 ps at FF | signoff-6 |
+| Throughput, sustained workload | 1000 flits per 1000 cycles | 1000 | bench `workload` (signoff-6) |
+| DRS-only stream | at least 800 lines per 1000 cycles | 834 | bench `drs_stream` (signoff-6) |
 | Header latency (data headers included) | at most 7 cycles | 4, data headers 6 | bench `latency`, `model_cases` |
 | Line latency | at most 9 cycles | 7 | bench `latency`, `model_cases` |
-| clk_core insertion, every flop, SRAM and lane clock pin | at most 350 ps | 323.7 ps nominal, 347.9 ps late (SS) | signoff-5, own clock check |
-| Skew over flops and SRAM clock pins | at most 80 ps | 71.2 ps at SS, 57.5 ps at FF | signoff-5, own clock check |
-| Port registers from their mean clock arrival | 47.05 ps | 23.7 ps (FF) | signoff-5 (sign-off `clocks`) |
-| Clock pin slew at TT | at most 60 ps | 31.1 ps | signoff-5 (sign-off `clocks`) |
-| Pin slew | at most 320 ps | 302.4 ps worst (FF), 0 pins over | signoff-5 (sign-off `electrical`) |
-| Lane registers | at most 225 ps (target 216 ps, window 235 ps) | 210.9 to 217.4 ps at SS (flow) | signoff-5, ECO stage |
-| Lane setup and hold at the pins, both corners | at least 410 ps each | 415.2 ps setup, 412.2 ps hold (SS) | signoff-5, own lane check |
-| Lane clock skew | at most 100 ps | 6.4 ps | signoff-5, own lane check |
-| Static IR drop, bump sites | at most 3% per rail | 2.13% on VDD (14.9 mV), 1.98% on VSS | signoff-5 (sign-off `ir`) |
-| Power at TT, workload | (reported) | 76.7 mW, clock 9.6 mW | signoff-5 |
-| DRC, LVS | clean | 0 router and 0 deck violations; GDS equal to the database | signoff-5 |
-| Vt mix | SLVT at most 28% of cells | 10.0% | signoff-5, own design check |
-| Outline | 2.2:1 at 53%, die 20,700 to 21,123 um2 | die 213.84 x 97.2 um (20,785 um2), 53.4% routed | signoff-5, own design check, sign-off `goals` |
-| Size | 41,398 placed instances before the tree at depth 24 | 41,657 (38,499 synthesised cells); 49,326 cells routed, of them 8,566 hold buffers and 1,883 clock-tree cells | signoff-5, own design check |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (default draw) | signoff-5 |
-| Coverage | 90% of lines and branches | 99.0% and 99.1% | signoff-5 |
+| clk_core insertion, every flop, SRAM and lane clock pin | at most 350 ps | 323.7 ps nominal, 347.9 ps late (SS) | signoff-6, own clock check |
+| Skew over flops and SRAM clock pins | at most 80 ps | 71.2 ps at SS, 57.5 ps at FF | signoff-6, own clock check |
+| Port registers from their mean clock arrival | 47.05 ps | 23.7 ps (FF) | signoff-6 (sign-off `clocks`) |
+| Clock pin slew at TT | at most 60 ps | 31.1 ps | signoff-6 (sign-off `clocks`) |
+| Pin slew | at most 320 ps | 302.4 ps worst (FF), 0 pins over | signoff-6 (sign-off `electrical`) |
+| Lane registers | at most 225 ps (target 216 ps, window 235 ps) | 210.9 to 217.4 ps at SS (flow) | signoff-6, ECO stage |
+| Lane setup and hold at the pins, both corners | at least 410 ps each | 415.2 ps setup, 412.2 ps hold (SS) | signoff-6, own lane check |
+| Lane clock skew | at most 100 ps | 6.4 ps | signoff-6, own lane check |
+| Static IR drop, bump sites | at most 3% per rail | 2.13% on VDD (14.9 mV), 1.98% on VSS | signoff-6 (sign-off `ir`) |
+| Power at TT, workload | (reported) | 76.7 mW, clock 9.6 mW | signoff-6 |
+| DRC, LVS | clean | 0 router and 0 deck violations; GDS equal to the database | signoff-6 |
+| Vt mix | SLVT at most 28% of cells | 10.0% | signoff-6, own design check |
+| Outline | 2.2:1 at 53%, die 20,700 to 21,123 um2 | die 213.84 x 97.2 um (20,785 um2), 53.4% routed | signoff-6, own design check, sign-off `goals` |
+| Size | 41,398 placed instances before the tree at depth 24 | 41,657 (38,499 synthesised cells); 49,326 cells routed, of them 8,566 hold buffers and 1,883 clock-tree cells | signoff-6, own design check |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (default draw) | signoff-6 |
+| Coverage | 90% of lines and branches | 99.0% and 99.1% | signoff-6 |
 
 The documents in `doc/` are the *Yamuna-TXLL specification*, the
 *Yamuna-TXLL interface* (what is seen at the ports and registers), the
@@ -56,7 +55,8 @@ The documents in `doc/` are the *Yamuna-TXLL specification*, the
 the east-edge pin order and the lane table), the *Yamuna-TXLL protocol and
 reference models* and the *Design review* table. `views/` holds the LEF
 abstract and the SS and FF timing models of signoff-5, which the sign-off
-command compares with each new build.
+command compares with each new build; signoff-6 built them again byte for
+byte.
 `runs/` keeps the run table and a record of each run.
 
 Build and test
@@ -74,7 +74,7 @@ Debian's `rumur` package.
 | `make ci` | what CI runs (`.ci/run` calls it): the unit tests, the reference model, the testbench with mutants, the flow through global placement with the floorplan check, and the sign-off command's early check on the placed database |
 | `make model` | both Murphi models (outside CI, about five minutes) |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/flow` |
-| `make signoff` | every stage to GDS (clock tree, routing, the ECO stage on the routed block, extraction, stream), the hand-off views, then the sign-off command and the project's own checks; a clean checkout took 3 h 15 min on 8 threads (signoff-4) |
+| `make signoff` | every stage to GDS (clock tree, routing, the ECO stage on the routed block, extraction, stream), the hand-off views, then the sign-off command and the project's own checks; a clean checkout took 3 h 15 min on 8 threads in signoff-4 and 6 h 7 min on the machine of signoff-6 |
 | `make handoff` | the hand-off views of the final database in `build/handoff/` (GDS, LEF abstract, Liberty at SS and FF, netlists, SPEF, SDC of each mode) and their check; `make signoff` runs it |
 | `make integration-doc RUN_NAME=... COMMIT=...` | writes the east-edge pin order and the lane table of the final database into the integration manual |
 | `make own-checks-faults` | feeds each own check a deliberately bad database, netlist or view and expects it to fail |
@@ -84,12 +84,16 @@ checkout. A stage is redone when the checksums of its scripts and sources
 change, not their dates. The flow gave the same result at 6 and 8 threads
 (runs route-2 and signoff-1), the clock stage of signoff-2 repeated that
 of run cts-9 to the tenth of a ps at 8 and 6 threads, and the placement
-and clock stages of signoff-3 and signoff-4 repeated signoff-2's.
+and clock stages of signoff-3 and signoff-4 repeated signoff-2's. In
+signoff-6, the placement and clock stages at 7 threads and the route stage
+at 6 threads wrote databases equal byte for byte to those of its 8-thread
+run.
 
 The sign-off command's `record` check compares a run's main figures with
 `runs/signoff.csv`, within 2%. The row there was written by
 `signoff run signoff/yamuna_txll.toml --record` on the build of run
-signoff-5 (commit 7dc0602); it is to be written again, and
+signoff-6 (commit 6660718), which wrote the same bytes as the record run
+of signoff-5 (commit 7dc0602) before it; it is to be written again, and
 committed, whenever a change to the design or the flow is meant to move
 those figures. `make update-views` copies the hand-off views of a build
 into `views/` for the `rebuilt` check.
@@ -111,7 +115,7 @@ but the fault script still looked for the line's old name, and the pattern
 was corrected afterwards.
 Insertion and skew are read at each corner's nominal arrival, the mean of
 the early and late arrivals under the symmetric 5% derates, and the late
-arrival is held to the insertion limit as well (347.9 ps in signoff-5).
+arrival is held to the insertion limit as well (347.9 ps in signoff-6).
 
 | Check | Script | Limit |
 |---|---|---|
@@ -144,19 +148,19 @@ floorplan now takes it as stated: core 209.088 x 95.04 um (44 steps of
 Open items
 ----------
 
-`signoff/pending` is empty: in signoff-5 every check of the sign-off command
-that judges the design passed, and so did the own checks. What stays open
-or thin:
+`signoff/pending` is empty: in signoff-6 every check of the sign-off command
+passed, and so did the own checks. What stays open or thin:
 
-- Signoff-5 was not built from an empty `build/`. Make redid the ECO stage
-  and everything after it at commit 3f6c952 on a copy of signoff-4's stages
-  up to routing (signoff-4: a clean checkout of 3889c98, which differs from
-  3f6c952 only in the ECO stage's scripts and the specification). A
-  `make signoff` from an empty folder at the release commit is still to be
-  run.
+- The release commit is not the commit that signoff-6 built: it adds the
+  run record, this README, the run table and the integration manual's
+  generated sections (pin order and lane table, written from signoff-6's
+  database by `make integration-doc`) to 6660718, and changes no RTL,
+  constraint, flow, script or view file. The fault cases of the
+  own checks (`make own-checks-faults`) were last run on signoff-4's build.
+
 - Margins. Hold is +2.2 ps (lane output hold at SS) and +2.4 ps at FF; the
   ECO stage repairs it on its new global routes with a 15 ps margin, and the
-  extracted wires took 4 to 6 ps of it back in signoff-4 and signoff-5. The
+  extracted wires took 4 to 6 ps of it back in signoff-4 to signoff-6. The
   latest insertion is 347.9 ps late at SS against 350, at the lane clock
   pins, which the east trunk feeds; the lane table's hold is 412.2 ps
   against 410. Setup is +5.2 ps at SS.
@@ -165,7 +169,7 @@ or thin:
   splits every tree net over 40 loads (302 buffers); the worst slew in the
   block is 302.4 ps, on a logic pin. The placement, clock and route stages
   still build the wide nets, and only the ECO stage splits them.
-- Hold buffers are 17.4% of the cells (8,566 in signoff-5). In the clock stage 4,322 of
+- Hold buffers are 17.4% of the cells (8,566 in signoff-5 and signoff-6). In the clock stage 4,322 of
   7,383 sit on scan links between two flops of the same tap (run cts-9):
   each link is a direct wire that needs the scan input's hold time, the 8 ps
   uncertainty and the 8 ps margin. Stitching by clock group removed the
