@@ -293,190 +293,390 @@ with the cell delays, so a lane centred at SS stays inside it at FF.
 Clock tree plan
 ~~~~~~~~~~~~~~~
 
-The clock enters at the southwest corner, about 190 um from the lane clusters
-and 250 um by Manhattan distance from the far corner of the register area.
-Every flop, SRAM clock pin and lane clock pin must lie within 350 ps of the
-port at SS, on the late arrival under the 5% derate as well as the nominal
-one, and the flops and SRAM clock pins within 80 ps of one another. The
-insertion is therefore set by the distance to the far sinks, and the skew by
-how evenly that distance is spread. A single tap at the centre of the die,
-with the tree builder's levels below it, reached the far flops 200 ps after
-the tap (run cts-6). The tree is therefore a set of pre-placed trunks that
-end at taps near their sinks, with a short tree below each tap.
+The tree carries ``clk_core`` from its port at the southwest corner to every
+sink in the block. Every flop, SRAM clock pin and lane clock pin must lie
+within 350 ps of the port at SS, on the nominal arrival (midway between the
+early and late arrivals under the 5% derate) and on the late arrival, and the
+flops and SRAM clock pins must lie within 80 ps of one another. Insertion is
+therefore set by the distance to the far sinks, and skew by how evenly that
+distance is shared out. Given the 2,545 ungated registers below one tap at
+the centre of the die, the tree builder built five levels and 200 ps (run
+cts-6). The clock stage therefore places trunks of large buffers that end at taps beside each group of
+sinks, the tree builder adds a short tree below each register tap and gated
+net, and delay stages in front of the early taps balance them. The ECO stage
+finishes the balance on extracted wires. Figures in this section are those of
+release 1.0 (run signoff-6, commit 6660718) unless another run is named or
+they are derived. The arrivals below are nominal, at SS, on the final
+extracted wires (signoff-6, final stage log).
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 40 36
-
-   * - Part
-     - Structure
-     - Sinks
-   * - root
-     - BUFx24 (SLVT) beside the port
-     - the east trunk and the hubs
-   * - east trunk
-     - BUFx24 every 120 um or less to the lane clusters, one feed buffer a
-       lane
-     - four taps a lane, each driving about 33 lane registers directly, the
-       lane NOR2 on the nearest tap
-   * - hubs
-     - BUFx24 beside the root, six spokes each at most
-     - the first buffer of each spoke
-   * - spokes
-     - BUFx24 every 110 um or less on the straight line from the root to
-       the tap, each driving only the next
-     - one tap each
-   * - register taps
-     - one for each nonempty cell of a five by two grid over the ungated
-       registers' extent (cells about 41 x 47 um), at the centroid of its
-       registers
-     - a two-level tree built by the tree builder
-   * - clock gate taps
-     - one for each clock gate copy of 100 registers or more, and one for
-       the small gates of each module, at their centroid
-     - the gates directly (the 24 small gates of a queue stand within about
-       7 x 5 um), and a tree below each gate
-   * - SRAM taps
-     - one BUFx16f for each pair of SRAMs, in the pair's channel, on a spoke
-       of its own
-     - the four clock pins of the pair (about 100 fF)
-
-Trunk and spoke nets carry double spacing on M4 to M7. The tree builder
-works with M5's wire figures and BUFx4 to BUFx16f.
-
-The six spokes with the longest weighted distance to their registers start
-at the root itself, a stage ahead of the others, and the east trunk has a
-root buffer of its own so that the spokes' load does not slow the lanes. The
-weighted distance is the distance from the root plus 60 um for a group of
-small clock gates and 30 um for a single gate.
-
-The spokes replace a shared trunk because a trunk point that fed seven taps
-delivered the far taps 120 ps after the near ones (run cts-6). A spoke's
-buffers each drive one wire and one buffer, so its delay follows its length.
-On the extracted wires of route-3 (a reading that its run record does not
-keep) the east trunk's 111 um stage took about 0.47 ps per um at SS, so
-the far taps, 250 um from the root, are reached at about 170 ps, and the
-registers of a register tap, two levels further, at about 240 ps.
-
-A clock gate with several hundred registers needs three or four levels below
-it, and on the database of route-3 the registers of the large gates came 164
-to 223 ps after their tap (not kept in its run record). Every gate with 200
-registers or more is therefore copied after global placement, with the same
-enable and test enable, into copies of at most 130 registers, each in a column
-of its own and placed at its registers' centroid. The copies are the same
-logic, so the netlist stays equivalent to the RTL.
-
-Each tap's registers are then brought to a common mean. Tap arrivals are
-read at SS with parasitics estimated from placement, and every tap whose
-register mean lies more than 15 ps before the latest tap's mean gets delay
-stages of about 55 ps, sized to land 5 ps before it. A clock gate tap is
-judged on its registers, not its own output, so the gate's delay is
-counted and the gated groups are fed earlier by that much. The SRAM taps
-are judged at their clock pins.
-
-The 350 ps insertion limit binds at the lane clock pins, which lie 99 to 101
-ps past their lane registers (the NOR2, the centring pair and the output
-buffer on route-3). Their late arrival there was 7.7% over the nominal (lck0
-at 306.6 ps nominal and 330.2 ps late), more than the 5% derate, because slews
-grow with it. Run cts-8 keeps the 7.7%, and no run record keeps the other
-route-3 figures of this paragraph. The pins therefore stay at 350 ps or less,
-late, with the lane registers at about 225 ps nominal. The lane registers are
-held at a target of 216 ps. The smallest delay stage adds 15 ps, so the target
-is reached by the size and flavour of the lane feed buffers instead.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 12 22 32
+   :widths: 30 14 36 20
 
    * - Sinks
      - Count
-     - Planned insertion at SS
-     - Limit
-   * - lane registers
-     - 532
-     - 214 to 218 ps
-     - 225 ps, so that the lane clock pins meet 350 ps late
-   * - other flops and SRAM clock pins
-     - about 8,950 and 16
-     - 230 to 283 ps
-     - 350 ps, and within 80 ps of the earliest lane register
+     - Reached through
+     - Arrival at SS
+   * - lane data and valid registers
+     - 532 (133 a lane)
+     - the lane taps at the end of the east trunk
+     - 210.9 to 217.4 ps
+   * - other ``clk_core`` flops
+     - 8,954
+     - register taps, and clock gate taps with their gates
+     - 244.7 to 282.1 ps
+   * - SRAM clock pins (``rclk``, ``wclk``)
+     - 16
+     - SRAM taps
+     - 249.7 to 265.1 ps
    * - lane clock pins (``lck0`` to ``lck3``)
      - 4
-     - 317 to 321 ps nominal, 341 to 346 ps late
-     - 350 ps insertion (late), 100 ps from lane to lane
+     - the lane NOR2 on one lane tap of each lane
+     - 316.5 to 322.8 ps
+   * - ``pclk`` flops
+     - 209
+     - a tree of its own from the ``pclk`` port
+     - not recorded
 
-The plan leaves 65 ps for the skew over flops and SRAM clock pins, 15 ps under
-the limit, because the ECO stage's new routing moves the leaves (the lane
-registers by 8 ps in run signoff-3). The lane clock pins are left out of that
-figure and held to their own insertion and lane-to-lane limits. The port
-registers (ingress, ``rx_``, stall and ready) belong to the register and gate
-taps, which lie within 15 ps of one another, so they stay well inside the
-47 ps window that the port budgets allow around the mean arrival. The lane
-registers are listed as offset from that mean.
+Structure
+^^^^^^^^^
 
-Clock pin slew at TT must stay at or under 60 ps. A lane tap drives about 33
-register clock pins over 10 um, which gave 42.5 ps on route-3, and the
-tree builder's leaves drive clusters of the same size.
+The clock stage finds the sinks by query and places the trunk, hub, spoke and
+tap buffers before the tree builder runs, and holds them against later
+repair. BUFx24 is the largest buffer of the kit, and SLVT keeps the insertion
+low.
 
-As built (run signoff-2), the balance on placement parasitics gave 66.4 ps
-of skew at SS, 72.3 ps on the global routes and 92.2 ps on the extracted
-wires, with the lane registers at 204.8 to 211.1 ps and the lane clock pins
-at 313.8 ps nominal and 337.2 ps late. The leaf and gate nets are routed on
-lower layers than the M5 figures that the placement estimate assumes, so
-the balance must be checked, and finished, on the extracted wires.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 48 34
 
-On those wires two groups set the skew. The request queue's 24 clock gates, of
-78 registers each, were the latest sinks (261 to 297 ps; every other tap's
-registers came by 279.1 ps), because their trees below the gate take 62 to 77
-ps and the ICGx1 gates about 32 ps (a reading of the same database that the
-run record of signoff-2 does not keep). The lane registers were the earliest,
-and 6 ps earlier on the final wires than on the route stage's (the east
-trunk's second stage, 146.0 against 140.0 ps at its output, with the same wire
-length, so through its coupling to new neighbours, also read on that database
-and not kept in the record). The ECO stage therefore finishes the balance in
-two steps:
+   * - Part
+     - Cell and placement
+     - Drives
+   * - root
+     - BUFx24 SLVT 1.5 um beyond the port's corner (at 4.1, 1.7 um)
+     - the hubs and the six root spokes
+   * - east root
+     - BUFx24 SLVT beside the root, also on the port net
+     - the east trunk alone, so the spokes' load does not slow the lanes
+   * - east trunk
+     - BUFx24 SLVT at equal steps of at most 120 um on the straight line to
+       a point 12 um west of the westmost lane's register centroid, at the
+       lanes' mean height (196.8, 48.5 um, 239.5 um from the root), which
+       gives two stages of 120 um
+     - the four lane feeds
+   * - lane feeds
+     - one a lane, 6 um west of the lane's register centroid, sized by the
+       balance (BUFx8 LVT on all four lanes)
+     - the lane's four taps
+   * - lane taps
+     - four a lane, BUFx24 (SLVT, LVT after the ECO stage) 2 um west of the
+       centroid of one quarter of the lane's registers, taken in order from
+       south to north
+     - 33 or 34 lane registers directly, and on the tap nearest to it the
+       lane NOR2
+   * - hubs
+     - BUFx24 SLVT beside the root, one for every six spokes that do not
+       start at the root, which are shared out in order of their angle from
+       the root (five hubs for 27 spokes)
+     - up to six spokes each
+   * - spokes
+     - BUFx24 SLVT at equal steps of at most 110 um on the straight line from
+       the root to the tap, none at the tap itself, each driving only the
+       next
+     - one tap each (33 in all)
+   * - register taps
+     - BUFx24 SLVT at the centroid of one register region (7 taps)
+     - a tree built by the tree builder
+   * - clock gate taps
+     - BUFx24 SLVT at the centroid of its gates, one for each gate copy of
+       100 registers or more (17 taps) and one for the small gates of each
+       header queue (5 taps of 24 gates)
+     - the gates directly, each gate driving a tree of its own
+   * - SRAM taps
+     - BUFx16f SLVT at the centroid of the four clock pins of an SRAM pair,
+       which face the pair's channel
+     - the four clock pins, 100 fF (25 fF each in the kit's Liberty)
 
-- On the route stage's extracted wires, ahead of timing repair, each lane's
-  feed buffer takes the size and flavour (BUFx24 to BUFx6f) that brings its
-  registers' mean nearest 216 ps, and every clock gate whose latest register
-  comes after 277 ps takes the first of ICGx1 SLVT, ICGx2 LVT and SLVT,
-  ICGx3 LVT and SLVT, ICGx4 and ICGx5 SLVT that brings it to 277 ps, or else
-  the one that brings it earliest. Hold and setup repair then see the clock
-  as it stays.
-- On the final extracted wires, after the last detailed routing, each lane
-  tap takes the LVT or SLVT twin that brings its registers nearest 216 ps,
-  and each gate still after 277 ps its SLVT twin. The kit's flavours share
-  footprint and pin shapes, so no wire changes.
+A spoke's buffers each drive one wire and the next buffer, so its delay
+follows its length and not the load of other taps. The six spokes with the
+longest weighted distance start at the root itself, a stage ahead of the
+rest. The weighted distance is the Manhattan distance from the root, plus
+60 um for a group of small clock gates and 30 um for a single gate, which
+stand for the tree to the gates and the gate's own delay. The six are five
+clock gate copies in the northeast (taps ``clock_gates_0``, ``_3``, ``_4``,
+``_6`` and ``_10``) and the register region at the east end
+(``clock_registers_6``, 250 um from the root and the farthest tap).
 
-Tried by flavour alone on the final wires of signoff-2, in a trial that
-was not kept as a run (commit 0b505db), the second step took the skew at SS
-from 92.2 to 79.5 ps (lane registers 209.2 to 215.4 ps, the latest gate
-288.7 ps) and at FF from 66.8 to 63.3 ps, moved the lane clock pins to
-318.5 ps nominal and kept every lane window centred. The trial's own timing
-raised the worst hold slack from 2.8 to 4.0 ps, with its mode and corner not
-recorded, while the sign-off command read +1.1 ps at FF in shift on that
-build (run signoff-2). A trial of the first step, also not kept as a run,
-brought the latest gate on the route stage's wires from 297.7 to 285.5 ps
-(ICGx2 SLVT). The eleven gates that remained after 277 ps need a shorter
-tree below the gate, which the clock stage does not yet build.
+The ungated registers are split into regions by a grid of five columns and
+two rows over their extent. On the 209.1 x 95.0 um core a grid cell is at
+most 41.8 x 47.5 um, which a tree of two or three buffers spans. A cell of
+fewer than 60 registers joins the nearest larger one, which left seven
+regions of 174 to 677 registers (2,545 in all).
 
-In signoff-3 the first step sized 22 gates and left the lane feeds as they
-were, for 72.0 ps of skew at SS on the route stage's wires. The rerouting
-moved the lane registers 8 ps earlier, to 202.2 ps, and the final wires
-read 81.4 ps. The second step put every lane tap on LVT, which gave 77.1 ps
-at SS and 63.7 ps at FF in the own clock check, with the lane clock pins at
-315.2 ps nominal and 338.8 ps late.
+Every clock gate with 200 registers or more is copied after global
+placement, with the same enable and test enable, into copies of at most 130
+registers, each driving one column of registers and placed at their
+centroid. The copies are the same logic, so the netlist stays equivalent to
+the RTL. The read-data gate and the two staging gates (512 registers each)
+became four copies of 128, and the line gate (529 registers) five copies of
+105 or 106, which makes 13 copies and 137 clock gates in all (signoff-6,
+placement log). The small gates of a queue stand within about 7 x 5 um (run
+cts-8), so a tree above them would only add a level, and their tap drives
+them directly.
 
-In signoff-5 (commit 3f6c952) the own clock check read 71.2 ps of skew at
-SS and 57.5 ps at FF, with the flops at 210.9 to 282.1 ps and the lane clock
-pins, the latest sinks, at 317.2 to 323.7 ps nominal at SS. Their latest
-late arrival is 347.9 ps, 2.1 ps under the 350 ps limit. The east trunk that
-feeds the lane clock pins is therefore the next place for insertion margin.
+The SRAM clock pins are taken off ``clk_core`` before the tree is built and
+hung on their own taps afterwards, so the tree builder does not give them a
+macro tree of its own.
+
+Sizes
+^^^^^
+
+The clock stage estimates clock wires with M5's figures from the platform's
+layer table (19.3 ohm and 0.172 fF a um). A 120 um trunk stage then has
+2.3 kohm and 21 fF of wire, an RC product of 48 ps. Its wire delay to the next
+buffer's 2.3 fF input is about 22 to 29 ps (the distributed-line and Elmore
+estimates), and BUFx24 SLVT adds about 28 to 35 ps at SS into that load with
+an input slew of 20 to 40 ps (the kit's Liberty). A stage therefore costs
+about 55 ps, or about 0.5 ps a um. Before the balance, the registers of the
+farthest tap, 250 um out, came at a mean of 261.7 ps and those of the lane
+taps at 206.2 to 208.9 ps (signoff-6, clock stage log).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Item
+     - Value
+     - Source
+   * - east trunk spacing
+     - at most 120 um (two stages of 119.8 um)
+     - script, signoff-6 clock stage log
+   * - spoke spacing
+     - at most 110 um, 62 to 113 um of routed wire on each spoke net
+     - script, signoff-6 final stage log
+   * - non-default rule ``clock_trunk``
+     - spacing 48 nm on M4 and M5 and 64 nm on M6 and M7, twice the minimum
+       spacing of the kit's LEF (24 and 32 nm), minimum width
+     - clock stage script
+   * - nets under the rule
+     - the root, east root, east trunk, hub and spoke nets (40 nets, 3,587 um)
+     - signoff-6 final stage log
+   * - layers of those nets
+     - 62% on M4, 33% on M5, 4% on M6, the rest on M2 and M3
+     - signoff-6 final stage log
+   * - clock routing layers
+     - M4 to M7 for clock nets, M2 to M7 for signals
+     - flow setup
+   * - tree builder
+     - root buffer BUFx16f SLVT, buffers BUFx4, BUFx8, BUFx12f and BUFx16f
+       SLVT, sink clustering on, no non-default rule
+     - clock stage script
+   * - trees below register taps
+     - two or three buffers from tap to register, 17 to 44 buffers a tap
+     - signoff-6 clock stage log
+   * - trees below clock gates
+     - two buffers below each gate copy and each small gate, two or three
+       below each of the request queue's 24 gates of 78 registers
+     - signoff-6 clock stage log
+   * - ``pclk`` tree
+     - three buffers from port to register, 15 buffers
+     - signoff-6 clock stage log
+
+Double width is not used for the trunk nets because the deck bars metal
+widths that are even multiples of the minimum. The lane registers, their
+output inverters and port buffers are SLVT (1,596 cells, signoff-6 clock
+stage log), so the data branch of each lane is short and the lane clock
+branch needs less delay to centre the window (section *Lane clocks*).
+
+Balance
+^^^^^^^
+
+The clock stage legalises the tree builder's buffers and then balances the
+taps at SS on parasitics estimated from placement. Each tap is judged by the
+mean arrival at its registers. A clock gate tap is judged on the registers
+below its gates, so the gate's own delay is counted, and an SRAM tap on its
+clock pins. Apart from the lane taps, every tap whose mean lies more than
+15 ps before the latest tap's mean gets delay stages in front of it, enough
+stages of about 55 ps to reach a target 5 ps before that mean. Each candidate
+cell is tried on every delay at once, each delay keeps the one that lands
+nearest its target, and the last stage of a delay of several stages is then
+tuned alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Delay cell
+     - Delay at SS, rise and fall, into 3 fF (a BUFx24 input and a short
+       wire) with a 20 ps input slew
+   * - BUFx2 SLVT
+     - 23 and 25 ps
+   * - BUFx2 LVT
+     - 28 and 30 ps
+   * - BUFx4 LVT
+     - 31 and 35 ps
+   * - HB1xp67 LVT
+     - 43 and 40 ps
+   * - HB2xp67 LVT
+     - 54 and 57 ps
+   * - HB3xp67 LVT
+     - 67 and 75 ps
+   * - HB4xp67 LVT
+     - 81 and 96 ps
+
+In signoff-6 the latest tap mean before the balance was 271.5 ps (the line
+gate copy in the northeast), so the target was 266.5 ps. Ten taps lay within
+15 ps of it, and the other 23 took 28 delay cells (18 delays of one stage and
+five of two), which landed between 4.5 ps before and 4.8 ps after their
+targets (signoff-6, clock stage log).
+
+The lane taps take no delay stage, because one stage of the smallest cell
+moved the lane registers by 15 ps (run cts-8), more than their margin. Each
+lane's feed buffer instead takes the size and flavour, from BUFx24 SLVT down
+to BUFx8 LVT, that brings its registers' mean nearest the lane target of
+216 ps. The same step places two delay cells midway between each lane NOR2
+and its lane clock pin, and of ten candidate pairs keeps the one that puts D
+nearest its centre on lane 0 at SS (section *Lane clocks*). In signoff-6 this
+was HB1xp67 LVT and BUFx2 LVT on every lane.
+
+The placement estimate takes M5's figures for every clock net, and the
+routed wires do not follow it (run signoff-2). The ECO stage therefore
+finishes the balance on extracted wires in two steps, each a change of size
+or flavour in place:
+
+* On the route stage's extracted wires, ahead of timing repair, each lane
+  feed takes the cell (BUFx24 SLVT to BUFx6f LVT) that brings its registers'
+  mean nearest 216 ps. Every clock gate whose latest register comes after
+  277 ps takes the first of ICGx1 SLVT, ICGx2 LVT and SLVT, ICGx3 LVT and
+  SLVT, ICGx4 SLVT and ICGx5 SLVT that brings it to 277 ps, or else the one
+  that brings it earliest. Setup and hold repair then see the clock as it
+  stays.
+* On the final extracted wires, after the last detailed routing, each lane
+  tap takes the LVT or SLVT twin that brings its registers nearest 216 ps, and
+  each clock gate still after 277 ps takes its SLVT twin. The kit's flavours
+  share footprint and pin shapes, so no wire changes.
+
+In signoff-6 the first step kept BUFx8 LVT on every lane feed (lane means
+212.6 to 214.5 ps) and sized 22 of the 137 clock gates, 11 to ICGx1 SLVT and
+11 to ICGx2 SLVT. The second step moved all 16 lane taps to LVT. Two request
+queue gates, already ICGx2 SLVT, stayed after 277 ps at 278.1 and 282.1 ps
+(signoff-6, ECO stage log).
+
+Margins
+^^^^^^^
+
+The insertion limit binds at the lane clock pins. Each lies after its lane's
+registers by the lane clock branch (NOR2, the two centring cells and the port
+buffer), and the late arrival there exceeds the nominal by more than the 5%
+derate, because the slews grow with it. The lane registers' window follows
+from these two figures and the skew plan. The flow reads the lane clock pins
+at their port buffers' outputs and the own clock check at the ports, so the
+own check's figure (323.7 ps) is used here, 0.9 ps after the flow's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - Item
+     - Derivation
+     - Value
+   * - late over nominal at the lane clock pins
+     - 347.9 / 323.7 ps (signoff-6, own clock check)
+     - 7.5%
+   * - lane clock pins, nominal
+     - at most 350 / 1.075
+     - 325.6 ps
+   * - lane clock branch
+     - latest lane clock pin less latest lane register, 323.7 - 217.4 ps
+       (signoff-6, own clock check and final stage log)
+     - 106.3 ps
+   * - latest lane register
+     - at most 325.6 - 106.3
+     - 219.3 ps
+   * - lane target (mean of each lane)
+     - 219.3 less half the 6.5 ps spread of the lane registers (signoff-6,
+       final stage log)
+     - 216 ps
+   * - earliest lane register
+     - 216 less half that spread
+     - 212.7 ps
+   * - latest flop or SRAM clock pin
+     - earliest lane register plus the 65 ps skew plan
+     - about 277 ps, the ECO stage's gate limit
+
+The skew plan is 65 ps over flops and SRAM clock pins, 15 ps under the 80 ps
+limit. The 15 ps is held for the route and ECO stages, whose wires differ
+from the placement estimate and whose rerouting moves the leaves again. In
+signoff-6 the skew at SS grew from 66.4 ps at the end of the clock stage to
+75.5 ps on the final wires before the second step, and the rerouting moved
+the earliest lane register 4 ps earlier, from 210.6 to 206.6 ps (clock stage
+and ECO stage logs). The
+lane clock pins are left out of the skew and held to their own insertion and
+lane-to-lane limits. The balance is done at SS only. At FF the delay cells
+shrink more than the wire-heavy spokes, so taps that SS balances move apart
+at FF, but the skew there stays lower (57.5 ps in signoff-6).
+
+The port registers (ingress, ``rx_``, stall and ready) belong to register and
+gate taps, which the balance holds within 15 ps of one another. The sign-off
+command holds each port register within 47.05 ps (5% of the period) of their
+mean arrival, and in signoff-6 they lay within 23.7 ps of it (at FF). The
+lane registers are listed in the sign-off configuration as clocked apart from
+that mean.
+
+The clock pin slew must stay at or under 60 ps at TT. A lane tap drives 33 or
+34 clock pins of SDFHx1 SLVT, 0.48 fF each in the kit's Liberty, which is
+16 fF before the wire. BUFx24 gives 23 to 25 ps of transition at SS and
+18 ps at TT into 23 fF, the smallest load of its table, in either flavour.
+The worst clock pin slew in signoff-6 was 31.1 ps at TT (sign-off command).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure at SS, signoff-6
+     - Value
+     - Limit
+     - Source
+   * - insertion, latest sink (a lane clock pin), nominal and late
+     - 323.7 and 347.9 ps
+     - 350 ps
+     - own clock check
+   * - skew over flops and SRAM clock pins, SS and FF
+     - 71.2 and 57.5 ps
+     - 80 ps
+     - own clock check
+   * - lane clock skew, SS and FF
+     - 6.4 and 3.0 ps
+     - 100 ps
+     - own lane check
+   * - lane setup and hold at the pins, worst
+     - 415.2 and 412.2 ps
+     - 410 ps
+     - own lane check
+   * - D, every lane, SS and FF
+     - 6.4 to 26.3 ps and 0.0 to 11.9 ps
+     - -32.5 to 52.5 ps
+     - final stage log, every eighth pin
+   * - port registers from their mean
+     - 23.7 ps (FF)
+     - 47.05 ps
+     - sign-off command
+   * - clock pin slew, TT
+     - 31.1 ps
+     - 60 ps
+     - sign-off command
+
+The late insertion at the lane clock pins leaves 2.1 ps, the thinnest of
+these margins. The east trunk, which feeds the lane clock pins, sets it.
+
+The history of the plan, with the figures of earlier runs, is kept with the
+run records (*Clock tree history*).
 
 Paths that end at a lane register lose the difference between their launch
-clock and the early lane clock, up to the 65 ps spread. They all start at
-the slot register, and the longest is the CRC tree, about eight XOR2 levels
-deep.
+clock and the early lane clock, up to the 65 ps of the skew plan. They all
+start at the slot register, and the longest is the CRC tree, about eight XOR2
+levels deep.
 
 Scan chains follow the taps. The flops of each clock group (a lane, a clock
 gate group or a register region) are stitched together, the groups follow

@@ -49,3 +49,30 @@ The record check failed only because that checkout had no row yet; against
 the row written from signoff-1 every recorded figure lies within 2% (hold
 differs by 14.1 ps, 1.5% of the period). This run was not a clean checkout,
 so it stands beside signoff-1 rather than in its place.
+
+Readings of this database for the clock tree
+--------------------------------------------
+
+The clock tree plan of the spoke distribution took the figures below from
+this run's extracted wires. No report of these readings is kept, so
+they cannot be checked again, and only the 7.7% is quoted in another record
+(run cts-8).
+
+==============================================  =============================
+Figure                                          Value
+==============================================  =============================
+east trunk, delay of its 111 um stage at SS     about 0.47 ps a um
+large clock gates, registers after their tap    164 to 223 ps
+lane clock pins after their lane registers      99 to 101 ps (NOR2, centring
+                                                pair and output buffer)
+``lck0``, nominal and late                      306.6 and 330.2 ps, late 7.7%
+                                                over nominal
+==============================================  =============================
+
+From the first figure the plan put the far taps, 250 um from the root, at
+about 170 ps, and the registers of a register tap, two levels further, at
+about 240 ps. It took the worst clock pin slew of the sign-off table above,
+42.5 ps, as that of a lane tap driving about 33 register clock pins over
+10 um. From the lane clock figures it held the lane registers to 225 ps at
+most, with a target of 216 ps, so that the lane clock pins stay within
+350 ps late (see *Clock tree history*).

@@ -101,3 +101,38 @@ The IR miss was then added to the pending list. ``make own-checks-faults``
 on this build passed 11 of its 12 cases; the design check failed on its bad
 input in the twelfth too, but under a line name that the fault script no
 longer matched, and the script's pattern was corrected.
+
+Readings of this build and trials of the ECO balance
+----------------------------------------------------
+
+Two causes of the skew on the extracted wires were read off this build's
+final database. No report of these readings is kept.
+
+* The request queue's 24 clock gates, of 78 registers each, were the latest
+  sinks because their trees below the gate took 62 to 77 ps and the ICGx1
+  gates about 32 ps.
+* The lane registers came 6 ps earlier on the final wires than on the route
+  stage's. The east trunk's second stage read 146.0 ps at its output against
+  140.0 ps, with the same wire length, so the change came through its
+  coupling to new neighbours.
+
+The ECO stage's balance of commit 0b505db was tried on this build in two
+trials, neither kept as a run.
+
+==========================================  ==================  ==================
+Figure                                      this build          trial
+==========================================  ==================  ==================
+skew at SS, final wires, by flavour alone   92.2 ps             79.5 ps
+skew at FF, the same                        66.8 ps             63.3 ps
+lane registers at SS, the same              204.8 to 211.1 ps   209.2 to 215.4 ps
+latest clock gate's registers, the same     297.0 ps            288.7 ps
+lane clock pins, nominal, the same          313.8 ps            318.5 ps
+latest gate, route stage's wires, sized     297.7 ps            285.5 ps (ICGx2 SLVT)
+==========================================  ==================  ==================
+
+In the trial by flavour every lane window stayed centred, and the trial's
+own timing raised the worst hold slack from 2.8 to 4.0 ps, with its mode and
+corner not recorded, while the sign-off command read +1.1 ps at FF in shift
+on this build. In the trial of sizing on the route stage's wires, eleven
+gates remained after 277 ps. They would need a shorter tree below the gate,
+which the clock stage does not build.

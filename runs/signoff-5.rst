@@ -61,6 +61,11 @@ router violations / DRC (command)             0 / 0               0 / 0
 wire length (command)                         472,587 um          472,717 um
 ============================================  ==================  ==================
 
+The own clock check put the flops at 210.9 to 282.1 ps and the lane clock
+pins, the latest sinks, at 317.2 to 323.7 ps nominal at SS. Their latest late
+arrival, 347.9 ps, is 2.1 ps under the 350 ps limit, and the east trunk that
+feeds the lane clock pins is the next place for insertion margin.
+
 Every check of the command that judges the design passed. ``chunk[644]``,
 which missed by 0.6 ps at FF in signoff-4, is no longer among the worst.
 The slimmest margins left are the lane pins' output hold at SS (+2.2 ps),

@@ -37,7 +37,7 @@ run is named.
 | Port registers from their mean clock arrival | 47.05 ps | 23.7 ps (FF) | signoff-6 (sign-off `clocks`) |
 | Clock pin slew at TT | at most 60 ps | 31.1 ps | signoff-6 (sign-off `clocks`) |
 | Pin slew | at most 320 ps | 302.4 ps worst (FF), 0 pins over | signoff-6 (sign-off `electrical`) |
-| Lane registers | at most 225 ps (target 216 ps, window 235 ps) | 210.9 to 217.4 ps at SS (flow) | signoff-6, ECO stage |
+| Lane registers | at most 219.3 ps (target 216 ps) | 210.9 to 217.4 ps at SS (flow) | signoff-6, ECO stage |
 | Lane setup and hold at the pins, both corners | at least 410 ps each | 415.2 ps setup, 412.2 ps hold (SS) | signoff-6, own lane check |
 | Lane clock skew | at most 100 ps | 6.4 ps | signoff-6, own lane check |
 | Static IR drop, bump sites | at most 3% per rail | 2.13% on VDD (14.9 mV), 1.98% on VSS | signoff-6 (sign-off `ir`) |
