@@ -986,10 +986,10 @@ proc latest_pins {pins corner count} {
     return [lrange [lsort -real -decreasing -index 1 $rows] 0 [expr {$count - 1}]]
 }
 
-# the same cell in SLVT or LVT: the kit's flavours share one footprint and pin layout,
-# so a routed block takes the change without new wires
+# the same cell in another flavour: the kit's flavours share one footprint and pin
+# layout, so a routed block takes the change without new wires
 proc flavour_twin {master flavour} {
-    return [regsub {_ASAP7_75t_S?L$} $master "_ASAP7_75t_$flavour"]
+    return [regsub {_ASAP7_75t_(SL|L|R)$} $master "_ASAP7_75t_$flavour"]
 }
 
 # Clock gates whose latest register arrives after the limit take the first candidate, in

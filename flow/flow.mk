@@ -42,10 +42,11 @@ place: $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/placed.png
 groute: $(FLOW_BUILD)/4_groute.odb
 
 # kit liberty, unpacked once for yosys and abc
+# SIMPLE RVT FF ships under two dates with the same content, so the first is taken.
 $(FLOW_BUILD)/lib/.unpacked:
 	mkdir -p $(FLOW_BUILD)/lib $(LOGS)
-	for vt in LVT SLVT; do for corner in SS FF TT; do for family in AO INVBUF OA SIMPLE SEQ; do \
-	  file=$$(ls $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$${family}_$${vt}_$${corner}_nldm_2*.lib*) && \
+	for vt in LVT SLVT RVT; do for corner in SS FF TT; do for family in AO INVBUF OA SIMPLE SEQ; do \
+	  file=$$(ls $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$${family}_$${vt}_$${corner}_nldm_2*.lib* | head -n 1) && \
 	  case $$file in *.gz) gunzip -c $$file > $(FLOW_BUILD)/lib/$$(basename $$file .gz) ;; \
 	    *) cp $$file $(FLOW_BUILD)/lib/ ;; esac || exit 1; done; done; done
 	touch $@
@@ -68,7 +69,8 @@ $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/2_pdn.odb $(STAMPS)/place.sha
 	$(OPENROAD) -log $(LOGS)/place.log flow/place.tcl
 
 KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 
 $(eval $(call content_stamp,placed_image,flow/image.py))
 $(FLOW_BUILD)/placed.png: $(FLOW_BUILD)/3_place.odb $(STAMPS)/placed_image.sha
@@ -92,7 +94,8 @@ ROUTE_ODB := $(FLOW_BUILD)/5_route.odb
 FINAL_ODB := $(FLOW_BUILD)/6_final.odb
 FINAL_GDS := $(FLOW_BUILD)/6_final.gds
 CLOCK_PROCS := flow/clock.tcl
-KIT_STREAMS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+KIT_STREAMS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+	$(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 
 .PHONY: cts route eco final gds
 
@@ -102,17 +105,21 @@ eco: $(FINAL_ODB)
 final: $(FLOW_BUILD)/6_final.spef
 gds: $(FINAL_GDS) $(FLOW_BUILD)/final.png $(FLOW_BUILD)/units.png
 
-$(eval $(call content_stamp,cts,flow/cts.tcl flow/shift_hold.tcl $(CLOCK_PROCS) $(FLOW_COMMON) $(CONSTRAINTS)))
+$(eval $(call content_stamp,cts,flow/cts.tcl flow/shift_hold.tcl flow/scan.tcl flow/scan_order.tcl flow/scan_enable.tcl $(CLOCK_PROCS) $(FLOW_COMMON) $(CONSTRAINTS)))
 $(CTS_ODB): $(PLACED_ODB) $(STAMPS)/cts.sha
 	$(OPENROAD) -log $(LOGS)/cts.log flow/cts.tcl
 	$(OPENROAD) -log $(LOGS)/shift_hold.log flow/shift_hold.tcl
 
-$(eval $(call content_stamp,route,flow/route.tcl $(CLOCK_PROCS) $(FLOW_COMMON)))
+# chain order after the tree, written by the clock stage
+$(FLOW_BUILD)/4_scan_chains.txt: $(CTS_ODB)
+	test -f $@
+
+$(eval $(call content_stamp,route,flow/route.tcl flow/parasitics.tcl $(CLOCK_PROCS) $(FLOW_COMMON)))
 $(ROUTE_ODB): $(CTS_ODB) $(STAMPS)/route.sha
 	$(OPENROAD) -log $(LOGS)/route.log flow/route.tcl
 
-# timing repair on the routed block with extracted parasitics
-$(eval $(call content_stamp,eco,flow/eco.tcl flow/scan_enable.tcl $(CLOCK_PROCS) $(FLOW_COMMON)))
+# flavour changes on the routed block with extracted parasitics
+$(eval $(call content_stamp,eco,flow/eco.tcl flow/flavour.tcl $(CLOCK_PROCS) $(FLOW_COMMON)))
 $(FINAL_ODB): $(ROUTE_ODB) $(STAMPS)/eco.sha
 	$(OPENROAD) -log $(LOGS)/eco.log flow/eco.tcl
 

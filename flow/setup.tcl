@@ -8,15 +8,19 @@ set lib_dir $build_dir/lib
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list \
     $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef]
 set macro_master fakeregfile_128x64
 set macro_lef $platform_dir/lef/$macro_master.lef
 set macro_lib $platform_dir/lib/NLDM/$macro_master.lib
 set site asap7sc7p5t
 
 # libraries by corner and flavour
-# LVT comes first everywhere, so flops, ties, taps and clock buffers are LVT.
+# LVT comes first everywhere, so flops, ties, taps and clock buffers are LVT. Synthesis
+# maps to LVT and SLVT. RVT enters only after the clock tree, for hold delay cells and
+# for cells with setup slack to spare.
 set vt_flavours {LVT SLVT}
+set view_flavours {LVT SLVT RVT}
 
 proc liberty_files {corner {flavours {}}} {
     global lib_dir vt_flavours
@@ -32,8 +36,9 @@ proc liberty_files {corner {flavours {}}} {
 
 # cells kept out of mapping and repair
 # DFFHQx4 has no scan twin. The xp and x1p sizes are barred by the platform to ease
-# routing, and scan flops and clock gates enter only by script or from the RTL.
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_* SDF*_ASAP7_75t_* ICG*_ASAP7_75t_* DHL* DLL*}
+# routing, and scan flops and clock gates enter only by script or from the RTL. RVT
+# cells enter only where a step frees them.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_* SDF*_ASAP7_75t_* ICG*_ASAP7_75t_* DHL* DLL* *_ASAP7_75t_R}
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 set tap_cell TAPCELL_ASAP7_75t_L
@@ -46,7 +51,7 @@ set pin_layer_horizontal M4
 
 # openroad session: views, corners and parasitics
 proc read_views {{corners slow}} {
-    global tech_lef cell_lefs macro_lef macro_lib threads view_corners
+    global tech_lef cell_lefs macro_lef macro_lib threads view_corners view_flavours
     set view_corners $corners
     set_thread_count $threads
     suppress_message STA 1212
@@ -57,11 +62,11 @@ proc read_views {{corners slow}} {
     if {[llength $corners] > 1} {
         define_corners {*}$corners
         foreach corner $corners {
-            foreach lib [liberty_files [dict get $kit_corner $corner]] { read_liberty -corner $corner $lib }
+            foreach lib [liberty_files [dict get $kit_corner $corner] $view_flavours] { read_liberty -corner $corner $lib }
             read_liberty -corner $corner $macro_lib
         }
     } else {
-        foreach lib [liberty_files [dict get $kit_corner $corners]] { read_liberty $lib }
+        foreach lib [liberty_files [dict get $kit_corner $corners] $view_flavours] { read_liberty $lib }
         read_liberty $macro_lib
     }
 }

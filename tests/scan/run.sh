@@ -37,7 +37,7 @@ rm -rf "$cells"
 mkdir -p "$cells"
 for model in "$FLOW_HOME"/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v; do
   [ -f "$model" ] || fail "no kit cell models under $FLOW_HOME/platforms/asap7/verilog/stdcell"
-  for flavour in L SL; do
+  for flavour in L SL R; do
     sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" \
         -e 's/^\(\s*\)buf (\(QN\?\), /\1buf #(0.02) (\2, /' \
         "$model" >"$cells/${flavour}_$(basename "$model")"
