@@ -1,5 +1,8 @@
 source flow/setup.tcl
+source flow/scan.tcl
 source flow/clock.tcl
+source flow/scan_order.tcl
+source flow/scan_enable.tcl
 read_views {slow fast}
 load_stage 3_place.odb func
 
@@ -65,6 +68,15 @@ set lane_delay_pairs {
 balance_clock_taps $taps slow $delay_cells $lane_delay_pairs $lane_feed_cells
 report_clock_sinks
 report_lane_windows
+
+# scan chains along the tree
+# The chains are changed in the database, which the parasitics estimate does not follow.
+puts "scan flops moved within their chains: [order_scan_chains_by_tree $build_dir/scan_chains.txt $build_dir/4_scan_chains.txt]"
+estimate_parasitics -placement
+
+# scan enable trees at 40 loads a net
+puts "scan enable buffers added: [split_scan_enable_nets 40 BUFx6f_ASAP7_75t_L]"
+estimate_parasitics -placement
 
 # timing repair at both corners
 # The moved clock gates lengthen their enable nets, and scan_en reaches every register,

@@ -2,12 +2,20 @@ OWN_DIR = build/own
 OWN_FLOW = $(or $(FLOW_BUILD),build/flow)
 OWN_DB = $(OWN_FLOW)/6_final.odb
 OWN_SPEF = $(OWN_FLOW)/6_final.spef
-OWN_CHAINS = $(OWN_FLOW)/scan_chains.txt
+OWN_CHAINS = $(OWN_FLOW)/4_scan_chains.txt
 OWN_ENV = BUILD_DIR=$(OWN_FLOW) THREADS=$(THREADS) OWN_DIR=$(OWN_DIR) OWN_DB=$(OWN_DB) OWN_SPEF=$(OWN_SPEF) SCAN_CHAINS=$(OWN_CHAINS)
 OWN_OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 OWN_RUN = scripts/own_run.sh
 
-.PHONY: own-checks own-checks-faults
+.PHONY: own-checks own-checks-faults reports
+
+# hold buffers by cause and power by part, from the final database and the sign-off run
+REPORTS = build/reports
+reports: $(OWN_DB)
+	mkdir -p $(REPORTS)
+	HOLD_DB=$(OWN_DB) HOLD_REPORT=$(REPORTS)/hold_causes.txt BUILD_DIR=$(OWN_FLOW) THREADS=$(THREADS) \
+	    $(OWN_OPENROAD) -log $(REPORTS)/hold_causes.log scripts/hold_causes.tcl
+	python3 scripts/power_parts.py $(SIGNOFF_OUT)/power/instances.tsv $(SIGNOFF_OUT)/report.json $(REPORTS)/power_parts.txt
 
 # Every check runs even when an earlier one fails, and the target fails at the end.
 own-checks: $(OWN_DB) $(OWN_SPEF) $(OWN_CHAINS) $(OWN_FLOW)/lib/.unpacked
