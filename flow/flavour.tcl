@@ -1,0 +1,159 @@
+# flavour changes on the routed block
+# LVT, SLVT and RVT twins share one footprint and pin layout, so these changes need no
+# new wire. The clock network, the lane paths and every instance held against repair are
+# left alone.
+
+proc flavour_of {master} {
+    if {![regexp {_ASAP7_75t_(SL|L|R)$} $master -> flavour]} { return "" }
+    return $flavour
+}
+
+proc flavour_free {inst} {
+    if {[$inst isDoNotTouch]} { return 0 }
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[flavour_of $master] eq ""} { return 0 }
+    if {[regexp {^(TAPCELL|FILLER|ICG|TIE)} $master]} { return 0 }
+    if {[regexp {^(clock_|clkbuf_|clkload|scan_split_)} $name]} { return 0 }
+    return 1
+}
+
+# worst setup and hold slack over an instance's signal pins
+proc instance_slacks {name} {
+    set setup 1e9
+    set hold 1e9
+    foreach pin [get_pins -of_objects [get_cells $name]] {
+        if {[get_property $pin is_register_clock]} continue
+        set max [get_property $pin slack_max]
+        set min [get_property $pin slack_min]
+        if {$max ne "" && $max < $setup} { set setup $max }
+        if {$min ne "" && $min < $hold} { set hold $min }
+    }
+    return [list $setup $hold]
+}
+
+proc set_flavour {name flavour} {
+    set inst [[ord::get_db_block] findInst $name]
+    replace_cell $name [flavour_twin [[$inst getMaster] getName] $flavour]
+}
+
+# instances on the data side of a path end, the endpoint's own register aside
+proc path_instances {path_end} {
+    set names {}
+    set end_inst [get_full_name [get_cells -of_objects [get_property $path_end endpoint]]]
+    foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} continue
+        set name [get_full_name [get_cells -of_objects $pin]]
+        if {$name eq $end_inst || $name in $names} continue
+        lappend names $name
+    }
+    return $names
+}
+
+# Path ends below a slack, the lane outputs aside. With both corners in one session the
+# lane clocks take the fast corner's source latency at the slow one too, so the lanes
+# are judged one corner at a time, by their own steps.
+proc core_path_ends {delay slack count} {
+    set found {}
+    foreach path_end [find_timing_paths -path_delay $delay -slack_max $slack -group_path_count $count -endpoint_path_count 1] {
+        set endpoint [get_property $path_end endpoint]
+        if {[get_property $endpoint is_port] && [string match lane* [get_full_name $endpoint]]} continue
+        lappend found $path_end
+    }
+    return $found
+}
+
+# Each path end below the target takes slower (hold) or faster (setup) twins along its
+# path, one instance at a time from the endpoint back, while the other check stays at
+# its margin. Returns the endpoints that stay below the target.
+proc repair_by_flavour {check target other_margin} {
+    set block [ord::get_db_block]
+    set steps [dict get {hold {SL L L R} setup {R L L SL}} $check]
+    set delay [dict get {hold min setup max} $check]
+    set path_ends [core_path_ends $delay $target 2000]
+    set changed 0
+    set open {}
+    foreach path_end $path_ends {
+        set endpoint [get_full_name [get_property $path_end endpoint]]
+        set slack [get_property [get_pins $endpoint] [dict get {hold slack_min setup slack_max} $check]]
+        foreach name [lreverse [path_instances $path_end]] {
+            if {$slack >= $target} break
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || ![flavour_free $inst]} continue
+            set flavour [flavour_of [[$inst getMaster] getName]]
+            if {![dict exists $steps $flavour]} continue
+            set_flavour $name [dict get $steps $flavour]
+            lassign [instance_slacks $name] setup hold
+            set other [expr {$check eq "hold" ? $setup : $hold}]
+            set after [get_property [get_pins $endpoint] [dict get {hold slack_min setup slack_max} $check]]
+            if {$other < $other_margin || $after <= $slack} {
+                set_flavour $name $flavour
+                continue
+            }
+            set slack $after
+            incr changed
+        }
+        if {$slack < $target} { lappend open [format "%s %.1f" $endpoint $slack] }
+    }
+    puts [format "%s by flavour: %d path ends below %.1f ps, %d instances changed, %d ends left" \
+        $check [llength $path_ends] $target $changed [llength $open]]
+    foreach line $open { puts "  left $line" }
+    return $open
+}
+
+# Logic with setup slack to spare takes the next slower flavour (SLVT to LVT, LVT to
+# RVT), for leakage and internal power. Every path that then falls below the margin
+# takes its instances back, until none does.
+proc recover_power_by_flavour {spare margin} {
+    set block [ord::get_db_block]
+    set kept {}
+    foreach inst [$block getInsts] {
+        if {![flavour_free $inst]} continue
+        set flavour [flavour_of [[$inst getMaster] getName]]
+        if {$flavour ni {SL L}} continue
+        set name [$inst getName]
+        lassign [instance_slacks $name] setup hold
+        if {$setup >= $spare} { dict set kept $name $flavour }
+    }
+    dict for {name flavour} $kept { set_flavour $name [dict get {SL L L R} $flavour] }
+    puts [format "power by flavour: %d instances with %.0f ps of setup slack take a slower twin" [dict size $kept] $spare]
+    for {set round 0} {$round < 20} {incr round} {
+        set path_ends [core_path_ends max $margin 5000]
+        if {![llength $path_ends]} break
+        set back 0
+        foreach path_end $path_ends {
+            foreach name [path_instances $path_end] {
+                if {[dict exists $kept $name]} {
+                    set_flavour $name [dict get $kept $name]
+                    dict unset kept $name
+                    incr back
+                }
+            }
+        }
+        puts [format "  round %d: %d path ends below %.1f ps, %d instances back" $round [llength $path_ends] $margin $back]
+        if {!$back} break
+    }
+
+    # slew on the slower drivers
+    sta::with_output_to_variable report { report_check_types -max_slew -violators }
+    set back 0
+    foreach line [split $report "\n"] {
+        if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+        set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+        if {$net eq ""} continue
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            set name [get_full_name [get_cells -of_objects $driver]]
+            if {[dict exists $kept $name]} {
+                set_flavour $name [dict get $kept $name]
+                dict unset kept $name
+                incr back
+            }
+        }
+    }
+    puts [format "  slew: %d drivers back" $back]
+    set counts {}
+    dict for {name flavour} $kept { dict incr counts $flavour }
+    puts "power by flavour: [dict size $kept] instances keep the slower twin (from: $counts)"
+    return [dict size $kept]
+}
