@@ -39,9 +39,10 @@ ci: unit model-ref
 	$(MAKE) ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff_early
 
-# Every stage to GDS, the hand-off views, then the sign-off command and the project's
-# own checks. The views come first because the command compares the committed ones
-# with them. All three run even when one fails, and any failing fails the target.
+# Every stage to GDS, the hand-off views, then the sign-off command, the project's own
+# checks and the reports. The views come first because the command compares the
+# committed ones with them. Each step runs even when one fails, and any failing fails
+# the target.
 SIGNOFF_FAILED := build/signoff/yamuna_txll.failed
 
 signoff: gds final
@@ -49,10 +50,6 @@ signoff: gds final
 	rm -f $(SIGNOFF_FAILED)
 	$(MAKE) handoff || touch $(SIGNOFF_FAILED)
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) || touch $(SIGNOFF_FAILED)
-	if $(MAKE) -n own-checks > /dev/null 2>&1; then \
-	    $(MAKE) own-checks || touch $(SIGNOFF_FAILED); \
-	else \
-	    echo "make signoff: there is no own-checks target yet, so the project's own checks did not run" >&2; \
-	    touch $(SIGNOFF_FAILED); \
-	fi
+	$(MAKE) own-checks || touch $(SIGNOFF_FAILED)
+	$(MAKE) reports || touch $(SIGNOFF_FAILED)
 	test ! -e $(SIGNOFF_FAILED)

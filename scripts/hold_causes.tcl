@@ -103,7 +103,13 @@ foreach inst [$block getInsts] {
         dict incr counts "$kind, driven by logic"
     }
 }
-puts "hold buffers $total"
-dict for {cause count} $counts {
-    puts [format "%6d  %s" $count $cause]
+set lines [list "hold buffers $total in [file tail [expr {[info exists ::env(HOLD_DB)] ? $::env(HOLD_DB) : "4_cts.odb"}]], by the first pin that each chain serves"]
+foreach cause [lsort [dict keys $counts]] {
+    lappend lines [format "%6d  %s" [dict get $counts $cause] $cause]
+}
+puts [join $lines "\n"]
+if {[info exists ::env(HOLD_REPORT)]} {
+    set handle [open $::env(HOLD_REPORT) w]
+    puts $handle [join $lines "\n"]
+    close $handle
 }
