@@ -81,6 +81,41 @@ proc tree_walk {items depth x y} {
     return [list $order $x $y]
 }
 
+# A lane register's scan load sits behind a delay cell of its own (split_lane_scan_loads),
+# so the chain continues from that cell's output.
+proc scan_output_net {inst} {
+    set net [[$inst findITerm QN] getNet]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![string match lane_scan_split_* [[$iterm getInst] getName]]} continue
+        foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal]} { return [$output getNet] }
+        }
+    }
+    return $net
+}
+
+# repeaters left without a load once the scan inputs behind them have moved
+proc remove_unloaded_repeaters {cells} {
+    set removed 0
+    foreach inst $cells {
+        set output ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
+        }
+        if {$output eq "" || $output eq "NULL"} continue
+        if {[llength [$output getBTerms]]} continue
+        set loaded 0
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} { set loaded 1 }
+        }
+        if {$loaded} continue
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+    }
+    return $removed
+}
+
 proc read_scan_chains {report} {
     set chains {}
     set handle [open $report r]
@@ -105,6 +140,7 @@ proc order_scan_chains_by_tree {report output} {
     set first_stages [synchroniser_first_stages $clock_of]
     set handle [open $output.new w]
     set moved 0
+    set repeaters {}
     dict for {index chain} $chains {
         set names [dict get $chain flops]
         if {[llength $names] != [dict get $chain length]} { error "scan chain $index: [llength $names] flops listed, length [dict get $chain length]" }
@@ -118,7 +154,7 @@ proc order_scan_chains_by_tree {report output} {
         set first [lindex $insts 0]
         set last [lindex $insts end]
         set input_net [[$first findITerm SI] getNet]
-        set last_net [[$last findITerm QN] getNet]
+        set last_net [scan_output_net $last]
         set port_net [[$block findBTerm "scan_out\[$index\]"] getNet]
         set output_pin ""
         set net $port_net
@@ -153,9 +189,14 @@ proc order_scan_chains_by_tree {report output} {
         set previous $input_net
         foreach inst $order {
             set si [$inst findITerm SI]
+            set driver [[$si getNet] getFirstOutput]
+            if {$driver ne "NULL" && [regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]] &&
+                ![string match lane_scan_split_* [[$driver getInst] getName]] && [$si getNet] ne $input_net} {
+                lappend repeaters [$driver getInst]
+            }
             $si disconnect
             $si connect $previous
-            set previous [[$inst findITerm QN] getNet]
+            set previous [scan_output_net $inst]
         }
         if {$output_pin eq ""} {
             set bterm [$block findBTerm "scan_out\[$index\]"]
@@ -177,5 +218,6 @@ proc order_scan_chains_by_tree {report output} {
     }
     close $handle
     file rename -force $output.new $output
+    puts "scan repeaters left without a load and removed: [remove_unloaded_repeaters [lsort -unique $repeaters]]"
     return $moved
 }
