@@ -162,6 +162,12 @@ puts "[$following getName] now takes the scan input of [$skipped getName]"'; the
     tests/scan/run.sh "$work/scan/yamuna_txll.v"
 fi
 
+# scan order: a chain listing with two neighbours of chain 3 swapped
+awk '/^chain 3 /{found=1} found && $1 == 9 {held=$0; next} found && $1 == 10 {print; print held; found=0; next} {print}' \
+  "$chains" >"$work/scan_order_chains.txt"
+expect_failure "scan order" "scan: chain 3 position 9" "$work/scan_order.log" env OWN_DIR="$work/scan_order" \
+  SCAN_CHAINS="$work/scan_order_chains.txt" OWN_DB="$database" tests/scan/run.sh
+
 # hand-off views: an abstract without the lane0_valid pin and the SS model standing as
 # the FF one, then an FF model with the lane clock arcs as write_timing_model writes them
 views=${HANDOFF_DIR:-build/handoff}

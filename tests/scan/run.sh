@@ -23,6 +23,13 @@ command -v iverilog >/dev/null || fail "iverilog not found"
 [ -f "$chains" ] || fail "$chains does not exist"
 
 if [ -z "$netlist" ]; then
+  # the chain listing must be the netlist's order, since test patterns are built from it
+  if ! OWN_DIR=$out SCAN_CHAINS=$chains openroad -no_init -no_splash -threads "${THREADS:-4}" -exit \
+      tests/scan/order.tcl >"$build/order.log" 2>&1; then
+    reason=$(grep -m1 '^FAIL scan:' "$build/order.log" | sed 's/^FAIL scan: //')
+    fail "${reason:-the order check did not run, see $build/order.log}"
+  fi
+  grep -q '^scan order: ' "$build/order.log" || fail "no result line in $build/order.log"
   netlist=$build/yamuna_txll.v
   OWN_DIR=$out OWN_NETLIST=$netlist openroad -no_init -no_splash -threads "${THREADS:-4}" -exit \
     tests/scan/netlist.tcl >"$build/netlist.log" 2>&1 || fail "netlist not written, see $build/netlist.log"
