@@ -3,6 +3,7 @@ source flow/scan.tcl
 source flow/clock.tcl
 source flow/scan_order.tcl
 source flow/scan_enable.tcl
+source flow/hold.tcl
 read_views {slow fast}
 load_stage 3_place.odb func
 
@@ -86,8 +87,11 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -repair_tns 100 -setup_margin 10
+slow_input_buffers {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R} 30.0
+estimate_parasitics -placement
 # The platform bars the HB delay cells with the other xp sizes. Hold repair may use
-# them, because a 50 ps hold miss would otherwise take three or four buffers.
+# them in every flavour, because one HB4xp67 RVT (41 ps at FF) does the work of two
+# or three smaller delay cells.
 unset_dont_use [get_lib_cells {*/HB?xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 8
 set_dont_use [get_lib_cells {*/HB?xp67_ASAP7_75t_*}]
