@@ -946,6 +946,16 @@ set lane_feed_cells {BUFx24_ASAP7_75t_SL BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_SL
 # clock gates that the ECO stage may take for a late gate, smallest change first
 set clock_gate_cells {ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_L ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_L ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
 
+# After a cell change the resizer estimates the changed nets from the placement, even
+# where the session's parasitics come from global routes, which put the lane registers
+# 9 ps earlier than their routes give. Steps that try cells on global routes estimate
+# the routes' parasitics again before they measure.
+proc refresh_parasitics {} {
+    if {[info exists ::parasitics_source] && $::parasitics_source eq "global_routing"} {
+        estimate_parasitics -global_routing
+    }
+}
+
 # A trunk or tap buffer is held against repair, so the hold is lifted for the change.
 proc swap_cell {name master} {
     set inst [[design_block] findInst $name]
@@ -1025,6 +1035,7 @@ proc trim_late_clock_gates {corner limit candidates} {
         dict for {name list} $options {
             if {$round < [llength $list]} { swap_cell $name [lindex $list $round]; lappend tried $name }
         }
+        refresh_parasitics
         foreach name $tried {
             set latest [tcl::mathfunc::max {*}[lmap pin [lindex [dict get $late $name] 0] {clock_arrival $pin clk_core $corner}]]
             dict lappend results $name [lindex [dict get $options $name] $round] $latest
@@ -1041,6 +1052,7 @@ proc trim_late_clock_gates {corner limit candidates} {
         dict set late $name [list $pins $original $before $choice]
     }
     dict for {name entry} $late { swap_cell $name [lindex $entry 3] }
+    refresh_parasitics
     dict for {name entry} $late {
         lassign $entry pins original before choice
         set after [tcl::mathfunc::max {*}[lmap pin $pins {clock_arrival $pin clk_core $corner}]]
@@ -1062,6 +1074,7 @@ proc tune_lane_feeds {corner target candidates} {
     set errors {}
     foreach candidate $candidates {
         dict for {feed entry} $lanes { swap_cell $feed $candidate }
+        refresh_parasitics
         dict for {feed entry} $lanes {
             set mean [lindex [arrival_statistics [lindex $entry 0] $corner] 1]
             dict lappend errors $feed $candidate [expr {abs($mean - $target)}]
@@ -1069,14 +1082,18 @@ proc tune_lane_feeds {corner target candidates} {
     }
     dict for {feed entry} $lanes {
         lassign $entry sample original before
-        set choice [lindex [lsort -real -stride 2 -index 1 [dict get $errors $feed]] 0]
-        swap_cell $feed $choice
+        swap_cell $feed [lindex [lsort -real -stride 2 -index 1 [dict get $errors $feed]] 0]
+    }
+    refresh_parasitics
+    dict for {feed entry} $lanes {
+        lassign $entry sample original before
+        set choice [[[$block findInst $feed] getMaster] getName]
         set after [lindex [arrival_statistics $sample $corner] 1]
         puts [format "lane feed %-18s %-22s mean %6.1f ps -> %-22s %6.1f ps (target %.1f)" $feed $original $before $choice $after $target]
     }
 }
 
-# Each lane tap takes the flavour, LVT or SLVT, that brings the mean of its registers
+# Each lane tap takes the flavour, SLVT, LVT or RVT, that brings the mean of its registers
 # nearest the target.
 proc tune_lane_taps_flavour {corner target} {
     set block [design_block]
@@ -1087,7 +1104,7 @@ proc tune_lane_taps_flavour {corner target} {
         set original [[$inst getMaster] getName]
         set before [lindex [arrival_statistics $sample $corner] 1]
         set errors {}
-        foreach flavour {SL L} {
+        foreach flavour {SL L R} {
             set candidate [flavour_twin $original $flavour]
             swap_cell $tap $candidate
             dict set errors $candidate [expr {abs([lindex [arrival_statistics $sample $corner] 1] - $target)}]

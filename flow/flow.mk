@@ -105,7 +105,7 @@ eco: $(FINAL_ODB)
 final: $(FLOW_BUILD)/6_final.spef
 gds: $(FINAL_GDS) $(FLOW_BUILD)/final.png $(FLOW_BUILD)/units.png
 
-$(eval $(call content_stamp,cts,flow/cts.tcl flow/shift_hold.tcl flow/scan.tcl flow/scan_order.tcl flow/scan_enable.tcl $(CLOCK_PROCS) $(FLOW_COMMON) $(CONSTRAINTS)))
+$(eval $(call content_stamp,cts,flow/cts.tcl flow/shift_hold.tcl flow/scan.tcl flow/scan_order.tcl flow/scan_enable.tcl flow/hold.tcl $(CLOCK_PROCS) $(FLOW_COMMON) $(CONSTRAINTS)))
 $(CTS_ODB): $(PLACED_ODB) $(STAMPS)/cts.sha
 	$(OPENROAD) -log $(LOGS)/cts.log flow/cts.tcl
 	$(OPENROAD) -log $(LOGS)/shift_hold.log flow/shift_hold.tcl
@@ -114,12 +114,13 @@ $(CTS_ODB): $(PLACED_ODB) $(STAMPS)/cts.sha
 $(FLOW_BUILD)/4_scan_chains.txt: $(CTS_ODB)
 	test -f $@
 
-$(eval $(call content_stamp,route,flow/route.tcl flow/parasitics.tcl $(CLOCK_PROCS) $(FLOW_COMMON)))
+$(eval $(call content_stamp,route,flow/balance.tcl flow/route.tcl flow/parasitics.tcl $(CLOCK_PROCS) $(FLOW_COMMON)))
 $(ROUTE_ODB): $(CTS_ODB) $(STAMPS)/route.sha
+	$(OPENROAD) -log $(LOGS)/balance.log flow/balance.tcl
 	$(OPENROAD) -log $(LOGS)/route.log flow/route.tcl
 
 # flavour changes on the routed block with extracted parasitics
-$(eval $(call content_stamp,eco,flow/eco.tcl flow/flavour.tcl $(CLOCK_PROCS) $(FLOW_COMMON)))
+$(eval $(call content_stamp,eco,flow/eco.tcl flow/flavour.tcl flow/scan_enable.tcl $(CLOCK_PROCS) $(FLOW_COMMON)))
 $(FINAL_ODB): $(ROUTE_ODB) $(STAMPS)/eco.sha
 	$(OPENROAD) -log $(LOGS)/eco.log flow/eco.tcl
 

@@ -2,7 +2,7 @@ source flow/setup.tcl
 source flow/clock.tcl
 read_views {slow fast}
 set ::clock_tree_built 1
-load_stage 4_cts.odb func
+load_stage 5_balance.odb func
 source flow/parasitics.tcl
 
 # global route
@@ -14,17 +14,6 @@ estimate_parasitics -global_routing
 puts "on global routes, before repair"
 report_worst_slack -max
 report_worst_slack -min
-report_clock_sinks
-
-# clock balance by buffer size
-# The block is detail-routed once, so the lanes' feed buffers and the latest clock gates
-# are sized here on the global routes, ahead of timing repair. The lanes aim at 216 ps,
-# inside the 235 ps that the specification's clock tree plan allows them, and gates whose
-# registers come after 277 ps are sized, so that every register lies within about 65 ps
-# of the lanes' earliest. The flavour step after detailed routing corrects what the
-# final wires move.
-tune_lane_feeds slow 216.0 [concat $lane_feed_cells BUFx6f_ASAP7_75t_L]
-trim_late_clock_gates slow 277.0 $clock_gate_cells
 report_clock_sinks
 
 # repair on global routes
