@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/clock.tcl
+source flow/scan_enable.tcl
 source flow/flavour.tcl
 read_views {slow fast}
 set ::clock_tree_built 1
@@ -48,6 +49,9 @@ repair_by_flavour setup 6.0 3.0
 repair_by_flavour hold 3.0 6.0
 
 # power by flavour
+# The database before this step is kept, so that the sign-off command's power can be
+# compared with and without it.
+write_db $build_dir/6_before_power.odb
 # RVT leaks less and switches less charge than LVT. Logic with 150 ps of setup slack at
 # SS moves to it, and the paths that end below 6 ps take their instances back.
 recover_power_by_flavour 150.0 6.0
