@@ -34,8 +34,9 @@ report_lane_windows
 
 # clock balance by flavour
 # The detailed routes move the clock by a few ps from the global routes that the route
-# stage balanced on, so the lane taps and the late clock gates take the twin of their
-# cell that brings them back.
+# stage balanced on, so the lane feeds, then the lane taps and the late clock gates
+# take the twin of their cell that brings them back.
+tune_lane_feeds_flavour slow 216.0
 tune_lane_taps_flavour slow 216.0
 trim_late_clock_gates slow 277.0 flavour
 puts "clock after the flavour changes"

@@ -222,3 +222,26 @@ proc recover_power_by_flavour {spare margin} {
     puts "power by flavour: [dict size $kept] instances keep the slower twin (from: $counts)"
     return [dict size $kept]
 }
+
+# Each lane feed takes the flavour, SLVT, LVT or RVT, that brings the mean of its lane's
+# registers nearest the target. The route stage sizes the feeds on global routes, and a
+# lane tap's own twin moves its registers by about 4 ps only.
+proc tune_lane_feeds_flavour {corner target} {
+    set block [design_block]
+    for {set lane 0} {$lane < 4} {incr lane} {
+        set feed clock_lane_feed_$lane
+        set sample [sample_pins [registers_below $feed Y] 16]
+        set original [[[$block findInst $feed] getMaster] getName]
+        set before [lindex [arrival_statistics $sample $corner] 1]
+        set errors {}
+        foreach flavour {SL L R} {
+            set candidate [flavour_twin $original $flavour]
+            swap_cell $feed $candidate
+            dict set errors $candidate [expr {abs([lindex [arrival_statistics $sample $corner] 1] - $target)}]
+        }
+        set choice [lindex [lsort -real -stride 2 -index 1 $errors] 0]
+        swap_cell $feed $choice
+        set after [lindex [arrival_statistics $sample $corner] 1]
+        puts [format "lane feed %-18s %-22s mean %6.1f ps -> %-22s %6.1f ps (target %.1f)" $feed $original $before $choice $after $target]
+    }
+}
