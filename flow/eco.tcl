@@ -55,7 +55,12 @@ repair_by_flavour hold 3.0 6.0
 write_db $build_dir/6_before_power.odb
 # RVT leaks less and switches less charge than LVT. Logic with 150 ps of setup slack at
 # SS moves to it, and the paths that end below 6 ps take their instances back.
+# In signoff-7 the sign-off command found 28 pins at SS up to 22.6 ps over the 320 ps
+# slew limit after this step had held them to 320 ps on the flow's extraction, so the
+# step and the slew repair after it hold every pin to 290 ps.
+set_max_transition 290 [current_design]
 recover_power_by_flavour 150.0 6.0
+repair_slew_by_flavour 3.0
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators

@@ -245,3 +245,39 @@ proc tune_lane_feeds_flavour {corner target} {
         puts [format "lane feed %-18s %-22s mean %6.1f ps -> %-22s %6.1f ps (target %.1f)" $feed $original $before $choice $after $target]
     }
 }
+
+# The driver of every pin whose slew is over the limit takes its next faster twin
+# (RVT to LVT, LVT to SLVT), round after round, while hold stays at its margin.
+proc repair_slew_by_flavour {hold_margin} {
+    set block [ord::get_db_block]
+    set changed 0
+    for {set round 0} {$round < 5} {incr round} {
+        sta::with_output_to_variable report { report_check_types -max_slew -violators }
+        set drivers {}
+        foreach line [split $report "\n"] {
+            if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+            set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+            if {$net eq ""} continue
+            foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                dict set drivers [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getName] 1
+            }
+        }
+        set moved 0
+        foreach name [dict keys $drivers] {
+            set inst [$block findInst $name]
+            if {![flavour_free $inst]} continue
+            set flavour [flavour_of [[$inst getMaster] getName]]
+            if {![dict exists {R L L SL} $flavour]} continue
+            set_flavour $name [dict get {R L L SL} $flavour]
+            if {[lindex [instance_slacks $name] 1] < $hold_margin} {
+                set_flavour $name $flavour
+                continue
+            }
+            incr moved
+        }
+        puts [format "slew by flavour, round %d: %d drivers over the limit, %d faster" $round [dict size $drivers] $moved]
+        incr changed $moved
+        if {!$moved} break
+    }
+    return $changed
+}

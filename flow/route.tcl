@@ -30,8 +30,11 @@ set setup_margin 8
 set hold_margin 10
 protect_lane_paths
 global_route -start_incremental
+# At a 15% slew margin, seven pins ended up to 7.3 ps over the 320 ps limit at FF in
+# signoff-7, behind two drivers that no flavour twin could speed up. Release 1.0
+# repaired its second global routes at 20%.
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design -slew_margin 15 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 set hold_cells [get_lib_cells {*/HB?xp67_ASAP7_75t_*}]
