@@ -5,10 +5,14 @@ Each row is a failing case worked through the plan before design work, from
 the plan and the *Yamuna-TXLL requirements* alone, and only faults that a
 failing case shows are listed. Rows 1 to 10 concern the first plan, rows 11
 to 15 the revised plan, and rows 16 to 23 the spoke distribution of the clock
-tree plan before its first run. The specification carries every fix listed.
-The result column gives the state at run signoff-5 (commit 3f6c952), the
-latest recorded run, and names an earlier run only for a figure that later
-runs did not report.
+tree plan before its first run. Rows 24 to 37 concern the plan of release
+1.1 (scan chains ordered along the tree, the scan enable split in the clock
+stage, RVT cells, one detailed routing pass and the flavour step), worked
+through while its first clock stage ran and before its first route stage.
+The specification carries every fix listed.
+The result column gives the state at run signoff-5 (commit 3f6c952) for rows
+1 to 23, naming an earlier run only for a figure that later runs did not
+report, and at run signoff-7 for rows 24 to 37.
 
 .. list-table::
    :header-rows: 1
@@ -283,3 +287,174 @@ runs did not report.
      - scan shift simulation, sign-off timing in ``shift``
      - pass: the scan shift simulation returns every pattern on all eight
        chains, and hold passes in shift at SS and FF (run signoff-5)
+   * - 24
+     - The chains are ordered again after the tree, but the lane registers'
+       scan loads were moved behind HB1xp67 cells before it. Joining each
+       scan input to the previous flop's QN would put a scan pin and its wire
+       on a lane data net, the fault that took the lane clock pins to 373 ps
+       in run cts-3, and hold repair would then try to buffer a held lane
+       output (RSZ-3009).
+     - serious
+     - A lane register's chain continues from its own delay cell's output, so
+       no lane data net gains a load.
+     - scan order check, lane table and clock check at SS and FF
+     - pass: lane table 417.3 ps setup and 413.7 ps hold at SS, and the scan
+       order check passed (signoff-7)
+   * - 25
+     - The scan ports have buffers from placement, and a few links carry a
+       repeater. Joining the new first flop to the port net, or the new last
+       flop to the scan_out net, would bypass a buffer or give a net two
+       drivers, and the repeaters of old links would be left without loads.
+     - moderate
+     - The new first flop takes the scan input buffer's output net, the new
+       last flop drives the scan output buffer's input, and repeaters left
+       without loads are removed. The scan check traces every chain from port
+       to port.
+     - scan order check, sign-off electrical and structure
+     - pass: the order check traced all eight chains from port to port, and
+       sign-off lvs and structure passed (signoff-7)
+   * - 26
+     - The integration manual named the placement stage's chain listing,
+       whose order the tree walk replaces. The shift simulation only checks
+       that each pattern returns after exactly the chain's length, which the
+       walk does not change, so patterns built from the stale listing would
+       pass it and load wrong values.
+     - moderate
+     - The final order is written to 4_scan_chains.txt, which the manual now
+       names. The scan check walks every chain of the routed netlist and
+       fails unless it follows that listing cell by cell; a listing with two
+       neighbours swapped is one of its fault cases.
+     - scan order check and its fault case
+     - pass: the routed netlist follows 4_scan_chains.txt on all eight chains
+       (signoff-7); the swapped listing is a fault case that has not run yet
+   * - 27
+     - Hold repair on global routes at 10 ps, while the calibration found the
+       estimate up to 16.4 ps optimistic at FF on release 1.0 (18 ps derived
+       from the worst endpoint). An SRAM write-data pin repaired to 10 ps
+       could read about -6 ps at sign-off, and if its only delay cell is
+       already RVT, the flavour step has little left to slow.
+     - serious
+     - 10 ps covers the mean and about 2.5 deviations of the error on the 200
+       worst endpoints. The flavour step slows the launching flop and the
+       path's logic as well as the delay cells, and lists every endpoint it
+       cannot close.
+     - route and ECO stage logs, sign-off slack in both modes at SS and FF
+     - pass: no hold miss below 3 ps after detailed routing in the ECO stage,
+       and sign-off hold +3.7 ps at SS and FF (signoff-7)
+   * - 28
+     - Setup repair on global routes at 8 ps, below the 10.4 ps (mean and
+       three deviations of the optimistic error at SS) that the calibration
+       gives, so an endpoint repaired to 8 ps can land near -2 ps on
+       extracted wires.
+     - moderate
+     - The flavour step takes setup misses below 6 ps to faster twins along
+       their paths while hold stays at 3 ps or more.
+     - ECO stage log, sign-off setup at SS
+     - open: four setup misses below 6 ps were closed by seven flavour
+       changes, but an input port path read 4.7 ps looser in the two-corner
+       session than at SS alone and ended at +3.8 ps at SS (signoff-7)
+   * - 29
+     - The ECO stage changes only flavours, so a setup miss on a path already
+       in SLVT, a hold miss whose cells are already RVT, or a miss larger
+       than a twin can move stays open, and the block is streamed with it.
+     - serious
+     - The ECO stage lists every endpoint left below its target. A short list
+       is to be closed by new cells with incremental routing of the changed
+       nets only where a run shows that it works, and a long one by a new
+       route stage.
+     - ECO stage log, sign-off slack
+     - open: the ECO stage left no endpoint in its own session, but the input
+       port path of row 28 and 35 pins over the slew limit reached sign-off
+       (signoff-7)
+   * - 30
+     - The lane feeds and late clock gates are sized on global routes, which
+       on release 1.0's placement read the lane registers 14.7 ps later than
+       the extraction and the request queue's gates, the latest on final
+       wires, up to 1.8 ps earlier. Sized to 216 ps there, the lanes would
+       land near 201 ps and the skew would grow by about 15 ps.
+     - moderate
+     - The route stage aims the lanes at 231 ps and the gates at 275 ps on
+       global routes, from that comparison, and the lane taps may take an RVT
+       twin on the final wires for a wider correction.
+     - route and ECO stage clock reports, own clock check
+     - pass after a change: the lanes came about 10 ps earlier, not 14.7, and
+       the ECO stage now also gives the lane feeds their twin; lane registers
+       211.4 to 222.6 ps, lane clock pins 321.4 to 322.6 ps at SS (signoff-7,
+       ECO stage log)
+   * - 31
+     - On final wires each lane tap takes its own twin, but only one tap of
+       each lane drives the NOR2 of the lane clock, so a twin there moves the
+       lane clock against its sibling taps' bits and the lane clock pin's
+       late insertion, whose margin was 2.1 ps.
+     - moderate
+     - None in the step. The lane table and the late insertion at the lane
+       clock pins are checked on the final database by the own checks, which
+       fail the run.
+     - own lane check and clock check at SS and FF
+     - pass: late insertion 347.2 ps at the lane clock pins and lane table
+       417.3 and 413.7 ps at SS (signoff-7, own checks)
+   * - 32
+     - The power step slows every free cell with setup slack to spare, and
+       the lane clock branch (the lane NOR2, the centring cells and the lck
+       port buffer) is not among the held lane path cells. No constrained
+       path may pass some of them, so their slack can read as unconstrained,
+       and RVT there would add about 45 ps to the lane clock.
+     - serious
+     - The cells from each lck port back to its lane tap are held in the
+       flavour step, and a cell without a constrained path is never changed.
+     - ECO stage log, lane table, own clock check
+     - pass: 2,059 cells held in the flavour step, lane clock skew 1.2 ps
+       (signoff-7)
+   * - 33
+     - The flavour steps judge slack in functional mode, while release 1.0's
+       worst slew was at FF and shift mode times the scan enable trees, whose
+       nets the functional constraints hold constant.
+     - moderate
+     - The ECO session loads SS and FF together, so slack and slew are judged
+       at both corners. The drivers of the scan enable trees are held in the
+       flavour step, and slower twins only lengthen the other shift paths.
+     - sign-off slack and electrical in both modes
+     - open: sign-off slack passed in both modes at all corners, but 28 pins
+       at SS and 7 at FF ended over the 320 ps slew limit, by up to 22.6 ps,
+       after the flavour step had judged them with the flow's extraction
+       (signoff-7)
+   * - 34
+     - RVT cells in a block whose flow, stream and project sessions read only
+       the LVT and SLVT views would stream as empty cells and stay unlinked
+       in timing.
+     - moderate
+     - The RVT LEF, GDS and Liberty at SS, TT and FF are read by the
+       floorplan, the stream and every session, and RVT stays on the dont-use
+       list outside the steps that free it.
+     - sign-off drc and lvs, hand-off views check
+     - pass: sign-off drc and lvs passed, and the hand-off views check passed
+       at SS and FF (signoff-7)
+   * - 35
+     - If the calibrated layer values were sourced before the clock stage,
+       the tree would be built with 22% less clock capacitance than the clock
+       tree plan assumes.
+     - moderate
+     - The values are sourced in the route stage only.
+     - clock stage log against release 1.0's
+     - pass: the clock stage's sinks equal release 1.0's within 1 ps at its
+       end (signoff-7, clock stage log)
+   * - 36
+     - Fewer hold cells, shorter chains and the power step move the main
+       figures by more than 2% and change the views, so the record and
+       rebuilt checks fail on the first build of release 1.1.
+     - minor
+     - A record run and a view update follow the first passing build and are
+       committed with the release.
+     - sign-off record and rebuilt
+     - as expected: rebuilt failed against release 1.0's views in signoff-7;
+       the record run waits for a clean run
+   * - 37
+     - Read literally, the plan frees the HB cells only for hold repair, but
+       the clock stage's balance and the lane centring use HB1xp67 to HB4xp67
+       LVT as delay stages.
+     - minor
+     - The balance and the centring place their cells by name, which the
+       dont-use list does not bar, and keep LVT.
+     - clock stage delay report
+     - pass: the balance delayed 23 taps as in release 1.0 (signoff-7, clock
+       stage log)
