@@ -541,27 +541,27 @@ nearest its centre on lane 0 at SS (section *Lane clocks*). In signoff-6 this
 was HB1xp67 LVT and BUFx2 LVT on every lane.
 
 The placement estimate takes M5's figures for every clock net, and the
-routed wires do not follow it (run signoff-2). The ECO stage therefore
-finishes the balance on extracted wires in two steps, each a change of size
-or flavour in place:
+routed wires do not follow it (run signoff-2). The balance is therefore
+finished in two steps, each a change of size or flavour in place:
 
-* On the route stage's extracted wires, ahead of timing repair, each lane
-  feed takes the cell (BUFx24 SLVT to BUFx6f LVT) that brings its registers'
-  mean nearest 216 ps. Every clock gate whose latest register comes after
-  277 ps takes the first of ICGx1 SLVT, ICGx2 LVT and SLVT, ICGx3 LVT and
-  SLVT, ICGx4 SLVT and ICGx5 SLVT that brings it to 277 ps, or else the one
-  that brings it earliest. Setup and hold repair then see the clock as it
+* In the route stage, on global routes with the calibrated layer values and
+  ahead of timing repair, each lane feed takes the cell (BUFx24 SLVT down to
+  BUFx4 RVT) that brings its registers' mean nearest 231 ps, and every clock
+  gate whose latest register comes after 275 ps takes the first of ICGx1
+  SLVT, ICGx2 LVT and SLVT, ICGx3 LVT and SLVT, ICGx4 SLVT and ICGx5 SLVT
+  that brings it to 275 ps, or else the one that brings it earliest. On
+  release 1.0's final placement (signoff-6) the global routes put the lane
+  registers 14.7 ps later than the sign-off extraction and the request
+  queue's gates, the latest on the final wires, up to 1.8 ps earlier, so
+  231 and 275 ps on global routes stand for 216 and 277 ps on the final
+  wires. The estimate is taken again after each trial, because the resizer
+  otherwise estimates a changed cell's nets from the placement, which put the
+  lane registers 9 ps earlier. Setup and hold repair then see the clock as it
   stays.
-* On the final extracted wires, after the last detailed routing, each lane
-  tap takes the LVT or SLVT twin that brings its registers nearest 216 ps, and
-  each clock gate still after 277 ps takes its SLVT twin. The kit's flavours
-  share footprint and pin shapes, so no wire changes.
-
-In signoff-6 the first step kept BUFx8 LVT on every lane feed (lane means
-212.6 to 214.5 ps) and sized 22 of the 137 clock gates, 11 to ICGx1 SLVT and
-11 to ICGx2 SLVT. The second step moved all 16 lane taps to LVT. Two request
-queue gates, already ICGx2 SLVT, stayed after 277 ps at 278.1 and 282.1 ps
-(signoff-6, ECO stage log).
+* In the ECO stage, on the extracted wires of the single detailed route, each
+  lane tap takes the SLVT, LVT or RVT twin that brings its registers nearest
+  216 ps, and each clock gate still after 277 ps takes its SLVT twin. The
+  kit's flavours share footprint and pin shapes, so no wire changes.
 
 Margins
 ^^^^^^^
@@ -607,11 +607,13 @@ own check's figure (323.7 ps) is used here, 0.9 ps after the flow's.
 
 The skew plan is 65 ps over flops and SRAM clock pins, 15 ps under the 80 ps
 limit. The 15 ps is held for the route and ECO stages, whose wires differ
-from the placement estimate and whose rerouting moves the leaves again. In
+from the placement estimate. In
 signoff-6 the skew at SS grew from 66.4 ps at the end of the clock stage to
 75.5 ps on the final wires before the second step, and the rerouting moved
 the earliest lane register 4 ps earlier, from 210.6 to 206.6 ps (clock stage
-and ECO stage logs). The
+and ECO stage logs). In signoff-7, routed once, the skew at SS went from
+66.4 ps at the end of the clock stage to 74.9 ps after the ECO stage's
+flavour steps (ECO stage log). The
 lane clock pins are left out of the skew and held to their own insertion and
 lane-to-lane limits. The balance is done at SS only. At FF the delay cells
 shrink more than the wire-heavy spokes, so taps that SS balances move apart
@@ -678,12 +680,18 @@ clock and the early lane clock, up to the 65 ps of the skew plan. They all
 start at the slot register, and the longest is the CRC tree, about eight XOR2
 levels deep.
 
-Scan chains follow the taps. The flops of each clock group (a lane, a clock
-gate group or a register region) are stitched together, the groups follow
-one another from west to east, and the lane registers, the earliest sinks,
-end the chains. A chain therefore crosses between groups only a few times,
-and into the lanes only from a later group, which keeps shift-mode hold
-repair to the crossings.
+Scan chains follow the tree. After global placement the flops of each clock
+group (a lane, a clock gate group or a register region) are stitched
+together, the groups follow one another from west to east, and the lane
+registers, the earliest sinks, end the chains. Once the tree is built and
+balanced, each chain keeps its flops and its ends and is ordered again by a
+walk of the tree, so that neighbours hang on the same leaf net wherever the
+tree allows. The sinks of one net are taken nearest first, and so are sibling
+branches. The on-chip derate acts on the part of two clock paths that the
+neighbours do not share, and with the location order that part ran through
+different clock gates on most links, which cost 5,332 hold buffers on scan
+links in release 1.0 (signoff-6). A lane register's scan output stays behind
+its own delay cell, so the walk never loads a lane data net.
 
 Resets
 ------
@@ -756,9 +764,10 @@ bypass is listed as a shift-mode crossing in the sign-off configuration.
 Flops are swapped to their SDFH scan twins after synthesis. These cells have
 only a QN output, so data inverts between neighbours in a chain, which the
 scan shift simulation must allow for. There are eight chains, stitched by
-clock group after global placement (section *Clock tree plan*). Chains 0 to 6 are on ``clk_core`` and chain 7 on
-``pclk``, so no chain mixes clocks. The test enable of each clock gate comes
-from ``scan_en``.
+clock group after global placement and ordered along the tree after it is
+built (section *Clock tree plan*, Margins). Chains 0 to 6 are on ``clk_core`` and chain
+7 on ``pclk``, so no chain mixes clocks. The test enable of each clock gate
+comes from ``scan_en``.
 
 The ``scan_en`` and ``scan_mode`` trees are built by slew repair with the case
 analysis taken off, in the placement, clock tree and route stages. That repair
@@ -768,10 +777,11 @@ an SE pin has 1.20 fF at FF against 0.97 fF at SS, so the far pins read up to
 330.5 ps at FF against the 320 ps limit (run signoff-3, 26 pins on two nets,
 whose load count and the 200 ps or more that every tree net then read at its
 worst pin come from a reading of that database that its record does not keep).
-The ECO stage therefore splits every tree net of more than 40 loads into
+The clock stage therefore splits every tree net of more than 40 loads into
 groups of neighbouring loads, each behind a BUFx6f at the group's centre,
-before it routes the block again. The extra stage adds a buffer delay to the
-shift-mode ``scan_en`` path, which has 70% of the 10 ns shift period.
+before its slew repair, so that every later stage builds on the split trees.
+The extra stage adds a buffer delay to the shift-mode ``scan_en`` path, which
+has 70% of the 10 ns shift period.
 
 Floorplan
 ---------
@@ -1010,7 +1020,70 @@ and a route across the die, so each of those inputs is registered beside its
 pin and the units work from the registers.
 
 LVT is the main threshold flavour. SLVT is limited to 28% of the cells and is
-kept for the long paths named above.
+kept for the long paths named above. RVT enters after the clock tree only, as
+hold delay cells (HB1xp67 to HB4xp67, HB4xp67 RVT giving 41 ps at FF against
+34 ps in LVT), as input buffers that need the delay, and as the slower twin
+of logic with setup slack to spare.
+
+Repair margins
+~~~~~~~~~~~~~~
+
+The block is detail-routed once. Every repair that adds or moves cells runs
+on estimates, and after detailed routing only cells' flavours change, which
+keeps every footprint and pin shape. The margins follow from the difference
+between each estimate and the extracted wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 54
+
+   * - Step
+     - Margin
+     - Derivation
+   * - clock stage, on placement estimates
+     - setup 10 ps, hold 8 ps
+     - a first pass, repaired again on global routes
+   * - route stage, on global routes with the calibrated layer values
+     - setup 8 ps, hold 10 ps
+     - on release 1.0's final placement (signoff-6) the estimate of the 200
+       worst endpoints was optimistic by 1.9 ps on average (2.8 ps standard
+       deviation) for setup at SS and by 2.5 ps (3.1 ps) for hold at FF;
+       the margins cover the mean and about two deviations
+   * - ECO stage, on extracted wires, flavours only
+     - setup 6 ps, hold 3 ps
+     - the specification's 5 ps of setup and release 1.0's 2 ps of hold, each
+       with 1 ps for the difference between the flow's extraction and the
+       sign-off command's
+
+The calibrated layer values are fitted to the sign-off command's extraction
+of signoff-6 by least squares, resistance against the detailed routes and
+capacitance against global routes on the same placement, because the global
+router puts twice as much wire on M2 as the detailed router does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Platform R, C (ohm, fF per um)
+     - Calibrated R, C
+   * - M2
+     - 46.2, 0.185
+     - 29.7, 0.164
+   * - M3
+     - 36.3, 0.154
+     - 31.3, 0.166
+   * - M4
+     - 20.3, 0.189
+     - 18.0, 0.213
+   * - M5
+     - 19.3, 0.172
+     - 19.0, 0.133
+   * - M6
+     - 11.9, 0.176
+     - 11.9, 0.212
+   * - M7
+     - 12.5, 0.147
+     - 12.5, 0.136
 
 Verification
 ------------

@@ -158,3 +158,13 @@ compared with is the file that the record run wrote again unchanged) gave::
 This is the release verdict of release 1.0. The release commit adds this
 record, the README and the integration manual's regenerated sections to
 6660718 and changes no RTL, constraint, flow, script or view file.
+
+Clock balance in the ECO stage
+------------------------------
+
+Release 1.0 finished the balance in its ECO stage, on the route stage's
+extracted wires and again on the final wires. The first step kept BUFx8 LVT
+on every lane feed (lane means 212.6 to 214.5 ps) and sized 22 of the 137
+clock gates, 11 to ICGx1 SLVT and 11 to ICGx2 SLVT. The second step moved all
+16 lane taps to LVT. Two request queue gates, already ICGx2 SLVT, stayed after
+277 ps at 278.1 and 282.1 ps (signoff-6, ECO stage log).
