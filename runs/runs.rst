@@ -207,3 +207,12 @@ from signoff-1 on.
      - 0
      - 49,326 cells and 8 macros
      - 53.4%
+   * - `signoff-7 <signoff-7.rst>`_
+     - flow of release 1.1 (tree-ordered chains, one detailed route, flavour ECO) on release 1.0's placement: SIGNOFF FAIL (electrical: pin slew; rebuilt and record against release 1.0), own checks pass
+     - +3.8 (sign-off)
+     - 0
+     - +3.7 at SS and FF (sign-off)
+     - 0
+     - 0
+     - 43,259 cells and 8 macros
+     - 50.4%
