@@ -10,19 +10,46 @@ toward the ARB/MUX. The block `yamuna_txll` is implemented flat in ASAP7 at
 
 ![placed yamuna_txll with its SRAM row, units and clock trunks (runs signoff-3 to signoff-6, whose placement and clock stages are the same)](runs/images/signoff-3-units.png)
 
-**Release 1.0, signed off in run signoff-6.** Signoff-6 is `make signoff
-THREADS=8` from a clean checkout of commit 6660718 with an empty `build/`
-(6 h 7 min on its machine). In that run the sign-off command gave
+**Release 1.0 is the signed-off release: run signoff-6, `make signoff`
+from a clean checkout of commit 6660718, released at commit 709165e.** It
+stays buildable from that commit. In signoff-6 the sign-off command gave
 `SIGNOFF PASS` (30 checks passed, 4 not applicable: frozen, antenna,
-levels, faults) and the project's eight own checks passed. On the same
-build, a `--record` run passed and wrote `runs/signoff.csv` again, byte
-for byte the committed file, and a `--release` run of its own gave
-`SIGNOFF PASS` (30 checks passed, the same 4 not applicable); see the run
-record of signoff-6. The release commit differs from 6660718 only in documents and
-run records. Signoff-6 repeated signoff-5 (commit 3f6c952, the same RTL,
-constraints and flow): its hand-off views equal those of signoff-5 byte for
-byte, and so do the figures below, which are from signoff-6 unless another
-run is named.
+levels, faults), the project's eight own checks passed, and a `--release`
+run of its own on that build passed as well (run record of signoff-6).
+
+**Release 1.1 is in progress on this branch.** Its flow takes the hold
+buffers at their causes, routes the block in detail once and recovers power
+by cell flavour, with the RTL, the outline and every limit unchanged. Run
+signoff-7 took it through the sign-off command on a build that began from
+release 1.0's placement database (see its run record); the clean run from
+an empty `build/` that releases it has not been made yet.
+
+In signoff-7 the sign-off command gave `SIGNOFF FAIL` with 27 checks
+passed: `electrical` failed on pin slew (28 pins up to 342.6 ps at SS and 7
+up to 327.3 ps at FF, against 320 ps), and `rebuilt` and `record` failed as
+expected, because they compare with release 1.0's views and row. The
+project's eight own checks passed. Two flow changes for the slew failure
+followed (commit 46a8000) and have not run yet.
+
+| Figure | Release 1.0 (signoff-6) | Signoff-7 |
+|---|---|---|
+| Hold buffers, routed | 8,566 of 49,326 cells (17.4%) | 2,518 of 43,259 cells (5.8%) |
+| of them on scan links / input ports / between taps (final database) | 5,361 / 1,149 / 1,364 | 453 / 404 / 1,384 |
+| Hold buffers after the clock stage | 7,381 | 2,253 (1,189 functional, 1,064 shift) |
+| Hold repair margin after the clock stage | 15 ps on the second global routes | 10 ps on calibrated global routes, then 3 ps by flavour |
+| Detailed routing | twice (route stage, then the ECO stage again) | once |
+| Scan enable trees split at 40 loads | ECO stage | clock stage (302 buffers) |
+| Setup, worst (sign-off) | +5.2 ps SS | +3.8 ps SS (`tl_data_line[438]` into `line_data[438]`), +14.5 TT, +18.3 FF |
+| Hold, worst (sign-off) | +2.2 ps (SS, lane output), +2.4 ps FF | +3.7 ps at SS and FF |
+| Insertion, lane clock pins, nominal / late (own, SS) | 323.7 / 347.9 ps | 322.5 / 347.2 ps |
+| Skew, flops and SRAM pins (own, SS) | 71.2 ps | 74.3 ps |
+| Lane table, setup / hold (own, SS) | 415.2 / 412.2 ps | 417.3 / 413.7 ps |
+| Pin slew (sign-off) | 302.4 ps worst, 0 pins over | 342.6 ps worst, 28 pins over at SS, 7 at FF |
+| Power at TT, workload (sign-off) | 76.7 mW, clock 9.6 mW | 75.2 mW, clock 9.7 mW (before the power step 76.1 mW) |
+| Cell area / utilisation | 8,362 um2 / 53.4% | 7,763 um2 / 50.4% |
+| Route and ECO stages on this machine | 98 + 155 min | 12 + 78 + 39 min (balance, route, ECO) |
+
+Release 1.0's figures against the specification's targets:
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -74,7 +101,8 @@ Debian's `rumur` package.
 | `make ci` | what CI runs (`.ci/run` calls it): the unit tests, the reference model, the testbench with mutants, the flow through global placement with the floorplan check, and the sign-off command's early check on the placed database |
 | `make model` | both Murphi models (outside CI, about five minutes) |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/flow` |
-| `make signoff` | every stage to GDS (clock tree, routing, the ECO stage on the routed block, extraction, stream), the hand-off views, then the sign-off command and the project's own checks; a clean checkout took 3 h 15 min on 8 threads in signoff-4 and 6 h 7 min on the machine of signoff-6 |
+| `make signoff` | every stage to GDS (clock tree, clock balance and repair on global routes, one detailed route, the ECO stage of flavour changes on the routed block, extraction, stream), the hand-off views, then the sign-off command, the project's own checks and the reports (`make reports`) |
+| `make reports` | the hold buffers of the final database by cause (`build/reports/hold_causes.txt`) and the sign-off command's power by part, leakage apart and by flavour (`build/reports/power_parts.txt`) |
 | `make handoff` | the hand-off views of the final database in `build/handoff/` (GDS, LEF abstract, Liberty at SS and FF, netlists, SPEF, SDC of each mode) and their check; `make signoff` runs it |
 | `make integration-doc RUN_NAME=... COMMIT=...` | writes the east-edge pin order and the lane table of the final database into the integration manual |
 | `make own-checks-faults` | feeds each own check a deliberately bad database, netlist or view and expects it to fail |
@@ -124,7 +152,7 @@ arrival is held to the insertion limit as well (347.9 ps in signoff-6).
 | Cells and outline | `scripts/check_design.tcl` | SLVT at most 28% of cells; utilisation of the routed core 50% to 58%; die and core 2.2:1 within 1%; placed instances before the tree within 10% of 41,398 at `HDR_QUEUE_DEPTH` 24; clock-tree and hold buffers counted apart |
 | Hand-off views, SS and FF | `scripts/check_views.tcl` | LEF and Liberty read back; pins equal to the ports, each on its side; boundary arcs within 2 ps of flat timing without derates (in `make handoff`) |
 | Four-state simulation | `tests/xprop/run.sh` | from an all-X start, no unknown control output after reset and no unknown lane data while valid (also in CI) |
-| Scan shift | `tests/scan/run.sh` | each of the eight chains returns its pattern after exactly its length and inversion |
+| Scan order and shift | `tests/scan/order.tcl`, `tests/scan/run.sh` | the routed netlist's chains follow `4_scan_chains.txt` flop by flop from each scan input port to its scan output port; each of the eight chains returns its pattern after exactly its length and inversion |
 | Floorplan and scan targets | `scripts/check_floorplan.tcl` | utilisation, aspect, macro row and orientation, halos and channel blockages, pin sides, chains and routing layers (in CI) |
 
 RTL freeze and outline
@@ -148,38 +176,38 @@ floorplan now takes it as stated: core 209.088 x 95.04 um (44 steps of
 Open items
 ----------
 
-`signoff/pending` is empty: in signoff-6 every check of the sign-off command
-passed, and so did the own checks. What stays open or thin:
+`signoff/pending` is empty. Signoff-7 failed the sign-off command's `electrical` check, which is the next work rather than a pending row. What stays open or thin:
 
-- The release commit is not the commit that signoff-6 built: it adds the
-  run record, this README, the run table and the integration manual's
-  generated sections (pin order and lane table, written from signoff-6's
-  database by `make integration-doc`) to 6660718, and changes no RTL,
-  constraint, flow, script or view file. The fault cases of the
-  own checks (`make own-checks-faults`) were last run on signoff-4's build.
-
-- Margins. Hold is +2.2 ps (lane output hold at SS) and +2.4 ps at FF; the
-  ECO stage repairs it on its new global routes with a 15 ps margin, and the
-  extracted wires took 4 to 6 ps of it back in signoff-4 to signoff-6. The
-  latest insertion is 347.9 ps late at SS against 350, at the lane clock
-  pins, which the east trunk feeds; the lane table's hold is 412.2 ps
-  against 410. Setup is +5.2 ps at SS.
-- The scan enable trees: repair_design left nets of up to 90 SE pins on one
-  BUFx24, whose far pins read 330.5 ps at FF in signoff-3. The ECO stage now
-  splits every tree net over 40 loads (302 buffers); the worst slew in the
-  block is 302.4 ps, on a logic pin. The placement, clock and route stages
-  still build the wide nets, and only the ECO stage splits them.
-- Hold buffers are 17.4% of the cells (8,566 in signoff-5 and signoff-6). In the clock stage 4,322 of
-  7,383 sit on scan links between two flops of the same tap (run cts-9):
-  each link is a direct wire that needs the scan input's hold time, the 8 ps
-  uncertainty and the 8 ps margin. Stitching by clock group removed the
-  crossings between groups (24 buffers left on them, against 2,728 in
-  signoff-1).
-- Detailed routing of only the nets that an ECO changed stopped on a pin
-  without an access point (`[ERROR DRT-1231] Pin u_drs_queue.entry\[958\]$_DFF_P_/SE
-  does not have access point`), also with the new cells padded by a site, so
-  the ECO stage still routes the whole block again and repairs slew and
-  hold on its new global routes first.
+- Release 1.1 has no clean run yet. Signoff-7 began from release 1.0's
+  placement database with the RVT library added, and its clock stage onward
+  ran the committed scripts by hand before `make signoff` finished it (run
+  record of signoff-7). The `record` and `rebuilt` checks compare with
+  release 1.0's row and views until a record run and `make update-views`
+  follow the clean run.
+- Setup at SS. In signoff-7 the worst setup path is the input
+  `tl_data_line[438]` into `line_data[438]` (+3.8 ps at SS in the flow's
+  single-corner timing), through two RVT hold cells and the input buffer
+  made an RVT delay cell, 403 ps in all. The route and ECO stages repair
+  with SS and FF loaded in one session, where the input ports' budgets read
+  about 4.7 ps looser, so neither saw it. Release 1.0 had +5.2 ps.
+- The kit's RVT FF tables of XOR2, XNOR2 and HAxp5 carry arcs that the SS
+  tables lack (STA-1111 in every two-corner session of the flow). The
+  sign-off command times one corner at a time, so its figures stand, but the
+  flow's two-corner estimate of such a cell is not checked.
+- Skew over flops and SRAM clock pins is 74.3 ps at SS, against 71.2 in
+  release 1.0 and the 65 ps of the plan: the request queue's clock gates,
+  already ICGx2 SLVT, stay after 277 ps (up to 286.3 ps), and the lane
+  registers spread over 11.2 ps after the feed and tap flavours.
+- The hold buffers of the paths between taps (1,165 endpoints without
+  buffers) were not cut. At a tree of 50 ps at SS, 302 of them would pass
+  without a buffer; the tree was not tightened.
+- The shift-mode hold repair of the clock stage still adds 1,064 buffers,
+  nearly all from `tl_data_line` into `line_data`, where functional mode
+  needs none after the input buffers became delay cells. The cause in the
+  shift constraints was not found.
+- The fault cases of the own checks (`make own-checks-faults`) were not run
+  on signoff-7's build; they last ran on signoff-4's. The new fault case of
+  the scan order check has therefore not run yet.
 - Mutants that survive, with the reason each is taken as equivalent at the
   ports, except the last, which is a real difference that no test catches
   (none was removed by a weaker draw or a changed design):
