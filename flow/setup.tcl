@@ -85,7 +85,19 @@ proc set_parasitics_model {} {
 # constraints
 # Every query in an SDC must match something, so a renamed port or register stops the
 # run instead of leaving a path untimed.
-proc read_constraints {mode} {
+#
+# A port budget names the register nearest the mean clock arrival, and is timed from
+# that register's late arrival for an input's setup and its early one for hold. Sign-off
+# times one corner a session, so at each corner the register is the one nearest that
+# corner's mean. With both corners loaded the constraints pick one register for both: in
+# signoff-7 its late arrival at the slow corner was 4.95 ps before that of sign-off's
+# register, and the repair read the input tl_data_line[438] at +8.6 ps for sign-off's
+# +3.8. So in a session with several corners, each budget with a reference register is
+# moved by the difference between each corner's own register and the chosen one, by the
+# largest difference where it tightens the check and the smallest where it relaxes it.
+# The hand-off constraints are written as the specification states them (per_corner 0).
+proc read_constraints {mode {per_corner 1}} {
+    global view_corners
     set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
     foreach query $queries {
         rename ::$query ::unchecked_$query
@@ -95,12 +107,107 @@ proc read_constraints {mode} {
             return $found
         } $query]
     }
+    set shifted [expr {$per_corner && [llength $view_corners] > 1}]
+    if {$shifted} {
+        set ::budget_offsets {}
+        foreach command {set_input_delay set_output_delay} {
+            rename ::$command ::unshifted_$command
+            proc ::$command {args} [format {budget_at_each_corner %1$s $args} $command]
+        }
+    }
     set failed [catch {read_sdc [file normalize constraints/$mode.sdc]} message]
     foreach query $queries {
         rename ::$query {}
         rename ::unchecked_$query ::$query
     }
+    if {$shifted} {
+        foreach command {set_input_delay set_output_delay} {
+            rename ::$command {}
+            rename ::unshifted_$command ::$command
+        }
+    }
     if {$failed} { error "constraints/$mode.sdc: $message" }
+}
+
+# {late early} of a register's clock pin at each loaded corner, in seconds, for the
+# rising edge of the clock at its source
+proc reference_arrivals {clock pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set found {}
+    foreach {side name} {max late min early} {
+        dict for {key time} [::clock_arrival::edges $vertex rise $side] {
+            lassign $key edge_clock corner edge
+            if {$edge_clock eq $clock && $edge eq "rise"} { dict set found $corner $name $time }
+        }
+    }
+    return $found
+}
+
+# {late early}: each a pair {smallest largest}, in ps, over the loaded corners, of the
+# clock arrival at the register that one corner alone would choose less that at the named
+# reference register
+proc reference_offsets {clock reference} {
+    global view_corners
+    set key "$clock $reference"
+    if {[dict exists $::budget_offsets $key]} { return [dict get $::budget_offsets $key] }
+    lassign [::clock_arrival::measure $clock] name pins means
+    set chosen ""
+    set nearest {}
+    dict for {pin corners} $pins {
+        if {[sta::get_full_name $pin] eq $reference} { set chosen $pin }
+        dict for {corner time} $corners {
+            set off [expr {abs($time - [dict get $means $corner])}]
+            if {![dict exists $nearest $corner] || $off < [lindex [dict get $nearest $corner] 0]} {
+                dict set nearest $corner [list $off $pin]
+            }
+        }
+    }
+    if {$chosen eq ""} { error "budget reference $reference is no register of $clock" }
+    set at_reference [reference_arrivals $clock $chosen]
+    set offsets {late {} early {}}
+    foreach corner $view_corners {
+        if {![dict exists $nearest $corner] || ![dict exists $at_reference $corner late]
+                || ![dict exists $at_reference $corner early]} {
+            error "budget reference $reference of $clock: no arrival at corner $corner"
+        }
+        set at_own [reference_arrivals $clock [lindex [dict get $nearest $corner] 1]]
+        foreach side {late early} {
+            dict lappend offsets $side [sta::time_sta_ui \
+                [expr {[dict get $at_own $corner $side] - [dict get $at_reference $corner $side]}]]
+        }
+    }
+    set range [dict map {side values} $offsets {
+        list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
+    }]
+    dict set ::budget_offsets $key $range
+    puts [format "port budgets of %s at %s: late %.2f to %.2f ps, early %.2f to %.2f ps" \
+        $clock $reference {*}[dict get $range late] {*}[dict get $range early]]
+    return $range
+}
+
+# set_input_delay or set_output_delay of the form
+# '-clock C -reference_pin P -max|-min DELAY PORTS', moved as read_constraints says
+proc budget_at_each_corner {command words} {
+    set at [lsearch -exact $words -reference_pin]
+    if {$at < 0} { return [::unshifted_$command {*}$words] }
+    set reference [sta::get_full_name [lindex $words [expr {$at + 1}]]]
+    set clock [lindex $words [expr {[lsearch -exact $words -clock] + 1}]]
+    set delay [lindex $words end-1]
+    set sides [lmap side {-max -min} { expr {$side in $words ? $side : [continue]} }]
+    if {[llength $sides] != 1 || ![string is double -strict $delay] || $clock eq ""} {
+        error "$command $words: a budget with a reference register needs -clock, one of -max and -min, and a delay"
+    }
+    set offsets [reference_offsets $clock $reference]
+    lassign [dict get $offsets late] late_low late_high
+    lassign [dict get $offsets early] early_low early_high
+    # An input launches from the late arrival for setup and the early one for hold, and
+    # arrives later by the offset. An output is required earlier by it; its side of the
+    # reference is taken as the worse of both.
+    set offset [dict get [dict create \
+        set_input_delay-max $late_high set_input_delay-min $early_low \
+        set_output_delay-max [expr {-min($late_low, $early_low)}] \
+        set_output_delay-min [expr {-max($late_high, $early_high)}]] $command$sides]
+    return [::unshifted_$command {*}[lreplace $words end-1 end-1 [expr {$delay + $offset}]]]
 }
 
 # extracted parasitics and constraints
