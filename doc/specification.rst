@@ -1085,6 +1085,27 @@ router puts twice as much wire on M2 as the detailed router does.
      - 12.5, 0.147
      - 12.5, 0.136
 
+Port budgets in sessions with both corners
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each port budget is timed from the register nearest the mean clock arrival, from
+its late arrival for setup and its early arrival for hold. The sign-off command
+times one corner in a session, so the register is chosen at each corner alone.
+The clock, route and ECO stages load both corners, and the constraints then name
+one register for both. In signoff-7 that register's late arrival at SS was
+4.95 ps before that of the SS register. As a result the flow read the input
+``tl_data_line[438]`` at +8.6 ps, where sign-off read +3.8 ps.
+
+The flow's constraint reader therefore moves each budget that has a reference
+register. The move is the difference between the register that each corner
+alone would choose and the register named, taken at each corner. Where a larger
+budget tightens the check the largest difference is used, and elsewhere the
+smallest. On signoff-7's final database the two-corner session then reads
++3.78 ps on that input, the figure sign-off gives. At FF the hold budgets of the
+inputs read up to 5.8 ps tighter than at FF alone; this is margin, not error.
+Sessions with one corner, the own checks and the hand-off constraints use the
+budgets as stated.
+
 Verification
 ------------
 

@@ -96,18 +96,19 @@ for {set stage 0} {$stage < 4} {incr stage} {
   expect_failure "lane table" "lane table" "$work/lane_table.log" env OWN_DIR="$work/lanes" tclsh scripts/lane_table.tcl
 fi
 
-# cells and outline: a third of the cells gone, half the rest SLVT, a wider die, and
-# an RTL copy with a header queue depth outside the accepted range
+# cells and outline: a third of the LVT and RVT cells gone, half the rest SLVT, a wider
+# die, and an RTL copy with a header queue depth outside the accepted range. RVT cells
+# count too: after the flavour step most cells are RVT.
 if doctor design '
 set count 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![string match *_ASAP7_75t_L [$master getName]] || [string match TAPCELL* [$master getName]]} continue
+    if {![regexp {_ASAP7_75t_[LR]$} [$master getName]] || [string match TAPCELL* [$master getName]]} continue
     incr count
     if {$count % 3 == 0} {
         odb::dbInst_destroy $inst
     } elseif {$count % 2 == 0} {
-        set twin [[ord::get_db] findMaster [regsub {_L$} [$master getName] _SL]]
+        set twin [[ord::get_db] findMaster [regsub {_[LR]$} [$master getName] _SL]]
         if {$twin ne "NULL"} { $inst swapMaster $twin }
     }
 }
