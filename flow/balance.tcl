@@ -2,14 +2,14 @@ source flow/setup.tcl
 source flow/clock.tcl
 read_views {slow fast}
 set ::clock_tree_built 1
-load_stage 4_cts.odb func
+load_stage 4_cts.odb func 0
 source flow/parasitics.tcl
 
 # global route for the balance
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_iterations 30 -verbose \
     -congestion_report_file $build_dir/balance_congestion.rpt
-estimate_parasitics -global_routing
+read_constraints_on_global_routes func
 set parasitics_source global_routing
 report_clock_sinks
 

@@ -54,8 +54,10 @@ detailed_placement
 
 # propagated clocks
 # The constraints are read again with the tree in place, so the port budgets count from
-# the registers' mean arrival.
+# the registers' mean arrival. The balance below moves those arrivals, so the repair
+# reads them again in a session of its own.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_constraints func
 estimate_parasitics -placement
 
@@ -79,36 +81,6 @@ estimate_parasitics -placement
 puts "scan enable buffers added: [split_scan_enable_nets 40 BUFx6f_ASAP7_75t_L]"
 estimate_parasitics -placement
 
-# timing repair at both corners
-# The moved clock gates lengthen their enable nets, and scan_en reaches every register,
-# so electrical repair runs first with the scan controls freed, as in placement.
-protect_lane_paths
-unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
-repair_timing -setup -repair_tns 100 -setup_margin 10
-slow_input_buffers {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R} 30.0
-estimate_parasitics -placement
-# The platform bars the HB delay cells with the other xp sizes. Hold repair may use
-# them in every flavour, because one HB4xp67 RVT (41 ps at FF) does the work of two
-# or three smaller delay cells.
-unset_dont_use [get_lib_cells {*/HB?xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 8
-set_dont_use [get_lib_cells {*/HB?xp67_ASAP7_75t_*}]
-detailed_placement
-check_placement -verbose
-connect_supplies
-
-# reports
-estimate_parasitics -placement
-report_clock_sinks
-report_lane_windows
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_checks -path_delay max -group_path_count 3 -format end
-report_checks -path_delay min -group_path_count 3 -format end
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_design_area
-
-save_stage 4_cts.odb
+# The timing repair runs in a session of its own (flow/cts_repair.tcl), whose
+# constraints name the port budgets' reference registers on the balanced tree.
+save_stage 4_tree.odb

@@ -105,9 +105,10 @@ eco: $(FINAL_ODB)
 final: $(FLOW_BUILD)/6_final.spef
 gds: $(FINAL_GDS) $(FLOW_BUILD)/final.png $(FLOW_BUILD)/units.png
 
-$(eval $(call content_stamp,cts,flow/cts.tcl flow/shift_hold.tcl flow/scan.tcl flow/scan_order.tcl flow/scan_enable.tcl flow/hold.tcl $(CLOCK_PROCS) $(FLOW_COMMON) $(CONSTRAINTS)))
+$(eval $(call content_stamp,cts,flow/cts.tcl flow/cts_repair.tcl flow/shift_hold.tcl flow/scan.tcl flow/scan_order.tcl flow/scan_enable.tcl flow/hold.tcl $(CLOCK_PROCS) $(FLOW_COMMON) $(CONSTRAINTS)))
 $(CTS_ODB): $(PLACED_ODB) $(STAMPS)/cts.sha
 	$(OPENROAD) -log $(LOGS)/cts.log flow/cts.tcl
+	$(OPENROAD) -log $(LOGS)/cts_repair.log flow/cts_repair.tcl
 	$(OPENROAD) -log $(LOGS)/shift_hold.log flow/shift_hold.tcl
 
 # chain order after the tree, written by the clock stage

@@ -2,7 +2,7 @@ source flow/setup.tcl
 source flow/clock.tcl
 read_views {slow fast}
 set ::clock_tree_built 1
-load_stage 5_balance.odb func
+load_stage 5_balance.odb func 0
 source flow/parasitics.tcl
 
 # global route
@@ -10,7 +10,7 @@ source flow/parasitics.tcl
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_iterations 30 -verbose \
     -congestion_report_file $build_dir/route_congestion.rpt
-estimate_parasitics -global_routing
+read_constraints_on_global_routes func
 puts "on global routes, before repair"
 report_worst_slack -max
 report_worst_slack -min

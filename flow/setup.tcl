@@ -346,12 +346,39 @@ proc plan_lane_clocks {} {
     set_clock_latency -source 140 [get_clocks {lck0 lck1 lck2 lck3}]
 }
 
-proc load_stage {db {mode func}} {
+# Once the tree is built, the constraints choose each port budget's reference register
+# from the clock arrivals, which need the wires. Read without parasitics, they named a
+# register whose late arrival at FF on signoff-7's clock stage database was 10.4 ps
+# before that of the register nearest the mean, and whose early arrival was 5.6 ps
+# before: the inputs then read 10 ps looser for setup and 5.6 ps tighter for hold than
+# sign-off reads them. The budgets can be read only once in a session, so a stage that
+# times on global routes reads them after routing (constraints 0 here).
+proc load_stage {db {mode func} {constraints 1}} {
     global build_dir
     read_db $build_dir/$db
     set_cell_rules
-    read_constraints $mode
     set_parasitics_model
+    if {$constraints} {
+        if {[info exists ::clock_tree_built] && $::clock_tree_built} { estimate_parasitics -placement }
+        read_constraints $mode
+    }
+}
+
+# After the tree, on placement estimates: clock nets run on M5 and above, so they are
+# estimated with M5's figures (the platform's 51 ohm/um is for thin layers), and the
+# constraints are read once the estimate is in.
+proc read_constraints_on_placement {mode} {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    read_constraints $mode
+    estimate_parasitics -placement
+}
+
+# On global routes: the constraints are read once the routes are estimated.
+proc read_constraints_on_global_routes {mode} {
+    estimate_parasitics -global_routing
+    read_constraints $mode
+    estimate_parasitics -global_routing
 }
 
 proc save_stage {db} {

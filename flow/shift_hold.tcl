@@ -2,12 +2,12 @@ source flow/setup.tcl
 source flow/clock.tcl
 read_views {slow fast}
 set ::clock_tree_built 1
-load_stage 4_cts.odb shift
+load_stage 4_cts.odb shift 0
+read_constraints_on_placement shift
 
 # hold in scan shift
 # scan_en is free in shift, so its tree to every scan enable and the chains between
 # the clock groups get their hold repair here, with the functional repair already done.
-estimate_parasitics -placement
 protect_lane_paths
 unset_dont_use [get_lib_cells {*/HB?xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 8
