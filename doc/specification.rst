@@ -1106,6 +1106,18 @@ inputs read up to 5.8 ps tighter than at FF alone; this is margin, not error.
 Sessions with one corner, the own checks and the hand-off constraints use the
 budgets as stated.
 
+The choice of register needs the wires. Before signoff-8, the clock, shift-hold,
+balance and route stages read the constraints before any parasitics were
+estimated. On signoff-7's clock-stage database at FF, the register so named
+arrived 10.4 ps early (late arrival) and 5.6 ps early (early arrival) against
+the register nearest the mean on the placement estimate. The inputs therefore
+read about 10 ps looser for setup and 5.6 ps tighter for hold than sign-off
+reads them. A session can read the budgets only once, so every stage reads them
+after its estimate: on placement for the clock stage's repair and the shift
+hold step, and on global routes for the balance and route stages. The clock
+stage saves the balanced tree with its scan order and scan enable trees
+(``4_tree.odb``), and its repair runs in a session of its own on that database.
+
 Verification
 ------------
 

@@ -192,10 +192,19 @@ proc budget_at_each_corner {command words} {
     if {$at < 0} { return [::unshifted_$command {*}$words] }
     set reference [sta::get_full_name [lindex $words [expr {$at + 1}]]]
     set clock [lindex $words [expr {[lsearch -exact $words -clock] + 1}]]
-    set delay [lindex $words end-1]
+    # the words that are neither a flag nor a flag's value: the delay, then the ports
+    set positions {}
+    for {set i 0} {$i < [llength $words]} {incr i} {
+        set word [lindex $words $i]
+        if {$word in {-clock -reference_pin}} { incr i; continue }
+        if {[string match -* $word] && ![string is double -strict $word]} continue
+        lappend positions $i
+    }
+    set at_delay [lindex $positions 0]
+    set delay [lindex $words $at_delay]
     set sides [lmap side {-max -min} { expr {$side in $words ? $side : [continue]} }]
-    if {[llength $sides] != 1 || ![string is double -strict $delay] || $clock eq ""} {
-        error "$command $words: a budget with a reference register needs -clock, one of -max and -min, and a delay"
+    if {[llength $sides] != 1 || [llength $positions] != 2 || ![string is double -strict $delay] || $clock eq ""} {
+        error "$command $words: a budget with a reference register needs -clock, one of -max and -min, a delay and its ports"
     }
     set offsets [reference_offsets $clock $reference]
     lassign [dict get $offsets late] late_low late_high
@@ -207,7 +216,7 @@ proc budget_at_each_corner {command words} {
         set_input_delay-max $late_high set_input_delay-min $early_low \
         set_output_delay-max [expr {-min($late_low, $early_low)}] \
         set_output_delay-min [expr {-max($late_high, $early_high)}]] $command$sides]
-    return [::unshifted_$command {*}[lreplace $words end-1 end-1 [expr {$delay + $offset}]]]
+    return [::unshifted_$command {*}[lreplace $words $at_delay $at_delay [expr {$delay + $offset}]]]
 }
 
 # extracted parasitics and constraints
