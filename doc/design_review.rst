@@ -350,9 +350,12 @@ report, and at run signoff-7 for rows 24 to 37.
      - The flavour step takes setup misses below 6 ps to faster twins along
        their paths while hold stays at 3 ps or more.
      - ECO stage log, sign-off setup at SS
-     - open: four setup misses below 6 ps were closed by seven flavour
-       changes, but an input port path read 4.7 ps looser in the two-corner
-       session than at SS alone and ended at +3.8 ps at SS (signoff-7)
+     - open in signoff-7: four setup misses below 6 ps were closed by seven
+       flavour changes, but an input port path read 4.7 ps looser in the
+       two-corner session than at SS alone and ended at +3.8 ps at SS. Pass
+       after a change in signoff-8: port budgets are chosen after the wires
+       are estimated and moved per corner in two-corner sessions; sign-off
+       setup +6.46 ps at SS
    * - 29
      - The ECO stage changes only flavours, so a setup miss on a path already
        in SLVT, a hold miss whose cells are already RVT, or a miss larger
@@ -363,9 +366,11 @@ report, and at run signoff-7 for rows 24 to 37.
        nets only where a run shows that it works, and a long one by a new
        route stage.
      - ECO stage log, sign-off slack
-     - open: the ECO stage left no endpoint in its own session, but the input
-       port path of row 28 and 35 pins over the slew limit reached sign-off
-       (signoff-7)
+     - open in signoff-7: the ECO stage left no endpoint in its own session,
+       but the input port path of row 28 and 35 pins over the slew limit
+       reached sign-off. Signoff-8: the ECO stage left one hold end at 2.8 ps
+       (a lane scan link, +2.85 ps at FF in sign-off) and three slew drivers
+       it could not speed; sign-off found 0 pins over the slew limit
    * - 30
      - The lane feeds and late clock gates are sized on global routes, which
        on release 1.0's placement read the lane registers 14.7 ps later than

@@ -216,3 +216,12 @@ from signoff-1 on.
      - 0
      - 43,259 cells and 8 macros
      - 50.4%
+   * - `signoff-8 <signoff-8.rst>`_
+     - clean run of the flow of release 1.1 (commit 00480a2): SIGNOFF FAIL only on rebuilt and record against release 1.0; own checks 7 of 8 (utilisation 49.9%, under 50%)
+     - +6.46 (sign-off)
+     - 0
+     - +2.85 at FF (sign-off)
+     - 0
+     - 0
+     - 42,278 cells and 8 macros
+     - 49.9%

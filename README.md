@@ -20,34 +20,40 @@ run of its own on that build passed as well (run record of signoff-6).
 **Release 1.1 is in progress on this branch.** Its flow takes the hold
 buffers at their causes, routes the block in detail once and recovers power
 by cell flavour, with the RTL, the outline and every limit unchanged. Run
-signoff-7 took it through the sign-off command on a build that began from
-release 1.0's placement database (see its run record); the clean run from
-an empty `build/` that releases it has not been made yet.
+signoff-8 is its clean run: `make signoff THREADS=8` from a clean clone of
+commit 00480a2 with an empty `build/` (run record of signoff-8). The
+sign-off command passed every check except `rebuilt` and `record`. Those two
+compare with release 1.0's views and row, and are to be written again from
+this build. The project's own checks passed seven of eight: the design check
+fails on utilisation, 49.9% of the core against the specification's floor of
+50%, because the outline stays as fixed at RTL freeze while 7,046 hold
+buffers are gone. That item is open for a decision on the specification.
+The record run, `make update-views` and the `--release` run on signoff-8's
+build are not yet complete, so release 1.1 is not released.
 
-In signoff-7 the sign-off command gave `SIGNOFF FAIL` with 27 checks
-passed: `electrical` failed on pin slew (28 pins up to 342.6 ps at SS and 7
-up to 327.3 ps at FF, against 320 ps), and `rebuilt` and `record` failed as
-expected, because they compare with release 1.0's views and row. The
-project's eight own checks passed. Two flow changes for the slew failure
-followed (commit 46a8000) and have not run yet.
-
-| Figure | Release 1.0 (signoff-6) | Signoff-7 |
+| Figure | Release 1.0 (signoff-6) | Signoff-8 (clean, 00480a2) |
 |---|---|---|
-| Hold buffers, routed | 8,566 of 49,326 cells (17.4%) | 2,518 of 43,259 cells (5.8%) |
-| of them on scan links / input ports / between taps (final database) | 5,361 / 1,149 / 1,364 | 453 / 404 / 1,384 |
-| Hold buffers after the clock stage | 7,381 | 2,253 (1,189 functional, 1,064 shift) |
+| Hold buffers, routed | 8,566 of 49,326 cells (17.4%) | 1,520 of 42,278 cells (3.6%) |
+| of them on scan links / input ports / between taps (final database) | 5,361 / 1,149 / 1,364 | 436 / 217 / 770 |
+| Hold buffers after the clock stage | 7,381 | 1,186 (1,181 functional, 5 shift) |
 | Hold repair margin after the clock stage | 15 ps on the second global routes | 10 ps on calibrated global routes, then 3 ps by flavour |
-| Detailed routing | twice (route stage, then the ECO stage again) | once |
+| Detailed routing | twice (route stage, then the ECO stage again) | once (76 min, 0 violations) |
 | Scan enable trees split at 40 loads | ECO stage | clock stage (302 buffers) |
-| Setup, worst (sign-off) | +5.2 ps SS | +3.8 ps SS (`tl_data_line[438]` into `line_data[438]`), +14.5 TT, +18.3 FF |
-| Hold, worst (sign-off) | +2.2 ps (SS, lane output), +2.4 ps FF | +3.7 ps at SS and FF |
-| Insertion, lane clock pins, nominal / late (own, SS) | 323.7 / 347.9 ps | 322.5 / 347.2 ps |
-| Skew, flops and SRAM pins (own, SS) | 71.2 ps | 74.3 ps |
-| Lane table, setup / hold (own, SS) | 415.2 / 412.2 ps | 417.3 / 413.7 ps |
-| Pin slew (sign-off) | 302.4 ps worst, 0 pins over | 342.6 ps worst, 28 pins over at SS, 7 at FF |
-| Power at TT, workload (sign-off) | 76.7 mW, clock 9.6 mW | 75.2 mW, clock 9.7 mW (before the power step 76.1 mW) |
-| Cell area / utilisation | 8,362 um2 / 53.4% | 7,763 um2 / 50.4% |
-| Route and ECO stages on this machine | 98 + 155 min | 12 + 78 + 39 min (balance, route, ECO) |
+| Setup, worst (sign-off) | +5.2 ps SS | +6.46 ps SS (lane output), +7.09 between registers, +14.6 TT, +18.9 FF |
+| Hold, worst (sign-off) | +2.2 ps (SS, lane output), +2.4 ps FF | +5.2 ps SS, +2.85 ps FF (lane scan link) |
+| Insertion, lane clock pins, nominal / late (own, SS) | 323.7 / 347.9 ps | 322.9 / 348.3 ps |
+| Skew, flops and SRAM pins (own, SS / FF) | 71.2 / 57.5 ps | 66.3 / 49.8 ps |
+| Lane table, setup / hold (own, SS) | 415.2 / 412.2 ps | 416.5 / 415.2 ps |
+| Pin slew (sign-off) | 302.4 ps worst, 0 pins over | 310.8 ps worst (FF), 0 pins over |
+| IR drop (sign-off) | 2.13% VDD, 1.98% VSS | 2.07% VDD, 1.97% VSS |
+| Power at TT, workload (sign-off) | 76.7 mW, clock 9.6 mW | 74.96 mW, clock 9.68 mW, leakage 1.18 mW |
+| Cell area / utilisation | 8,362 um2 / 53.4% | 7,663 um2 / 49.9% (own design check fails, floor 50%) |
+| Route and ECO stages on this machine | 39 + 56 min (clean run of 709165e) | 12 + 92 + 12 min (balance, route, ECO) |
+
+Signoff-7 (run record of signoff-7) ran the same flow before the last three
+changes, from release 1.0's placement database: it failed pin slew, and its
+setup at SS was +3.8 ps on an input port, because the flow's two-corner
+sessions read that port budget looser than sign-off does.
 
 Release 1.0's figures against the specification's targets:
 
@@ -176,38 +182,39 @@ floorplan now takes it as stated: core 209.088 x 95.04 um (44 steps of
 Open items
 ----------
 
-`signoff/pending` is empty. Signoff-7 failed the sign-off command's `electrical` check, which is the next work rather than a pending row. What stays open or thin:
+`signoff/pending` is empty. In signoff-8 the sign-off command failed only
+`rebuilt` and `record`, which compare with release 1.0 until the record run
+and `make update-views` on that build are committed. What stays open or thin:
 
-- Release 1.1 has no clean run yet. Signoff-7 began from release 1.0's
-  placement database with the RVT library added, and its clock stage onward
-  ran the committed scripts by hand before `make signoff` finished it (run
-  record of signoff-7). The `record` and `rebuilt` checks compare with
-  release 1.0's row and views until a record run and `make update-views`
-  follow the clean run.
-- Setup at SS. In signoff-7 the worst setup path is the input
-  `tl_data_line[438]` into `line_data[438]` (+3.8 ps at SS in the flow's
-  single-corner timing), through two RVT hold cells and the input buffer
-  made an RVT delay cell, 403 ps in all. The route and ECO stages repair
-  with SS and FF loaded in one session, where the input ports' budgets read
-  about 4.7 ps looser, so neither saw it. Release 1.0 had +5.2 ps.
+- The own design check fails on utilisation in signoff-8: 49.9% of the core
+  (9,910 of 19,872 um2) against the specification's window of 50% to 58%.
+  The outline is fixed at RTL freeze at 53% of signoff-1's routed area, and
+  release 1.1 removed 7,046 hold buffers. Neither the outline nor the window
+  was changed, and no cells were added to reach the floor.
+- The record run, `make update-views` and the `--release` run on
+  signoff-8's build are not committed yet, so release 1.1 is not released.
+- The fault cases of the own checks (`make own-checks-faults`) ran on
+  signoff-7's build (`own faults: 13 passed, 1 failed`). The design case's
+  bad database swapped only LVT cells to SLVT. Most cells are RVT after the
+  flavour step, so the SLVT share stayed at 12.4% and that check passed.
+  The case now swaps RVT cells too, and on the same database all five design
+  items failed as they should (55.9% SLVT). The full fault run has not yet
+  been made on signoff-8's build.
 - The kit's RVT FF tables of XOR2, XNOR2 and HAxp5 carry arcs that the SS
   tables lack (STA-1111 in every two-corner session of the flow). The
   sign-off command times one corner at a time, so its figures stand, but the
   flow's two-corner estimate of such a cell is not checked.
-- Skew over flops and SRAM clock pins is 74.3 ps at SS, against 71.2 in
-  release 1.0 and the 65 ps of the plan: the request queue's clock gates,
-  already ICGx2 SLVT, stay after 277 ps (up to 286.3 ps), and the lane
-  registers spread over 11.2 ps after the feed and tap flavours.
-- The hold buffers of the paths between taps (1,165 endpoints without
-  buffers) were not cut. At a tree of 50 ps at SS, 302 of them would pass
-  without a buffer; the tree was not tightened.
-- The shift-mode hold repair of the clock stage still adds 1,064 buffers,
-  nearly all from `tl_data_line` into `line_data`, where functional mode
-  needs none after the input buffers became delay cells. The cause in the
-  shift constraints was not found.
-- The fault cases of the own checks (`make own-checks-faults`) were not run
-  on signoff-7's build; they last ran on signoff-4's. The new fault case of
-  the scan order check has therefore not run yet.
+- Skew over flops and SRAM clock pins is 66.3 ps at SS in signoff-8,
+  against the 65 ps of the plan. The request queue's clock gates stay late.
+- 770 hold buffers remain between taps (signoff-8). At a tree of 50 ps at
+  SS, 302 of the 1,165 endpoints of signoff-7's clock stage would pass
+  without a buffer. The tree was not tightened.
+- The ECO stage's final slew report in the flow lists SRAM 7's `wmask_in`
+  pins at about 3.2 ns. The sign-off command's `electrical` check does not
+  list them (worst 310.8 ps), and the cause was not examined.
+- The flow's budget move in two-corner sessions is conservative for hold at
+  the inputs: up to 5.8 ps tighter at FF than FF alone on signoff-7's final
+  database.
 - Mutants that survive, with the reason each is taken as equivalent at the
   ports, except the last, which is a real difference that no test catches
   (none was removed by a weaker draw or a changed design):
