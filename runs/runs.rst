@@ -225,3 +225,12 @@ from signoff-1 on.
      - 0
      - 42,278 cells and 8 macros
      - 49.9%
+   * - `signoff-9 <signoff-9.rst>`_
+     - clean run of commit 64e5dbb (flow of signoff-8, its views and row): SIGNOFF PASS, record and release runs PASS; own checks 7 of 8 (utilisation 49.9%); own check faults 14 of 14
+     - +6.46 (sign-off)
+     - 0
+     - +2.85 at FF (sign-off)
+     - 0
+     - 0
+     - 42,278 cells and 8 macros
+     - 49.9%

@@ -17,21 +17,22 @@ stays buildable from that commit. In signoff-6 the sign-off command gave
 levels, faults), the project's eight own checks passed, and a `--release`
 run of its own on that build passed as well (run record of signoff-6).
 
-**Release 1.1 is in progress on this branch.** Its flow takes the hold
-buffers at their causes, routes the block in detail once and recovers power
-by cell flavour, with the RTL, the outline and every limit unchanged. Run
-signoff-8 is its clean run: `make signoff THREADS=8` from a clean clone of
-commit 00480a2 with an empty `build/` (run record of signoff-8). The
-sign-off command passed every check except `rebuilt` and `record`. Those two
-compare with release 1.0's views and row, and are to be written again from
-this build. The project's own checks passed seven of eight: the design check
-fails on utilisation, 49.9% of the core against the specification's floor of
-50%, because the outline stays as fixed at RTL freeze while 7,046 hold
-buffers are gone. That item is open for a decision on the specification.
-The record run, `make update-views` and the `--release` run on signoff-8's
-build are not yet complete, so release 1.1 is not released.
+**Release 1.1 passes the sign-off command but is not complete.** Its flow
+takes the hold buffers at their causes, routes the block in detail once and
+recovers power by cell flavour, with the RTL, the outline and every limit
+unchanged. Run signoff-9 is its release build: `make signoff THREADS=8`
+from a clean clone of commit 64e5dbb (the flow of commit 00480a2 with
+signoff-8's views and row) with an empty `build/` (run record of
+signoff-9). The sign-off command gave `SIGNOFF PASS` (30 passed), and on
+that build the `--record` run and the `--release` run gave `SIGNOFF PASS`
+too. The project's own checks passed seven of eight: the design check
+fails on utilisation, 49.9% of the core against the specification's floor
+of 50%, because the outline stays as fixed at RTL freeze while 7,046 hold
+buffers are gone. That item is open for a decision on the specification,
+so release 1.0 stays the completed release. Signoff-9 repeated signoff-8's
+figures exactly; the table gives them.
 
-| Figure | Release 1.0 (signoff-6) | Signoff-8 (clean, 00480a2) |
+| Figure | Release 1.0 (signoff-6) | Signoff-8 (00480a2) and signoff-9 (64e5dbb), equal |
 |---|---|---|
 | Hold buffers, routed | 8,566 of 49,326 cells (17.4%) | 1,520 of 42,278 cells (3.6%) |
 | of them on scan links / input ports / between taps (final database) | 5,361 / 1,149 / 1,364 | 436 / 217 / 770 |
@@ -182,24 +183,18 @@ floorplan now takes it as stated: core 209.088 x 95.04 um (44 steps of
 Open items
 ----------
 
-`signoff/pending` is empty. In signoff-8 the sign-off command failed only
-`rebuilt` and `record`, which compare with release 1.0 until the record run
-and `make update-views` on that build are committed. What stays open or thin:
+`signoff/pending` is empty. In signoff-9 the sign-off command passed every
+check, and its `--record` and `--release` runs passed. What stays open or thin:
 
-- The own design check fails on utilisation in signoff-8: 49.9% of the core
-  (9,910 of 19,872 um2) against the specification's window of 50% to 58%.
-  The outline is fixed at RTL freeze at 53% of signoff-1's routed area, and
-  release 1.1 removed 7,046 hold buffers. Neither the outline nor the window
-  was changed, and no cells were added to reach the floor.
-- The record run, `make update-views` and the `--release` run on
-  signoff-8's build are not committed yet, so release 1.1 is not released.
-- The fault cases of the own checks (`make own-checks-faults`) ran on
-  signoff-7's build (`own faults: 13 passed, 1 failed`). The design case's
-  bad database swapped only LVT cells to SLVT. Most cells are RVT after the
-  flavour step, so the SLVT share stayed at 12.4% and that check passed.
-  The case now swaps RVT cells too, and on the same database all five design
-  items failed as they should (55.9% SLVT). The full fault run has not yet
-  been made on signoff-8's build.
+- The own design check fails on utilisation in signoff-8 and signoff-9:
+  49.9% of the core (9,910 of 19,872 um2) against the specification's
+  window of 50% to 58%. The outline is fixed at RTL freeze at 53% of
+  signoff-1's routed area, and release 1.1 removed 7,046 hold buffers.
+  Neither the outline nor the window was changed, and no cells were added to
+  reach the floor.
+- The fault cases of the own checks (`tests/own_faults.sh`, what
+  `make own-checks-faults` runs) ran on signoff-9's build: `own faults: 14
+  passed, 0 failed`.
 - The kit's RVT FF tables of XOR2, XNOR2 and HAxp5 carry arcs that the SS
   tables lack (STA-1111 in every two-corner session of the flow). The
   sign-off command times one corner at a time, so its figures stand, but the
