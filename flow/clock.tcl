@@ -1115,3 +1115,19 @@ proc tune_lane_taps_flavour {corner target} {
         puts [format "lane tap %-16s %-22s mean %6.1f ps -> %-22s %6.1f ps (target %.1f)" $tap $original $before $choice $after $target]
     }
 }
+
+# Hold repair after the tree, then legalisation and estimated wires again. The clock
+# stage calls it in the functional mode (flow/cts_repair.tcl) and again in scan shift
+# (flow/shift_hold.tcl).
+# The platform bars the HB delay cells with the other xp sizes. Hold repair may use
+# them in every flavour, because one HB4xp67 RVT (41 ps at FF) does the work of two
+# or three smaller delay cells.
+proc repair_hold_with_delay_cells {margin} {
+    unset_dont_use [get_lib_cells {*/HB?xp67_ASAP7_75t_*}]
+    repair_timing -hold -hold_margin $margin
+    set_dont_use [get_lib_cells {*/HB?xp67_ASAP7_75t_*}]
+    detailed_placement
+    check_placement -verbose
+    connect_supplies
+    estimate_parasitics -placement
+}

@@ -16,18 +16,9 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -repair_tns 100 -setup_margin 10
 slow_input_buffers {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R} 30.0
 estimate_parasitics -placement
-# The platform bars the HB delay cells with the other xp sizes. Hold repair may use
-# them in every flavour, because one HB4xp67 RVT (41 ps at FF) does the work of two
-# or three smaller delay cells.
-unset_dont_use [get_lib_cells {*/HB?xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 8
-set_dont_use [get_lib_cells {*/HB?xp67_ASAP7_75t_*}]
-detailed_placement
-check_placement -verbose
-connect_supplies
+repair_hold_with_delay_cells 8
 
 # reports
-estimate_parasitics -placement
 report_clock_sinks
 report_lane_windows
 report_worst_slack -max

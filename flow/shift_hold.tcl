@@ -9,14 +9,8 @@ read_constraints_on_placement shift
 # scan_en is free in shift, so its tree to every scan enable and the chains between
 # the clock groups get their hold repair here, with the functional repair already done.
 protect_lane_paths
-unset_dont_use [get_lib_cells {*/HB?xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 8
-set_dont_use [get_lib_cells {*/HB?xp67_ASAP7_75t_*}]
-detailed_placement
-check_placement -verbose
-connect_supplies
+repair_hold_with_delay_cells 8
 
-estimate_parasitics -placement
 report_worst_slack -min
 report_checks -path_delay min -group_path_count 3 -format end
 

@@ -58,16 +58,29 @@ set slvt_limit 28.0
 set slvt_share [expr {100.0 * $slvt / $cells}]
 result [expr {$slvt_share <= $slvt_limit}] [format "slvt share: %.1f%% (%d of %d cells), %.0f%% at most" $slvt_share $slvt $cells $slvt_limit]
 
-# utilisation
-# The outline is sized at 53% from the synthesised netlist with its scan flops. Repair,
-# the clock tree and hold buffers then add cells, so 50% to 58% passes.
+# outline and utilisation
+# The outline was sized at 53% utilisation from signoff-1's routed area and fixed at RTL
+# freeze (Floorplan in the specification). After the freeze the outline itself is held,
+# to the database unit. Hold buffers and flavour changes removed since then lower the
+# share that cells fill, and no cell may be added to raise it, so routed utilisation has
+# a ceiling for routability and no floor. Lost logic is caught instead by the
+# equivalence check, the bench and the size check below.
 set core [$block getCoreArea]
+set die [$block getDieArea]
+set frozen {die {213.84 97.2} core {209.088 95.04}}
+foreach name {die core} box [list $die $core] {
+    lassign [dict get $frozen $name] width height
+    set want_x [expr {round($width * $dbu)}]
+    set want_y [expr {round($height * $dbu)}]
+    result [expr {[$box dx] == $want_x && [$box dy] == $want_y}] \
+        [format "%s outline: %.3f x %.3f um, frozen %.3f x %.3f um (%d x %d database units)" \
+            $name [expr {double([$box dx]) / $dbu}] [expr {double([$box dy]) / $dbu}] $width $height $want_x $want_y]
+}
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set utilisation [expr {100.0 * $used / $core_area}]
-result [expr {$utilisation >= 50.0 && $utilisation <= 58.0}] [format "utilisation: %.1f%% (%.0f of %.0f um2), 53%% within 50 to 58" $utilisation $used $core_area]
+result [expr {$utilisation <= 58.0}] [format "utilisation: %.1f%% routed (%.0f of %.0f um2), 58%% at most; 53%% at the freeze" $utilisation $used $core_area]
 
 # aspect ratio, held to 1% like the floorplan
-set die [$block getDieArea]
 set aspect_limit 2.2
 foreach name {die core} box [list $die $core] {
     set aspect [expr {double([$box dx]) / [$box dy]}]

@@ -118,8 +118,35 @@ $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] * 11
   env OWN_DIR="$work/design" OWN_DB="$work/design.odb" OWN_RTL="$work/yamuna_txll.sv" \
     "${openroad[@]}" scripts/check_design.tcl >"$work/design.log" 2>&1
   status=$?
-  for item in "slvt share" utilisation "die aspect ratio" "request queue entries" "placed instances"; do
+  for item in "slvt share" "die outline" "die aspect ratio" "request queue entries" "placed instances"; do
     judge "design $item" "$item" "$work/design.log" $status
+  done
+fi
+
+# routed utilisation and outline at the frozen aspect ratio: flops added until they fill
+# 2,500 um2 more than the block does (from 49.9% to over 62% of the frozen core), and a
+# die grown by a tenth in both directions, so its aspect ratio stays 2.2:1. The design
+# check has no utilisation floor since the outline is frozen, so the case above no
+# longer fails utilisation.
+if doctor design_full '
+set master [[ord::get_db] findMaster DFFHQNx3_ASAP7_75t_R]
+set dbu [$block getDbUnitsPerMicron]
+set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+set added 0.0
+set count 0
+while {$added < 2500.0} {
+    odb::dbInst_create $block $master fault_fill_$count
+    incr count
+    set added [expr {$added + $area}]
+}
+puts "added $count flops, $added um2"
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMin] + [$die dx] * 11 / 10}] [expr {[$die yMin] + [$die dy] * 11 / 10}]]'; then
+  env OWN_DIR="$work/design_full" OWN_DB="$work/design_full.odb" \
+    "${openroad[@]}" scripts/check_design.tcl >"$work/design_full.log" 2>&1
+  status=$?
+  for item in utilisation "die outline"; do
+    judge "design $item at 2.2:1" "$item" "$work/design_full.log" $status
   done
 fi
 
