@@ -226,6 +226,25 @@ kit, each 8.36 x 33.6 um, with one read and one write port whose clocks
 A read and a write of the same address on the same edge never happen by
 construction, and an assertion checks it in simulation.
 
+The write mask reaches the macros as a constant. The RTL ties every
+``wmask_in`` bit high, and synthesis maps all constants of the block with one
+tie cell of each kind (``hilomap -singleton``), so a single TIEHIx1 LVT cell
+drives all 512 ``wmask_in`` pins of the eight macros on one net. In
+signoff-10's final database that cell stands at (60.0, 88.0) um beside SRAM
+0, and its net spans the whole SRAM row, from x = 49.5 to 164.3 um. The pins
+add 2.56 pF (5 fF each) and the flow's extraction 22.8 fF of wire. No stage
+splits tie nets, and a tie cell has no timing arc for repair to work from.
+The flow's slew report at the end of the ECO stage therefore lists 448 of
+the pins (SRAMs 1 to 7) over its 290 ps target, from 0.70 ns at SRAM 1 to
+3.24 ns at SRAM 7. The sign-off command's ``electrical`` check does not list
+them (worst pin slew 310.8 ps at FF). The pins carry setup and hold checks
+against ``wclk`` in the macro's Liberty, which the constant leaves untimed.
+The usual practice is a tie cell for each macro beside its pins; that is
+open for the next change of the flow, and the layout of release 1.1 keeps
+the single net. The one TIELOx1 cell drives the data inputs of eight scan
+flops that hold a constant, on a net that spans 135 um, and is left as it
+is too.
+
 The kit ships only a typical Liberty view for the macro, so its instances
 carry a 10% timing derate and their timing figures are estimates. The kit's
 Verilog model is a single-port model with other pin names, so the project
@@ -825,9 +844,23 @@ the die of 215.6 x 98.0 um that 53% and 2.2:1 gave at RTL freeze. The chosen die
 (20,785 um2) lies inside it.
 
 No run recorded the area of the synthesised cells before placement. The
-macros take 2,247 um2, and with the tree, repair and hold buffers the routed
-cells and macros fill 53.4% of the core (run signoff-5), inside the 50% to
-58% that the design check accepts.
+macros take 2,247 um2.
+
+The outline is fixed at RTL freeze at 53%, and after the freeze the outline
+itself is held, not the share of it that cells fill. Release 1.0 fills 53.4%
+of the core (runs signoff-5 and signoff-6), with 8,566 hold buffers. Release
+1.1 fills 49.9% (run signoff-10, 9,910 of 19,872 um2), because its flow
+leaves 7,046 fewer hold buffers (1,520) and moves cells to other flavours,
+which is the intended result of that release. No cell is added to raise the
+share.
+
+The design check therefore holds the die at 213.84 x 97.2 um and the core at
+209.088 x 95.04 um, to the database unit, and both at 2.2:1. It has a ceiling
+of 58% on routed utilisation, for routability, and prints the routed figure
+beside the 53% of the freeze. It has no lower bound: a floor would fail the
+area that release 1.1 removed on purpose, and lost logic is caught instead by
+the sign-off command's equivalence check, the testbench and the design
+check's size item (placed instances before the tree within 10% of 41,398).
 
 The flops are about 2,500 in the queues, 1,024 in staging, 512 in the
 read-data register and 1,100 in the slot and lane registers, with the rest in
@@ -1118,6 +1151,45 @@ hold step, and on global routes for the balance and route stages. The clock
 stage saves the balanced tree with its scan order and scan enable trees
 (``4_tree.odb``), and its repair runs in a session of its own on that database.
 
+Known costs of the two-corner sessions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock, route and ECO stages load SS and FF in one session, while the
+sign-off command and the own checks load one corner at a time. Two
+differences between the two readings are known, and neither is changed in
+release 1.1; the sign-off figures are the ones that stand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 36
+
+   * - Item
+     - What the two-corner session reads
+     - Cost
+   * - input hold budgets at FF
+     - The budget move above takes, for each input with a reference
+       register, the worse difference of the two corners, so an input's
+       hold budget at FF can be tighter than FF alone gives it: by up to
+       5.8 ps on signoff-7's final database.
+     - Hold repair at the inputs works to a tighter target than sign-off
+       checks. 217 hold buffers of release 1.1 serve logic inputs from a
+       port (signoff-10, hold causes); how many of them FF alone would not
+       need was not measured.
+   * - RVT FF Liberty arcs (STA-1111)
+     - The kit's RVT FF tables of XOR2x1, XOR2x2, XOR2xp5, XNOR2x1,
+       XNOR2x2, XNOR2xp5 and HAxp5 carry an unconditioned non-unate arc from
+       each input that the SS tables lack. With both corners loaded, OpenSTA
+       warns (STA-1111) and ``report_edges`` lists at FF only the
+       conditioned arcs that the SS cell has, with their FF tables.
+     - On signoff-10's final database 2,930 cells are affected (2,462
+       XNOR2x2 and 468 XOR2x2 in RVT, after the flavour step). Against a
+       session with FF alone, the two-corner session reads their smallest
+       FF delay up to 6.2 ps longer (5.1 ps on average over the arcs that
+       differ) and their largest FF delay up to 14.4 ps shorter
+       (``report_edges`` on every such cell in both sessions), so hold
+       and setup at FF read optimistic through them in the flow. Sign-off,
+       one corner at a time, gave +2.85 ps hold and +18.9 ps setup at FF.
+
 Verification
 ------------
 
@@ -1231,6 +1303,35 @@ Mutants are drawn over the RTL from the first landing whose testbench passes,
 and each survivor is answered with a better test. Coverage is collected from
 RTL freeze on.
 
+The survivors of the sign-off command's draws, with the reason each is taken
+as equivalent at the ports, except the last, which is a real difference that
+no test catches. None was removed by a weaker draw or a changed design.
+
+* Scheduler line 196, the aged-format mask (default draw; signoff-10's one
+  survivor of 30): the changed comparison can only matter when H1 or H4 would
+  carry more than H0, and H0 carries an aged or legal NDR or response head
+  whenever those formats are allowed, so the choice never changes.
+* Bit 7 of an NDR age counter (default control draw, signoff-10's one
+  survivor of 20, and seed 3): an NDR head with a credit leaves within a few
+  flits, so the counter never reaches 128.
+* Seed 2, ``slot0_ndr`` in the package: only H4's unused NDR fields 2 and 3
+  see the change.
+* Seed 2, bit 6 of ``older_drs`` in the data buffer: the ready rule keeps
+  fewer than 64 DRS lines ahead of any D2H line, so the bit is never set.
+* Seed 2, a constant bit of the plan after H4: only the code of empty generic
+  slots changes (3 instead of 1), which the interface specification leaves
+  free.
+* Seed 2, ``snapshot_ack_q`` inverted in the APB registers: the snapshot is
+  reloaded until the request falls, so reads return values 2 to 3 ``pclk``
+  cycles newer, inside the age limit of the interface specification. This
+  one is not equivalent: in the netlist it would let the multi-bit snapshot
+  change at the edge where the APB side copies it, which a zero-delay RTL
+  simulation cannot show at the ports. A bench check of the snapshot's
+  stability cannot serve, because the sign-off command's bench may not reach
+  inside the block and its mutant builds are one flattened module. The seed 2
+  draw passes both bars with this survivor (26 of 30 and 20 of 20, at commit
+  3921f2f).
+
 Project scripts
 ~~~~~~~~~~~~~~~
 
@@ -1263,9 +1364,10 @@ before it is relied on.
      - an Icarus simulation in which no control output is unknown after
        reset
    * - design
-     - utilisation of the routed core 50% to 58%, die and core 2.2:1, placed
-       instances before the tree within 10% of 41,398, clock-tree and hold
-       buffers counted apart
+     - die and core equal to the frozen outline to the database unit and
+       2.2:1, utilisation of the routed core at most 58% (no floor, see
+       Floorplan), placed instances before the tree within 10% of 41,398,
+       clock-tree and hold buffers counted apart
    * - hand-off views
      - the LEF abstract and both Liberty models read back by OpenROAD and
        OpenSTA, pins equal to the ports and each on its side, and boundary

@@ -38,3 +38,20 @@ own-checks: $(OWN_DB) $(OWN_SPEF) $(OWN_CHAINS) $(OWN_FLOW)/lib/.unpacked
 # Each check is fed a deliberately bad input and must fail on it.
 own-checks-faults: $(OWN_DB) $(OWN_SPEF) $(OWN_CHAINS) $(OWN_FLOW)/lib/.unpacked
 	$(OWN_ENV) OWN_FAULT_DIR=build/own_faults bash tests/own_faults.sh
+
+# Reports behind two items of the specification, outside make signoff: the tie cells'
+# nets (Memories) and the FF arcs that sessions with both corners drop (Known costs of
+# the two-corner sessions).
+.PHONY: tie-nets two-corner-arcs
+tie-nets: $(OWN_DB)
+	mkdir -p $(REPORTS)
+	TIE_DB=$(OWN_DB) TIE_REPORT=$(REPORTS)/tie_nets.txt $(OWN_OPENROAD) -log $(REPORTS)/tie_nets.log scripts/tie_nets.tcl
+	cat $(REPORTS)/tie_nets.txt
+
+two-corner-arcs: $(OWN_DB) $(OWN_SPEF) $(OWN_FLOW)/lib/.unpacked
+	mkdir -p $(REPORTS)
+	BUILD_DIR=$(OWN_FLOW) THREADS=$(THREADS) ARC_CORNERS="slow fast" ARC_OUT=$(REPORTS)/arcs_both.txt \
+	    $(OWN_OPENROAD) -log $(REPORTS)/arcs_both.log scripts/two_corner_arcs.tcl
+	BUILD_DIR=$(OWN_FLOW) THREADS=$(THREADS) ARC_CORNERS=fast ARC_OUT=$(REPORTS)/arcs_fast.txt \
+	    $(OWN_OPENROAD) -log $(REPORTS)/arcs_fast.log scripts/two_corner_arcs.tcl
+	python3 scripts/two_corner_arcs.py $(REPORTS)/arcs_both.txt $(REPORTS)/arcs_fast.txt $(REPORTS)/two_corner_arcs.txt
