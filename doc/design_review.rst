@@ -12,7 +12,8 @@ through while its first clock stage ran and before its first route stage.
 The specification carries every fix listed.
 The result column gives the state at run signoff-5 (commit 3f6c952) for rows
 1 to 23, naming an earlier run only for a figure that later runs did not
-report, and at run signoff-7 for rows 24 to 37.
+report, and at run signoff-10, the release run of release 1.1 (commit
+5bfd2d4), for rows 24 to 37.
 
 .. list-table::
    :header-rows: 1
@@ -298,8 +299,8 @@ report, and at run signoff-7 for rows 24 to 37.
      - A lane register's chain continues from its own delay cell's output, so
        no lane data net gains a load.
      - scan order check, lane table and clock check at SS and FF
-     - pass: lane table 417.3 ps setup and 413.7 ps hold at SS, and the scan
-       order check passed (signoff-7)
+     - pass: lane table 416.5 ps setup and 415.2 ps hold at SS, and the scan
+       order check passed (signoff-10, own checks)
    * - 25
      - The scan ports have buffers from placement, and a few links carry a
        repeater. Joining the new first flop to the port net, or the new last
@@ -312,7 +313,7 @@ report, and at run signoff-7 for rows 24 to 37.
        to port.
      - scan order check, sign-off electrical and structure
      - pass: the order check traced all eight chains from port to port, and
-       sign-off lvs and structure passed (signoff-7)
+       sign-off lvs, structure and electrical passed (signoff-10)
    * - 26
      - The integration manual named the placement stage's chain listing,
        whose order the tree walk replaces. The shift simulation only checks
@@ -325,8 +326,9 @@ report, and at run signoff-7 for rows 24 to 37.
        fails unless it follows that listing cell by cell; a listing with two
        neighbours swapped is one of its fault cases.
      - scan order check and its fault case
-     - pass: the routed netlist follows 4_scan_chains.txt on all eight chains
-       (signoff-7); the swapped listing is a fault case that has not run yet
+     - pass: the routed netlist follows 4_scan_chains.txt on all eight chains,
+       and the check failed on the swapped listing, as its fault case asks
+       (signoff-10, own checks and their fault cases)
    * - 27
      - Hold repair on global routes at 10 ps, while the calibration found the
        estimate up to 16.4 ps optimistic at FF on release 1.0 (18 ps derived
@@ -339,8 +341,10 @@ report, and at run signoff-7 for rows 24 to 37.
        path's logic as well as the delay cells, and lists every endpoint it
        cannot close.
      - route and ECO stage logs, sign-off slack in both modes at SS and FF
-     - pass: no hold miss below 3 ps after detailed routing in the ECO stage,
-       and sign-off hold +3.7 ps at SS and FF (signoff-7)
+     - pass: after detailed routing the ECO stage found three hold ends below
+       3 ps (worst +0.33 ps at FF, none below 0) and left one at +2.8 ps after two
+       flavour changes; sign-off hold +5.2 ps at SS and +2.85 ps at FF
+       (signoff-10, ECO stage log)
    * - 28
      - Setup repair on global routes at 8 ps, below the 10.4 ps (mean and
        three deviations of the optimistic error at SS) that the calibration
@@ -350,12 +354,11 @@ report, and at run signoff-7 for rows 24 to 37.
      - The flavour step takes setup misses below 6 ps to faster twins along
        their paths while hold stays at 3 ps or more.
      - ECO stage log, sign-off setup at SS
-     - open in signoff-7: four setup misses below 6 ps were closed by seven
-       flavour changes, but an input port path read 4.7 ps looser in the
-       two-corner session than at SS alone and ended at +3.8 ps at SS. Pass
-       after a change in signoff-8: port budgets are chosen after the wires
-       are estimated and moved per corner in two-corner sessions; sign-off
-       setup +6.46 ps at SS
+     - pass after a change: signoff-7 ended at +3.8 ps at SS on an input port
+       that the two-corner session read 4.7 ps looser; port budgets are now
+       chosen after the wires are estimated and moved per corner. In
+       signoff-10 the ECO stage found no setup end below 6 ps (worst +6.54 ps
+       after detailed routing) and sign-off setup is +6.46 ps at SS
    * - 29
      - The ECO stage changes only flavours, so a setup miss on a path already
        in SLVT, a hold miss whose cells are already RVT, or a miss larger
@@ -366,11 +369,11 @@ report, and at run signoff-7 for rows 24 to 37.
        nets only where a run shows that it works, and a long one by a new
        route stage.
      - ECO stage log, sign-off slack
-     - open in signoff-7: the ECO stage left no endpoint in its own session,
-       but the input port path of row 28 and 35 pins over the slew limit
-       reached sign-off. Signoff-8: the ECO stage left one hold end at 2.8 ps
-       (a lane scan link, +2.85 ps at FF in sign-off) and three slew drivers
-       it could not speed; sign-off found 0 pins over the slew limit
+     - pass: the ECO stage left one hold end at +2.8 ps (a lane scan link,
+       +2.85 ps at FF in sign-off) and three slew drivers over its 290 ps
+       target that no twin could speed, one of them the tie cell of the
+       ``wmask_in`` pins (see the specification, Memories); sign-off found 0
+       pins over the 320 ps slew limit (signoff-10, ECO stage log)
    * - 30
      - The lane feeds and late clock gates are sized on global routes, which
        on release 1.0's placement read the lane registers 14.7 ps later than
@@ -382,10 +385,10 @@ report, and at run signoff-7 for rows 24 to 37.
        global routes, from that comparison, and the lane taps may take an RVT
        twin on the final wires for a wider correction.
      - route and ECO stage clock reports, own clock check
-     - pass after a change: the lanes came about 10 ps earlier, not 14.7, and
-       the ECO stage now also gives the lane feeds their twin; lane registers
-       211.4 to 222.6 ps, lane clock pins 321.4 to 322.6 ps at SS (signoff-7,
-       ECO stage log)
+     - pass after a change: the lanes came about 10 ps earlier, not 14.7
+       (signoff-7), and the ECO stage now also gives the lane feeds their
+       twin; lane registers 212.7 to 221.3 ps, lane clock pins 320.9 to 322.9
+       ps at SS (signoff-10, ECO stage log)
    * - 31
      - On final wires each lane tap takes its own twin, but only one tap of
        each lane drives the NOR2 of the lane clock, so a twin there moves the
@@ -396,8 +399,8 @@ report, and at run signoff-7 for rows 24 to 37.
        clock pins are checked on the final database by the own checks, which
        fail the run.
      - own lane check and clock check at SS and FF
-     - pass: late insertion 347.2 ps at the lane clock pins and lane table
-       417.3 and 413.7 ps at SS (signoff-7, own checks)
+     - pass: late insertion 348.3 ps at the lane clock pins and lane table
+       416.5 and 415.2 ps at SS (signoff-10, own checks)
    * - 32
      - The power step slows every free cell with setup slack to spare, and
        the lane clock branch (the lane NOR2, the centring cells and the lck
@@ -408,8 +411,8 @@ report, and at run signoff-7 for rows 24 to 37.
      - The cells from each lck port back to its lane tap are held in the
        flavour step, and a cell without a constrained path is never changed.
      - ECO stage log, lane table, own clock check
-     - pass: 2,059 cells held in the flavour step, lane clock skew 1.2 ps
-       (signoff-7)
+     - pass: 2,059 cells held in the flavour step, lane clock skew 2.0 ps at
+       SS and 2.3 ps at FF (signoff-10, ECO stage log and own checks)
    * - 33
      - The flavour steps judge slack in functional mode, while release 1.0's
        worst slew was at FF and shift mode times the scan enable trees, whose
@@ -419,10 +422,10 @@ report, and at run signoff-7 for rows 24 to 37.
        at both corners. The drivers of the scan enable trees are held in the
        flavour step, and slower twins only lengthen the other shift paths.
      - sign-off slack and electrical in both modes
-     - open: sign-off slack passed in both modes at all corners, but 28 pins
-       at SS and 7 at FF ended over the 320 ps slew limit, by up to 22.6 ps,
-       after the flavour step had judged them with the flow's extraction
-       (signoff-7)
+     - pass after a change: in signoff-7, 28 pins at SS and 7 at FF ended
+       over the 320 ps slew limit; the ECO stage now holds pins to 290 ps by
+       flavour. In signoff-10 sign-off slack and electrical passed in both
+       modes at every corner, worst pin slew 310.8 ps at FF
    * - 34
      - RVT cells in a block whose flow, stream and project sessions read only
        the LVT and SLVT views would stream as empty cells and stay unlinked
@@ -433,7 +436,7 @@ report, and at run signoff-7 for rows 24 to 37.
        list outside the steps that free it.
      - sign-off drc and lvs, hand-off views check
      - pass: sign-off drc and lvs passed, and the hand-off views check passed
-       at SS and FF (signoff-7)
+       at SS and FF (signoff-10)
    * - 35
      - If the calibrated layer values were sourced before the clock stage,
        the tree would be built with 22% less clock capacitance than the clock
@@ -441,8 +444,9 @@ report, and at run signoff-7 for rows 24 to 37.
      - moderate
      - The values are sourced in the route stage only.
      - clock stage log against release 1.0's
-     - pass: the clock stage's sinks equal release 1.0's within 1 ps at its
-       end (signoff-7, clock stage log)
+     - pass: at the end of the clock stage the sinks equal those of release
+       1.0's clock stage (run cts-9) to the tenth of a ps, and the lane clock
+       pins within 1 ps (signoff-10, clock stage log)
    * - 36
      - Fewer hold cells, shorter chains and the power step move the main
        figures by more than 2% and change the views, so the record and
@@ -451,8 +455,9 @@ report, and at run signoff-7 for rows 24 to 37.
      - A record run and a view update follow the first passing build and are
        committed with the release.
      - sign-off record and rebuilt
-     - as expected: rebuilt failed against release 1.0's views in signoff-7;
-       the record run waits for a clean run
+     - pass: rebuilt failed against release 1.0's views in signoff-7 and
+       signoff-8 as expected; the views and the record row of signoff-8 were
+       committed, and signoff-10 passed rebuilt and record
    * - 37
      - Read literally, the plan frees the HB cells only for hold repair, but
        the clock stage's balance and the lane centring use HB1xp67 to HB4xp67
@@ -461,5 +466,5 @@ report, and at run signoff-7 for rows 24 to 37.
      - The balance and the centring place their cells by name, which the
        dont-use list does not bar, and keep LVT.
      - clock stage delay report
-     - pass: the balance delayed 23 taps as in release 1.0 (signoff-7, clock
-       stage log)
+     - pass: the balance delayed 23 taps as in release 1.0, its HB cells all
+       LVT (signoff-10, clock stage log)

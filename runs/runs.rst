@@ -234,3 +234,12 @@ from signoff-1 on.
      - 0
      - 42,278 cells and 8 macros
      - 49.9%
+   * - `signoff-10 <signoff-10.rst>`_
+     - release run of release 1.1 (commit 5bfd2d4: hold repair as one proc, frozen-outline design check): SIGNOFF PASS, record and release runs PASS; own checks 8 of 8; own check faults 16 of 16; repeats signoff-9 exactly
+     - +6.46 (sign-off)
+     - 0
+     - +2.85 at FF (sign-off)
+     - 0
+     - 0
+     - 42,278 cells and 8 macros
+     - 49.9%
