@@ -548,7 +548,8 @@ except while ``presetn`` is in effect. Addresses are word-aligned, and
      - RW
      - pclk, copied to core
      - 0x00000801
-     - bit 0 ``tx_enable``; bits 15 to 8 ``age_limit``
+     - bit 0 ``tx_enable``; bit 1 ``count_hold`` (from release 1.2); bits 15
+       to 8 ``age_limit``
    * - 0x008
      - ``STATUS``
      - RO
@@ -603,6 +604,41 @@ wrap.
 is the starvation threshold in flits. A written 0 reads back as 0 and is
 taken as 1 by the core.
 
+Counter hold
+~~~~~~~~~~~~
+
+Release 1.2 adds ``CTRL.count_hold``. Release 1.1 and earlier ignore a write
+to bit 1 and read it as 0. The bit is copied to the core with the rest of
+``CTRL``. While the core's copy is 1, the four event counters (``FLITS``,
+``CTRL_FLITS``, ``LINES`` and ``STALLS``) keep their value, and flits, lines
+and stalls of that time are never counted. ``TXCRD0``, ``TXCRD1``, the
+snapshots and every other function run on unchanged. When the core's copy
+returns to 0, the counters count again from the value they held.
+
+Each counter read returns a snapshot of its own, so a set of four reads
+taken while traffic runs mixes moments. To read one consistent set, write
+``CTRL`` with bit 1 set, wait until ``STATUS`` bit 1 reads 0, and start the
+reads 12 ``pclk`` cycles or more after that read. Every such read of the four
+counters returns the same set until ``CTRL`` is written with bit 1 clear.
+Then write ``CTRL`` with bit 1 clear to count again. A write that changes
+``tx_enable`` or ``age_limit`` must keep bit 1, so software writes ``CTRL``
+by read, modify and write.
+
+Resets and the hold:
+
+* A core reset clears the counters and the core's copy of ``count_hold``.
+  The APB side keeps ``CTRL`` and sends it again after the reset ends (see
+  the crossings below), and the hold returns when that copy reaches the
+  core. Events in between are counted: at most those of the first 8
+  ``pclk`` cycles plus 4 ``clk_core`` cycles after the reset ends, which is
+  90 ``clk_core`` cycles at the nominal clocks (10 ns and 0.941 ns).
+  ``STATUS`` bit 1 reads 1 from at most 3 ``pclk`` cycles after the reset
+  takes effect until that copy is acknowledged, so the rule for a consistent
+  set starts again from the first read of 0 after the reset.
+* An APB reset clears ``CTRL``, ``count_hold`` included, and the cleared
+  hold reaches the core with the copy that follows the reset. Until then
+  the counters keep holding.
+
 Crossings seen at the registers:
 
 * A write to ``CTRL`` updates the APB register at once. The value is copied
@@ -623,9 +659,11 @@ Crossings seen at the registers:
   nothing and read zero. The reset status reaches the APB side through a
   two-flop synchroniser, so an access that starts within two ``pclk`` edges
   of the core reset taking effect may still complete without error, with the
-  last snapshot. A copy of ``CTRL`` in flight when the core reset takes
-  effect is abandoned, and the APB side sends ``CTRL`` again after the core
-  reset ends.
+  last snapshot. In the same way, an access that starts within two ``pclk``
+  edges after the core reset ends may still complete with ``apb_pslverr``.
+  A copy of ``CTRL`` in flight when the core reset takes effect is
+  abandoned, and the APB side sends ``CTRL`` again after the core reset
+  ends.
 
 Scan
 ----

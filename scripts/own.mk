@@ -6,6 +6,10 @@ OWN_CHAINS = $(OWN_FLOW)/4_scan_chains.txt
 OWN_ENV = BUILD_DIR=$(OWN_FLOW) THREADS=$(THREADS) OWN_DIR=$(OWN_DIR) OWN_DB=$(OWN_DB) OWN_SPEF=$(OWN_SPEF) SCAN_CHAINS=$(OWN_CHAINS)
 OWN_OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 OWN_RUN = scripts/own_run.sh
+# Set for a changed design: the patched RTL for the four-state simulation, and the own
+# folder of the build whose lane table the change must keep.
+OWN_XPROP_RTL =
+OWN_LANE_REFERENCE =
 
 .PHONY: own-checks own-checks-faults reports
 
@@ -30,9 +34,15 @@ own-checks: $(OWN_DB) $(OWN_SPEF) $(OWN_CHAINS) $(OWN_FLOW)/lib/.unpacked
 	done; \
 	$(OWN_ENV) $(OWN_RUN) "lane table" $(OWN_DIR)/logs/lane_table.log tclsh scripts/lane_table.tcl || failed=$$((failed + 1)); \
 	$(OWN_ENV) $(OWN_RUN) design $(OWN_DIR)/logs/design.log $(OWN_OPENROAD) scripts/check_design.tcl || failed=$$((failed + 1)); \
-	$(OWN_ENV) $(OWN_RUN) xprop $(OWN_DIR)/logs/xprop.log tests/xprop/run.sh || failed=$$((failed + 1)); \
+	$(OWN_ENV) $(OWN_RUN) xprop $(OWN_DIR)/logs/xprop.log tests/xprop/run.sh $(OWN_XPROP_RTL) || failed=$$((failed + 1)); \
 	$(OWN_ENV) $(OWN_RUN) scan $(OWN_DIR)/logs/scan.log tests/scan/run.sh || failed=$$((failed + 1)); \
-	echo "own checks: $$((8 - failed)) passed, $$failed failed"; \
+	checks=8; \
+	if [ -n "$(OWN_LANE_REFERENCE)" ]; then \
+	  checks=9; \
+	  $(OWN_ENV) LANE_REFERENCE=$(OWN_LANE_REFERENCE) $(OWN_RUN) "lane change" $(OWN_DIR)/logs/lane_change.log \
+	    tclsh scripts/lane_compare.tcl || failed=$$((failed + 1)); \
+	fi; \
+	echo "own checks: $$((checks - failed)) passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
 # Each check is fed a deliberately bad input and must fail on it.

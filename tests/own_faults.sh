@@ -96,6 +96,20 @@ for {set stage 0} {$stage < 4} {incr stage} {
   expect_failure "lane table" "lane table" "$work/lane_table.log" env OWN_DIR="$work/lanes" tclsh scripts/lane_table.tcl
 fi
 
+# lane change: the measured lane table with lane 3's FF hold moved by 0.6 ps
+reference=${OWN_DIR:-build/own}
+if [ -f "$reference/lanes_SS.tsv" ] && [ -f "$reference/lanes_FF.tsv" ]; then
+  mkdir -p "$work/lane_change"
+  cp "$reference/lanes_SS.tsv" "$work/lane_change/"
+  awk -F'\t' -v OFS='\t' '$1 == "3" { $4 = sprintf("%.1f", $4 + 0.6) } { print }' "$reference/lanes_FF.tsv" \
+    >"$work/lane_change/lanes_FF.tsv"
+  expect_failure "lane change" "lane change: largest change 0.6 ps \(FF lane 3 hold\)" "$work/lane_change.log" \
+    env OWN_DIR="$work/lane_change" LANE_REFERENCE="$reference" tclsh scripts/lane_compare.tcl
+else
+  echo "FAIL fault lane change: $reference holds no lane table to change"
+  failed=$((failed + 1))
+fi
+
 # cells and outline: a third of the LVT and RVT cells gone, half the rest SLVT, a wider
 # die, and an RTL copy with a header queue depth outside the accepted range. RVT cells
 # count too: after the flavour step most cells are RVT.
