@@ -9,11 +9,16 @@ tree plan before its first run. Rows 24 to 37 concern the plan of release
 1.1 (scan chains ordered along the tree, the scan enable split in the clock
 stage, RVT cells, one detailed routing pass and the flavour step), worked
 through while its first clock stage ran and before its first route stage.
+Rows 38 to 42 concern the plan of release 1.2, the counter hold as a
+functional change on release 1.1's database, and rows 43 to 47 the same
+plan worked through again from the requirements and the plan alone, while
+the change was being written.
 The specification carries every fix listed.
 The result column gives the state at run signoff-5 (commit 3f6c952) for rows
 1 to 23, naming an earlier run only for a figure that later runs did not
 report, and at run signoff-10, the release run of release 1.1 (commit
-5bfd2d4), for rows 24 to 37.
+5bfd2d4), for rows 24 to 37, and at run signoff-11, the release run of
+release 1.2, for rows 38 to 47.
 
 .. list-table::
    :header-rows: 1
@@ -468,3 +473,108 @@ report, and at run signoff-10, the release run of release 1.1 (commit
      - clock stage delay report
      - pass: the balance delayed 23 taps as in release 1.0, its HB cells all
        LVT (signoff-10, clock stage log)
+   * - 38
+     - Copying only the cones of changed registers misses ``apb_prdata[1]``,
+       a combinational output. After a write of 0x803 to ``CTRL`` the
+       patched RTL reads 0x803 and such a layout 0x801, and a
+       read-modify-write of ``CTRL`` clears the hold.
+     - serious
+     - The cones of changed outputs are copied as well as those of changed
+       registers.
+     - equivalence of the change; gate-level bench read-back of ``CTRL`` bit 1
+     - RESULT38
+   * - 39
+     - "About ten gates" is too small. Copied cones run back to registers and
+       ports (write decode, launch and take logic, read multiplexer), and
+       about thirty existing nets gain a pin, so goals set from that figure
+       fail.
+     - serious
+     - The goals on cells added and removed and nets rerouted are counted
+       from the cones, tie cells and hold cells before the run and written
+       in the specification.
+     - the frozen figures of the change against its goals
+     - RESULT39
+   * - 40
+     - The change had no hold repair, though new scan links and the
+       ``apb_pwdata[1]`` path (minimum input delay 0) are the design's
+       commonest hold misses, and a new flop on another leaf than its chain
+       neighbours' misses hold at FF in shift and in func.
+     - serious
+     - New flops hang on their chain neighbours' ungated leaf, and the flow's
+       delay-cell hold repair runs on new and touched pins in both modes
+       before routing.
+     - slack of the change in both modes at SS and FF; scan shift simulation on its database
+     - RESULT40
+   * - 41
+     - "Nearest scan chain" ignores the clock. The new ``ctrl_send_q`` bit
+       (``pclk``) among ``clk_core`` flops races in shift, and sign-off does
+       not time that link, since hold between the clocks is false in shift.
+     - serious
+     - Each new flop joins a chain of its own clock (chain 7 for the two
+       ``pclk`` flops), and the scan listing names it.
+     - scan shift simulation of every chain on the change's database; own scan order check
+     - RESULT41
+   * - 42
+     - The nearest leaf can be a gated one. After a core reset up to about 85
+       ``clk_core`` cycles of events are counted before the hold returns.
+       The lane table cannot be a sign-off goal. Views named
+       ``yamuna_txll_eco1_*.lib`` in ``views/`` match release 1.1's rebuilt
+       pattern. Each inserted flop, which has only QN, flips its chain's
+       parity downstream.
+     - minor
+     - The ungated leaves of ``ctrl_q`` and ``ctrl_tx_enable`` are named and
+       checked. The bound is given in the interface manual. The lane table
+       is an own check against release 1.1's. The views of the change go to
+       ``views/eco1``. The scan listing is written again.
+     - equivalence; bench reset runs with the hold set; lane change check; rebuilt of both configurations; scan shift simulation
+     - RESULT42
+   * - 43
+     - With the hold set, a core reset clears the counters while ``CTRL``
+       still reads bit 1 as 1, so reads on either side of the reset mix two
+       sets, and a read just after the reset can return a snapshot from
+       before it.
+     - serious
+     - None in the design: ``STATUS`` bit 1 already reads 1 from the core
+       reset until the copy that follows it is acknowledged. The interface
+       manual states that the rule for a consistent set starts again after
+       a core reset.
+     - bench run ``count_hold_resets`` (core reset with the hold set, access in the first cycle after the reset)
+     - RESULT43
+   * - 44
+     - The plan gives no outcome for a ``CTRL`` write that meets a copy in
+       flight, which happens in ordinary use after each reset.
+     - serious
+     - None in the design: the dirty flag of release 1.1 sends the last
+       value after the copy in flight, and ``STATUS`` bit 1 stays 1 until it
+       is acknowledged, as the interface manual states.
+     - bench run ``count_hold`` (``CTRL`` written while a copy is in flight)
+     - RESULT44
+   * - 45
+     - If the change's GDS, netlist and SPEF were committed under names that
+       no rebuilt pattern matches, a later script change would leave stale
+       views.
+     - serious
+     - None needed: only the LEF and the two Liberty views are committed, in
+       ``views/eco1``, and the change's configuration compares them with
+       the views that make builds.
+     - rebuilt check of the change's configuration
+     - RESULT45
+   * - 46
+     - A bound on added cells that includes hold cells cannot be known before
+       hold repair runs, so it is either copied from a run or a guess.
+     - minor
+     - The cone and tie cells are counted exactly, and the hold cells are
+       bounded by two delay cells on each endpoint of a new path.
+     - goals of the change's configuration
+     - RESULT46
+   * - 47
+     - The gate on the ``event_q`` D pins lengthens event paths, and with
+       every start cell locked and no setup repair, an event path with less
+       slack than an AND gate adds would fail setup.
+     - minor
+     - The event paths start at flops of the packer and scheduler and have
+       more than 390 ps of setup slack at SS on the estimates, and the
+       placement stage stops if any endpoint of the change has less than
+       50 ps.
+     - placement stage of the change; slack of the change
+     - RESULT47

@@ -1397,3 +1397,151 @@ port prefixes ``tl_``, ``rx_``, ``lane``, ``lck`` and ``apb_``. The macro
 model. The command's clock figures count only the level's registers, so
 skew and insertion over SRAM clock pins and lane clock pins come from the
 clock tree script.
+
+Release 1.2 change
+------------------
+
+Release 1.2 adds the counter hold, ``CTRL`` bit 1 (*Yamuna-TXLL interface*,
+section *Counter hold*), as a functional change written onto release 1.1's
+final database. The RTL, testbench, reference model and flow scripts of
+release 1.1 stay as they are, so make still builds release 1.1's database,
+and the change is a patch and a set of scripts that run on that database.
+Release 1.1 holds no spare cells, since every cell serves the function, so
+the change cannot be made in metal alone. It places new cells in free sites
+and routes their nets on every layer, but moves no cell of release 1.1.
+
+In the register block, ``ctrl_q`` and ``ctrl_send_q`` gain bit 9, which
+holds ``count_hold`` and rides the existing copy to the core. The core copy
+``count_hold_q`` sits beside ``ctrl_tx_enable``, is loaded by the same
+``ctrl_take`` and is cleared by the core reset. While it is 1, ``event_q``
+loads 0, so the four counters hold from the following edge. The ``CTRL``
+read value carries the APB register's bit in bit 1. No new crossing is made,
+and ``apb_pwdata[1]`` becomes a read input.
+
+Method
+~~~~~~
+
+make applies ``eco/counter_hold.patch`` to copies of ``rtl/``, ``tb/`` and
+``model/`` in ``build/eco1/src``, synthesises the patched RTL with the
+unchanged synthesis script, and runs the stages below on the final database
+of release 1.1. Each stage saves its database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Stage
+     - Work
+     - Database
+   * - cones
+     - The fan-in cones of the changed registers (``ctrl_q[9]``,
+       ``ctrl_send_q[9]``, ``count_hold_q`` and the four ``event_q`` bits) and
+       of the changed output ``apb_prdata[1]`` are read from the resynthesised
+       netlist, back to flops and ports.
+     - ``eco_cones.tcl``
+   * - netlist
+     - New flops, copied cells and their nets are made, the cone outputs are
+       connected, dead gates are removed, the new flops join the scan chains,
+       and each SRAM gets its own tie cell.
+     - ``7_1_netlist.odb``
+   * - placement and hold
+     - New cells are placed with every start cell locked, and hold is
+       repaired on the new and touched pins in ``func`` and then in ``shift``.
+     - ``7_2_place.odb``, ``7_3_func.odb``, ``7_4_hold.odb``
+   * - routing
+     - Wires are destroyed on the nets whose pins changed, and those nets are
+       routed globally and then in detail.
+     - ``7_5_groute.odb``, ``7_6_route.odb``
+   * - fill
+     - Fill goes back into the free sites.
+     - ``6_final.odb``
+
+Extraction, stream-out, the layout picture and the hand-off views then run
+with the flow's own scripts on ``build/eco1``.
+
+The cones are copied cell for cell, without the buffers that synthesis puts
+on nets with several loads, since the repair sizes the new nets. A cone
+starts at the output of a flop of the database, or behind the input buffer
+of a port. ``apb_pwdata[1]``, which release 1.1 does not read, gets a
+``BUFx2`` input buffer like the other APB inputs. Synthesis now names the
+``event_q`` flops ``$_SDFF_PP0_``, since it merges the hold into their
+reset, but the database keeps release 1.1's names and equivalence pairs the
+flops by their function.
+
+Each new flop takes the cell of a neighbour of its own register and clock
+(``SDFHx1`` RVT) and hangs on that neighbour's leaf: ``clknet_leaf_5_pclk``
+for ``ctrl_q[9]`` and ``ctrl_send_q[9]``, beside ``ctrl_q[0]`` and
+``ctrl_send_q[0]``, and ``clknet_leaf_20_clock_registers_4_net`` for
+``count_hold_q``, beside ``ctrl_tx_enable``. Both leaves are driven by
+``BUFx16f`` buffers of the tree and no clock gate, which the netlist stage
+checks. In the scan chains each new flop follows that neighbour, so
+``ctrl_q[9]`` and ``ctrl_send_q[9]`` join chain 7 on ``pclk`` and
+``count_hold_q`` joins chain 5 on ``clk_core``. The stage rewrites the scan
+listing, which the scan check and the shift simulation read (chain 7 then
+holds 211 flops and chain 5 holds 1,356). Each inserted flop inverts, so
+the parity of its chain downstream changes, and the shift simulation takes
+the parity from the new lengths.
+
+Each SRAM gets a ``TIEHIx1`` for its 64 ``wmask_in`` pins, first placed 2 um
+west of the centre of those pins and then legalised, and the tie cell whose
+one net reached all 512 pins is removed (see Memories).
+
+For placement the fill is removed, every start cell is locked and held
+unchanged, and every net whose pins did not change is held. Each new cell
+starts at the mean place of the cells that it connects to, and the detailed
+placer puts it in the nearest free sites. ``repair_design`` and the flow's
+delay-cell hold repair (10 ps of margin) then run in ``func`` and again in
+``shift``, each on placement estimates, so only new cells and the touched
+nets can change. No setup repair runs, because every new path ends on a
+``pclk`` register, on an ``event_q`` register fed by a flop, or on
+``apb_prdata[1]``. The stage stops if any endpoint of the change has less
+than 50 ps of setup slack.
+
+Global routing then routes only the nets without wires. On a routed
+database, the detailed router can stop with DRT-1231 (a pin without an
+access point) on a net that the change did not touch. The route stage then
+destroys that net's wires as well and runs the router again, in a session
+of its own, up to four times.
+
+Predicted change
+~~~~~~~~~~~~~~~~
+
+The sign-off configuration of the change (``signoff/yamuna_txll_eco1.toml``)
+bounds the cells added and removed and the nets rerouted by the figures
+below. They are counted from the cones, the tie cells and the hold cells
+before placement and routing run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Figure
+     - At most
+     - Count
+   * - cells added
+     - 100
+     - 60 copied cells (the cones hold 79, 19 of them synthesis buffers), 3
+       flops, 1 input buffer and 8 tie cells make 72. Hold repair may add up
+       to 2 delay cells on each of the 14 endpoints of new paths (3 new
+       ``D`` pins, 4 ``event_q`` ``D`` pins, 3 new scan inputs, the 3 scan
+       inputs that now follow a new flop, and ``apb_prdata[1]``), which
+       makes 28 more.
+   * - cells removed
+     - 13
+     - 4 gates in front of the ``event_q`` ``D`` pins, 8 gates of the old
+       ``apb_prdata[1]`` cone (2 of them placement buffers) and the old tie
+       cell.
+   * - cells moved
+     - 0
+     - No start cell moves.
+   * - nets rerouted
+     - 300
+     - The netlist stage changes the pins of 116 nets, and each delay cell
+       adds one net, so at most 144 nets change pins. The detailed router
+       also reroutes nets beside them, which cannot be counted before the
+       run, and the bound allows one such net for each changed net and a
+       few nets after DRT-1231. In run eco-1, the first run of the change, 118
+       nets changed pins and 214 were rerouted.
+
+The lane table is not a figure of the sign-off command, so an own check
+holds it within 0.5 ps of release 1.1's on both corners (``lane change``).

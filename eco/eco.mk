@@ -19,6 +19,10 @@ ECO_VIEWS := views/eco1
 
 .PHONY: eco-sources eco-synth eco eco-handoff eco-update-views eco-own-checks eco-signoff
 
+# The flow's own targets are called on the ECO build with FLOW_BUILD set to it, and
+# there the rules below would stand in for the flow's rules of the same files.
+ifneq ($(FLOW_BUILD),$(ECO_BUILD))
+
 define eco_stamp
 $(ECO_STAMPS)/$(1).sha: content-changed
 	@mkdir -p $$(@D)
@@ -101,3 +105,5 @@ eco-own-checks: eco
 
 eco-signoff: eco
 	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) -j $(THREADS)
+
+endif
