@@ -53,9 +53,10 @@ own-checks-faults: $(OWN_DB) $(OWN_SPEF) $(OWN_CHAINS) $(OWN_FLOW)/lib/.unpacked
 # nets (Memories) and the FF arcs that sessions with both corners drop (Known costs of
 # the two-corner sessions).
 .PHONY: tie-nets two-corner-arcs
-tie-nets: $(OWN_DB)
+tie-nets: $(OWN_DB) $(OWN_SPEF)
 	mkdir -p $(REPORTS)
-	TIE_DB=$(OWN_DB) TIE_REPORT=$(REPORTS)/tie_nets.txt $(OWN_OPENROAD) -log $(REPORTS)/tie_nets.log scripts/tie_nets.tcl
+	TIE_DB=$(OWN_DB) TIE_SPEF=$(OWN_SPEF) TIE_REPORT=$(REPORTS)/tie_nets.txt BUILD_DIR=$(OWN_FLOW) THREADS=$(THREADS) \
+	    $(OWN_OPENROAD) -log $(REPORTS)/tie_nets.log scripts/tie_nets.tcl
 	cat $(REPORTS)/tie_nets.txt
 
 two-corner-arcs: $(OWN_DB) $(OWN_SPEF) $(OWN_FLOW)/lib/.unpacked
