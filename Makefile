@@ -40,6 +40,8 @@ ci: unit model-ref
 	bash tests/xprop/run.sh
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 	$(MAKE) eco-sources
+	mkdir -p $(MODEL_BUILD)
+	python3 $(ECO_SOURCES)/model/txll_ref.py --selftest --vectors $(MODEL_BUILD)/eco_crc_vectors.hex
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff_eco_ci
 	$(MAKE) ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff_early

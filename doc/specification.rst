@@ -239,9 +239,10 @@ the pins (SRAMs 1 to 7) over its 290 ps target, from 0.70 ns at SRAM 1 to
 3.24 ns at SRAM 7. The sign-off command's ``electrical`` check does not list
 them (worst pin slew 310.8 ps at FF). The pins carry setup and hold checks
 against ``wclk`` in the macro's Liberty, which the constant leaves untimed.
-The usual practice is a tie cell for each macro beside its pins; that is
-open for the next change of the flow, and the layout of release 1.1 keeps
-the single net. The one TIELOx1 cell drives the data inputs of eight scan
+The usual practice is a tie cell for each macro beside its pins. Release
+1.1 keeps the single net, and the release 1.2 change gives each SRAM a tie
+cell of its own (see Release 1.2 change), after which the tie report reads
+every pin under 290 ps (run eco-1). The one TIELOx1 cell drives the data inputs of eight scan
 flops that hold a constant, on a net that spans 135 um, and is left as it
 is too.
 
@@ -1545,3 +1546,41 @@ before placement and routing run.
 
 The lane table is not a figure of the sign-off command, so an own check
 holds it within 0.5 ps of release 1.1's on both corners (``lane change``).
+
+Verification of the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patch changes copies of the testbench and the reference model as well
+as the RTL. The bench keeps at most twelve runs, so two runs now take a list
+of tests that run one after the other with a drain between them:
+``idle_credit,model_cases`` and ``count_hold,count_hold_resets``. The
+package copy reads and writes ``CTRL`` bit 1 (mask 0xFF03).
+
+``count_hold`` sets the hold in mid-traffic and reads the four counters in
+several rounds, with traffic and stalls still running, once the interface
+manual's rule allows. Every round must return one set, within the events
+that the bench counted up to the hold, and after the hold is cleared the
+counters must go on from that set. It also reads ``CTRL`` bit 1 back, keeps
+it through a read-modify-write of ``tx_enable`` and ``age_limit``, and
+writes ``CTRL`` while a copy is in flight. ``count_hold_resets`` applies
+each reset alone with the hold set in mid-traffic, with an access in the
+first ``pclk`` cycle after each reset ends. After a core reset the counters
+must clear, the hold must return, and the events counted before it returns
+must lie within the manual's bound of 90 ``clk_core`` cycles. With
+``arb_stall`` held high across the end of the reset, ``STALLS`` must count
+at least once before the hold returns. After an APB reset ``CTRL`` must read
+its reset value and counting must resume. Each counter read is bounded by
+the events that the hold certainly let through and those that it may have
+let through, since a copy lands at a time that the manual gives only as a
+window. The reference model's ``CounterHold`` applies the same rules, and
+its self-test checks random copy edges inside each window.
+
+In the bench, the hold returned about 23 ``clk_core`` edges after a core
+reset ended, and about 27 with the write of the hold in flight at the reset
+(with 19 flits, 7 lines and 6 stalls counted). The mutant draw of the
+patched RTL placed no mutant in the new logic, so nine faults were also put
+into a private copy of the register block by hand (hold never copied, hold
+kept through a core reset or an APB reset, bit 1 not read back, the sent bit
+not loaded, stalls, lines or control flits counted during the hold, and the
+hold dropped while ``tx_enable`` is 0). The bench failed on each of them.
+That copy is not kept in the project.

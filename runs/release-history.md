@@ -1,9 +1,9 @@
 Release history from the README
 ===============================
 
-What the README said of releases 1.0 and 1.1 before release 1.1 was signed
-off, kept here because it is history. Each figure names its run; the run
-records in this folder hold the details.
+What the README said of releases 1.0 and 1.1, kept here because it is
+history. Each figure names its run; the run records in this folder hold the
+details.
 
 Release 1.0
 -----------
@@ -80,6 +80,69 @@ of signoff-4 (commit 3889c98) all 13 cases failed their check as they should
 passed; in the twelfth the design check did fail on the bad input,
 but the fault script still looked for the line's old name, and the pattern
 was corrected afterwards.
+
+Release 1.1
+-----------
+
+Release 1.1 was signed off in run signoff-10: `make signoff` from a clean
+checkout of commit 5bfd2d4, with `SIGNOFF PASS` (30 checks passed; not
+applicable: frozen, antenna, levels, faults) and `PASS` on its `--record`
+and `--release` runs, eight own checks passed and 16 of 16 own fault cases
+caught. Its README gave these figures.
+
+
+Release 1.1's figures against the specification's targets, all from run
+signoff-10 (the sign-off command, the own checks, the flow's logs and the bench
+that the sign-off command runs).
+
+| Target (specification) | Limit | Measured (signoff-10) | Source |
+|---|---|---|---|
+| Clock, SS with 5% OCV, 28/8 ps uncertainty | 941 ps | setup +6.46 ps at SS (lane output), +7.09 ps between registers, +14.6 ps at TT, +18.9 ps at FF | sign-off `slack` |
+| Hold, SS and FF, both modes | no violation | +5.2 ps at SS (lane output), +2.85 ps at FF (lane scan link) | sign-off `slack` |
+| Throughput, sustained workload | 1000 flits per 1000 cycles | 1000 | bench `workload` |
+| DRS-only stream | at least 800 lines per 1000 cycles | 834 | bench `drs_stream` |
+| Header latency (data headers included) | at most 7 cycles | 4, data headers 6 | bench `latency` |
+| Line latency | at most 9 cycles | 7 | bench `latency` |
+| clk_core insertion, every flop, SRAM and lane clock pin | at most 350 ps | 322.9 ps nominal, 348.3 ps late (SS) | own clock check |
+| Skew over flops and SRAM clock pins | at most 80 ps | 66.3 ps at SS, 49.8 ps at FF | own clock check |
+| Port registers from their mean clock arrival | 47.05 ps | 15.8 ps at SS, 21.3 ps at FF | sign-off `clocks` |
+| Clock pin slew at TT | at most 60 ps | 35.0 ps | sign-off `clocks` |
+| Pin slew | at most 320 ps | 310.8 ps worst (FF), 0 pins over | sign-off `electrical` |
+| Lane registers (derived in the specification, Margins) | at most 219.3 ps, target 216 ps | 212.7 to 221.3 ps at SS, 2.0 ps past the derived figure (open) | ECO stage log |
+| Lane setup and hold at the pins, both corners | at least 410 ps each | 416.5 ps setup, 415.2 ps hold (SS); 428.9 and 435.2 ps (FF) | own lane check |
+| Lane clock skew | at most 100 ps | 2.0 ps at SS, 2.3 ps at FF | own lane check |
+| Static IR drop, bump sites | at most 3% per rail | 2.07% on VDD (14.5 mV), 1.97% on VSS | sign-off `ir` |
+| Power at TT, workload | (reported) | 74.96 mW: clock 9.68 mW, SRAMs 47.1 mW, leakage 1.18 mW | sign-off `power`, `make reports` |
+| DRC, LVS | clean | 0 router and 0 deck violations; GDS equal to the database | sign-off `drc`, `lvs`, `routing` |
+| Vt mix | SLVT at most 28% of cells | 8.3% (3,509 of 42,278) | own design check |
+| Outline | 2.2:1 at 53%, fixed at RTL freeze | die 213.84 x 97.2 um, core 209.088 x 95.04 um as frozen; release 1.1 fills 49.9% of the core routed (58% at most), release 1.0 filled 53.4% (signoff-6), because 7,046 hold buffers are gone | own design check, sign-off `goals` |
+| Size | 41,398 placed instances before the tree at depth 24 | 41,657 (38,499 synthesised cells); 42,278 cells routed, of them 1,520 hold buffers and 1,883 clock-tree cells | own design check |
+| Mutants | 85% of all, 70% in control | 29 of 30, 19 of 20 (default draw) | sign-off `mutants` |
+| Coverage | 90% of lines and branches | 99.0% and 99.1% | sign-off `coverage` |
+
+### Release 1.0 against release 1.1
+
+Release 1.1 keeps the RTL, the outline and every limit. Its flow orders the
+scan chains along the clock tree, splits the scan enable trees in the clock
+stage, repairs hold on calibrated global routes, routes the block in detail
+once and then changes only cell flavours.
+
+| Figure | Release 1.0 (signoff-6) | Release 1.1 (signoff-10) |
+|---|---|---|
+| Hold buffers, routed | 8,566 of 49,326 cells (17.4%) | 1,520 of 42,278 cells (3.6%) |
+| of them on scan links / input ports / between taps | 5,361 / 1,149 / 1,364 | 436 / 217 / 770 |
+| Detailed routing | twice (route stage, then the ECO stage again) | once, 0 violations |
+| Setup, worst (sign-off) | +5.2 ps SS | +6.46 ps SS |
+| Hold, worst (sign-off) | +2.2 ps SS, +2.4 ps FF | +5.2 ps SS, +2.85 ps FF |
+| Insertion at the lane clock pins, nominal / late (SS) | 323.7 / 347.9 ps | 322.9 / 348.3 ps |
+| Skew, flops and SRAM pins (SS / FF) | 71.2 / 57.5 ps | 66.3 / 49.8 ps |
+| Lane table, setup / hold (SS) | 415.2 / 412.2 ps | 416.5 / 415.2 ps |
+| Pin slew, worst | 302.4 ps | 310.8 ps |
+| IR drop | 2.13% VDD, 1.98% VSS | 2.07% VDD, 1.97% VSS |
+| Power at TT, workload | 76.7 mW, clock 9.6 mW | 74.96 mW, clock 9.68 mW |
+| SLVT share | 10.0% | 8.3% |
+| Cell area / utilisation | 8,362 um2 / 53.4% | 7,663 um2 / 49.9% |
+| Mutants caught | 28 of 30, 19 of 20 | 29 of 30, 19 of 20 |
 
 Release 1.1 before its release run
 ----------------------------------
