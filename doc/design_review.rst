@@ -482,7 +482,9 @@ release 1.2, for rows 38 to 47.
      - The cones of changed outputs are copied as well as those of changed
        registers.
      - equivalence of the change; gate-level bench read-back of ``CTRL`` bit 1
-     - RESULT38
+     - pass: equivalence of the change passed (6 of 6), and
+       ``count_hold`` read bit 1 back on the RTL and in the gate-level
+       runs on the final netlist (signoff-11)
    * - 39
      - "About ten gates" is too small. Copied cones run back to registers and
        ports (write decode, launch and take logic, read multiplexer), and
@@ -493,7 +495,8 @@ release 1.2, for rows 38 to 47.
        from the cones, tie cells and hold cells before the run and written
        in the specification.
      - the frozen figures of the change against its goals
-     - RESULT39
+     - pass: 73 cells added, 13 removed, 0 moved and 214 nets rerouted,
+       against 100, 13, 0 and 300 (signoff-11)
    * - 40
      - The change had no hold repair, though new scan links and the
        ``apb_pwdata[1]`` path (minimum input delay 0) are the design's
@@ -504,7 +507,10 @@ release 1.2, for rows 38 to 47.
        delay-cell hold repair runs on new and touched pins in both modes
        before routing.
      - slack of the change in both modes at SS and FF; scan shift simulation on its database
-     - RESULT40
+     - pass: slack passed in both modes at SS, TT and FF, worst hold
+       +2.85 ps at FF on a lane scan link of release 1.1; one delay cell
+       on ``ctrl_q[9]/D``; shift simulation passed on all 8 chains
+       (signoff-11)
    * - 41
      - "Nearest scan chain" ignores the clock. The new ``ctrl_send_q`` bit
        (``pclk``) among ``clk_core`` flops races in shift, and sign-off does
@@ -513,7 +519,9 @@ release 1.2, for rows 38 to 47.
      - Each new flop joins a chain of its own clock (chain 7 for the two
        ``pclk`` flops), and the scan listing names it.
      - scan shift simulation of every chain on the change's database; own scan order check
-     - RESULT41
+     - pass: ``ctrl_q[9]`` and ``ctrl_send_q[9]`` in chain 7 (211 flops),
+       ``count_hold_q`` in chain 5; scan order and shift passed
+       (signoff-11)
    * - 42
      - The nearest leaf can be a gated one. After a core reset up to about 85
        ``clk_core`` cycles of events are counted before the hold returns.
@@ -527,7 +535,10 @@ release 1.2, for rows 38 to 47.
        is an own check against release 1.1's. The views of the change go to
        ``views/eco1``. The scan listing is written again.
      - equivalence; bench reset runs with the hold set; lane change check; rebuilt of both configurations; scan shift simulation
-     - RESULT42
+     - pass: both leaves driven by buffers back to the clock port; the
+       hold returned after about 23 to 27 edges against the bound of 90;
+       lane change 0.2 ps; rebuilt passed on both configurations; shift
+       passed (signoff-11)
    * - 43
      - With the hold set, a core reset clears the counters while ``CTRL``
        still reads bit 1 as 1, so reads on either side of the reset mix two
@@ -539,7 +550,8 @@ release 1.2, for rows 38 to 47.
        manual states that the rule for a consistent set starts again after
        a core reset.
      - bench run ``count_hold_resets`` (core reset with the hold set, access in the first cycle after the reset)
-     - RESULT43
+     - pass: ``count_hold_resets`` passed on the RTL and in the gate-
+       level runs (signoff-11)
    * - 44
      - The plan gives no outcome for a ``CTRL`` write that meets a copy in
        flight, which happens in ordinary use after each reset.
@@ -548,7 +560,8 @@ release 1.2, for rows 38 to 47.
        value after the copy in flight, and ``STATUS`` bit 1 stays 1 until it
        is acknowledged, as the interface manual states.
      - bench run ``count_hold`` (``CTRL`` written while a copy is in flight)
-     - RESULT44
+     - pass: ``count_hold`` passed on the RTL and in the gate-level runs
+       (signoff-11)
    * - 45
      - If the change's GDS, netlist and SPEF were committed under names that
        no rebuilt pattern matches, a later script change would leave stale
@@ -558,7 +571,7 @@ release 1.2, for rows 38 to 47.
        ``views/eco1``, and the change's configuration compares them with
        the views that make builds.
      - rebuilt check of the change's configuration
-     - RESULT45
+     - pass: rebuilt passed on ``views/eco1`` (signoff-11)
    * - 46
      - A bound on added cells that includes hold cells cannot be known before
        hold repair runs, so it is either copied from a run or a guess.
@@ -566,7 +579,7 @@ release 1.2, for rows 38 to 47.
      - The cone and tie cells are counted exactly, and the hold cells are
        bounded by two delay cells on each endpoint of a new path.
      - goals of the change's configuration
-     - RESULT46
+     - pass: goals passed, 73 cells added against 100 (signoff-11)
    * - 47
      - The gate on the ``event_q`` D pins lengthens event paths, and with
        every start cell locked and no setup repair, an event path with less
@@ -577,4 +590,5 @@ release 1.2, for rows 38 to 47.
        placement stage stops if any endpoint of the change has less than
        50 ps.
      - placement stage of the change; slack of the change
-     - RESULT47
+     - pass: the ``event_q`` endpoints had 394 ps of setup slack and more
+       on the estimates, and slack passed (signoff-11)

@@ -1373,6 +1373,10 @@ before it is relied on.
      - the LEF abstract and both Liberty models read back by OpenROAD and
        OpenSTA, pins equal to the ports and each on its side, and boundary
        arcs within 2 ps of flat timing of the routed block at the same corner
+   * - lane change (release 1.2)
+     - every figure of the lane table (setup, hold and lane clock arrivals
+       per lane and corner, and the lane clock skew) within 0.5 ps of
+       release 1.1's
 
 The block is flat, so no timing across a hierarchy is needed.
 
@@ -1474,8 +1478,9 @@ Each new flop takes the cell of a neighbour of its own register and clock
 for ``ctrl_q[9]`` and ``ctrl_send_q[9]``, beside ``ctrl_q[0]`` and
 ``ctrl_send_q[0]``, and ``clknet_leaf_20_clock_registers_4_net`` for
 ``count_hold_q``, beside ``ctrl_tx_enable``. Both leaves are driven by
-``BUFx16f`` buffers of the tree and no clock gate, which the netlist stage
-checks. In the scan chains each new flop follows that neighbour, so
+``BUFx16f`` leaf buffers, and the tree above them holds only buffers back to
+the clock port, with no clock gate (read from the database of run eco-1).
+The netlist stage checks only that each leaf is driven by a buffer. In the scan chains each new flop follows that neighbour, so
 ``ctrl_q[9]`` and ``ctrl_send_q[9]`` join chain 7 on ``pclk`` and
 ``count_hold_q`` joins chain 5 on ``clk_core``. The stage rewrites the scan
 listing, which the scan check and the shift simulation read (chain 7 then
@@ -1544,8 +1549,20 @@ before placement and routing run.
        few nets after DRT-1231. In run eco-1, the first run of the change, 118
        nets changed pins and 214 were rerouted.
 
-The lane table is not a figure of the sign-off command, so an own check
-holds it within 0.5 ps of release 1.1's on both corners (``lane change``).
+In signoff-11 the change added 73 cells, removed 13, moved none and
+rerouted 214 nets, as in eco-1.
+
+The change's configuration, ``yamuna_txll-eco1``, includes the same locked
+limits as release 1.1's. Its ``[frozen]`` table starts from release 1.1's
+final database and keeps the ports, pins, pin order, outline, placement and
+clock tree, with the 13 removed cells excepted from placement and the three
+new flops from the clock tree, each with its reason. It reads the patched
+copy for the bench, coverage, mutants, equivalence and the RTL check, lists
+``apb_pwdata[1]`` no more among the unread inputs, and compares the views in
+``views/eco1``, which release 1.1's patterns do not match. The lane table is
+not a figure of the sign-off command, so an own check holds it within 0.5 ps
+of release 1.1's on both corners (``lane change``), and the other own checks
+run on the change's database as on release 1.1's.
 
 Verification of the change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -53,8 +53,9 @@ because ``views/eco1`` and the configuration's row did not exist yet. The
 
     cells_added=73 cells_removed=13 cells_resized=0 cells_moved=0 nets_rerouted=214
 
-Of the 214 nets, 118 had their wires destroyed (117 with changed pins and the
-DRT-1231 net), and the router rerouted 96 more beside them. The goals of the
+Of the 214 nets, 118 were routed by the change: 117 with changed pins (74
+of them new, and 43 whose wires were destroyed) and the DRT-1231 net. The
+router rerouted 96 more beside them. The goals of the
 change were written from the counts in the specification (Release 1.2
 change, Predicted change), with an allowance of one rerouted neighbour for
 each changed net.

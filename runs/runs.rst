@@ -243,3 +243,21 @@ from signoff-1 on.
      - 0
      - 42,278 cells and 8 macros
      - 49.9%
+   * - `eco-1 <eco-1.rst>`_
+     - first run of the release 1.2 change on a copy of signoff-10's database: routed, 0 violations after a DRT-1231 round; sign-off 29 passed, rebuilt and record failed (no views and row yet); own checks 8 of 9
+     - +6.47 (sign-off)
+     - 0
+     - +2.85 at FF (sign-off)
+     - 0
+     - 0
+     - 42,338 cells and 8 macros
+     - 49.9%
+   * - `signoff-11 <signoff-11.rst>`_
+     - release run of release 1.2 (commit ab18233): release 1.1 SIGNOFF PASS and own checks 8 of 8, repeating signoff-10; the change 30 passed and record failed (no row), then its record run and both release runs PASS; own checks 9 of 9 on the change; own check faults 17 of 17
+     - +6.47 (sign-off)
+     - 0
+     - +2.85 at FF (sign-off)
+     - 0
+     - 0
+     - 42,338 cells and 8 macros
+     - 49.9%

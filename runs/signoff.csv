@@ -16,3 +16,20 @@ yamuna_txll,setup_slack_ns,0.00646
 yamuna_txll,synth_cells,38499
 yamuna_txll,timed_endpoints,51308
 yamuna_txll,wire_length_um,451739
+yamuna_txll-eco1,bench_flits_per_kcycle,1000
+yamuna_txll-eco1,bench_lines_per_kcycle,834
+yamuna_txll-eco1,bench_workload_from_ns,489
+yamuna_txll-eco1,bench_workload_to_ns,1430
+yamuna_txll-eco1,cell_area_um2,7668.8
+yamuna_txll-eco1,core_area_um2,19871.7
+yamuna_txll-eco1,die_area_um2,20785.2
+yamuna_txll-eco1,excepted_endpoints,20446
+yamuna_txll-eco1,exceptions,11
+yamuna_txll-eco1,hold_slack_ns,0.002852
+yamuna_txll-eco1,max_delays_ns,10.941
+yamuna_txll-eco1,period_ns,0.941
+yamuna_txll-eco1,power_mw,74.9668
+yamuna_txll-eco1,setup_slack_ns,0.006472
+yamuna_txll-eco1,synth_cells,38530
+yamuna_txll-eco1,timed_endpoints,51323
+yamuna_txll-eco1,wire_length_um,452539
