@@ -28,8 +28,9 @@ on the change). The own checks passed 8
 of 8 on release 1.1 and 9 of 9 on the change, and each of the 17 fault
 cases of the own checks failed its check as it should (run record of
 signoff-11).
-The commits after ab18233 add only documents, run records and one report
-outside `make signoff`. Release 1.1 (run signoff-10, commit 5bfd2d4) and
+The commits after ab18233 add only documents, run records, the slew column
+of a report outside `make signoff` (`make tie-nets`), and the patched
+reference model's self-test to `make ci`. Release 1.1 (run signoff-10, commit 5bfd2d4) and
 release 1.0 (run signoff-6, built from commit 6660718 and released at commit
 709165e) stay buildable from their commits; their figures are kept in
 `runs/release-history.md`.
