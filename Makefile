@@ -11,7 +11,6 @@ include model/model.mk
 include scripts/own.mk
 include scripts/handoff.mk
 include scripts/integration.mk
-include eco/eco.mk
 
 .PHONY: help test unit bench ci signoff early
 
@@ -21,9 +20,7 @@ help:
 	@echo "make model     protocol models (rumur), outside CI"
 	@echo "make place     implementation through placement"
 	@echo "make handoff   hand-off views of the final database in $(HANDOFF_DIR), and their check"
-	@echo "make eco       release 1.2: the counter hold written onto release 1.1's final database"
-	@echo "make signoff   every stage to GDS, the hand-off views, then the sign-off command and the own scripts,"
-	@echo "               for release 1.1 and then for the release 1.2 change on its database"
+	@echo "make signoff   every stage to GDS, the hand-off views, then the sign-off command and the own scripts"
 
 unit:
 	bash tests/unit/run.sh
@@ -39,16 +36,11 @@ early: place
 ci: unit model-ref
 	bash tests/xprop/run.sh
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
-	$(MAKE) eco-sources
-	mkdir -p $(MODEL_BUILD)
-	python3 $(ECO_SOURCES)/model/txll_ref.py --selftest --vectors $(MODEL_BUILD)/eco_crc_vectors.hex
-	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff_eco_ci
 	$(MAKE) ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff_early
 
 # Every stage to GDS, the hand-off views, then the sign-off command, the project's own
-# checks and the reports, first for release 1.1 and then for the release 1.2 change on
-# its final database. The views come first because the command compares the committed
+# checks and the reports. The views come first because the command compares the committed
 # ones with them. Each step runs even when one fails, and any failing fails the target.
 SIGNOFF_FAILED := build/signoff/yamuna_txll.failed
 
@@ -59,8 +51,4 @@ signoff: gds final
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) || touch $(SIGNOFF_FAILED)
 	$(MAKE) own-checks || touch $(SIGNOFF_FAILED)
 	$(MAKE) reports || touch $(SIGNOFF_FAILED)
-	$(MAKE) eco || touch $(SIGNOFF_FAILED)
-	$(MAKE) eco-handoff || touch $(SIGNOFF_FAILED)
-	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) -j $(THREADS) || touch $(SIGNOFF_FAILED)
-	$(MAKE) eco-own-checks || touch $(SIGNOFF_FAILED)
 	test ! -e $(SIGNOFF_FAILED)

@@ -65,8 +65,8 @@
       "+test=apb_reset",
       "+test=apb",
       "+test=starve",
-      "+test=idle_credit",
-      "+test=model_cases"
+      "+test=idle_credit,model_cases",
+      "+test=count_hold,count_hold_resets"
     ]
   },
   "spec": "doc/interface.rst",

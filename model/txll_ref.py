@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import random
 import sys
 from collections import deque
@@ -770,6 +771,155 @@ def aged_wait(age_limit, cycles=2000, seed=17):
     return worst
 
 
+# counter hold
+
+CORE_PERIOD_NS = 0.941
+PCLK_PERIOD_NS = 10.0
+COUNTERS = ('flits', 'ctrl_flits', 'lines', 'stalls')
+COUNTER_WRAP = 1 << 32
+# edges between a counter's own event and the edge at which the bench sees it at the lanes
+HOLD_SLACK = 4
+# events that a counter may run ahead of the bench's count
+SNAPSHOT_SLACK = 4
+
+
+def edges_within(pclk_cycles, core_cycles, period_ns=CORE_PERIOD_NS, pclk_ns=PCLK_PERIOD_NS):
+    return math.ceil(pclk_cycles * pclk_ns / period_ns) + core_cycles
+
+
+class HoldWindow:
+    def __init__(self, open_edge, close_edge, before):
+        self.open_edge = open_edge
+        self.close_edge = close_edge
+        self.value = before
+        self.seen = {before}
+
+
+class CounterHold:
+    """FLITS, CTRL_FLITS, LINES and STALLS as bounded from outside, on clk_core edges.
+
+    Writes and resets come in time order, events in any order. The core copy of count_hold is known
+    outside the windows that writes and resets open. Inside one it may be any value seen there,
+    widened by HOLD_SLACK edges.
+    """
+
+    def __init__(self, period_ns=CORE_PERIOD_NS, pclk_ns=PCLK_PERIOD_NS):
+        self.copy_edges = edges_within(4, 4, period_ns, pclk_ns)
+        self.core_return_edges = edges_within(8, 4, period_ns, pclk_ns)
+        self.apb_return_edges = edges_within(12, 4, period_ns, pclk_ns)
+        self.lookback = edges_within(12, 2, period_ns, pclk_ns)
+        self.windows = []
+        self.core_copy = 0
+        self.target = 0
+        self.resets = []
+        self.events = []
+        self.anchors = []
+
+    def last_value(self):
+        return self.windows[-1].value if self.windows else self.core_copy
+
+    def merges(self, open_edge):
+        return bool(self.windows) and open_edge <= self.windows[-1].close_edge + 2 * HOLD_SLACK
+
+    def open(self, open_edge, close_edge, value):
+        if self.merges(open_edge):
+            window = self.windows[-1]
+            window.close_edge = max(window.close_edge, close_edge)
+        else:
+            window = HoldWindow(open_edge, close_edge, self.last_value())
+            self.windows.append(window)
+        window.value = value
+        window.seen.add(value)
+
+    # a refused write changes nothing
+    def write(self, start, end, value, refused=False):
+        if refused:
+            self.open(start, end, self.last_value())
+        else:
+            self.target = value
+            self.open(start, end + self.copy_edges, value)
+
+    def core_reset(self, effect, end):
+        self.open(effect, effect, 0)
+        self.resets.append(effect)
+        self.open(end, end + self.core_return_edges, self.target)
+
+    def apb_reset(self, end):
+        self.target = 0
+        self.open(end, end + self.apb_return_edges, 0)
+
+    def event(self, edge, counter, count=1):
+        self.events.append((edge, COUNTERS.index(counter), count))
+
+    # a set read while the hold is surely set is the count from then on
+    def anchor(self, edge, counter, value):
+        if self.possible(edge) != {1}:
+            raise ModelError(f'{counter} anchored at edge {edge} while the hold may be clear')
+        self.anchors.append((edge, COUNTERS.index(counter), value))
+
+    def possible(self, edge):
+        value = self.core_copy
+        for window in self.windows:
+            if edge < window.open_edge - HOLD_SLACK:
+                return {value}
+            if edge <= window.close_edge + HOLD_SLACK:
+                return set(window.seen)
+            value = window.value
+        return {value}
+
+    def bounds(self, counter, edge):
+        which = COUNTERS.index(counter)
+        epoch = max((effect for effect in self.resets if effect <= edge), default=-1)
+        low = high = 0
+        for anchor_edge, anchor_counter, value in self.anchors:
+            if anchor_counter == which and epoch < anchor_edge <= edge:
+                epoch = anchor_edge
+                low = high = value
+        for event_edge, event_counter, count in self.events:
+            if event_counter != which or event_edge > edge or event_edge <= epoch:
+                continue
+            values = self.possible(event_edge)
+            if values != {1}:
+                high += count
+            if values == {0}:
+                low += count
+        return low, high
+
+    def read_range(self, counter, start, end):
+        low, _ = self.bounds(counter, start - self.lookback)
+        _, high = self.bounds(counter, end)
+        return low, high + SNAPSHOT_SLACK
+
+    def read_matches(self, counter, start, end, value):
+        low, high = self.read_range(counter, start, end)
+        return (value - low) % COUNTER_WRAP <= high - low
+
+
+class CoreCounters:
+    """The four counters as the core keeps them, given the edges at which its copy changes."""
+
+    def __init__(self):
+        self.copy_changes = []
+        self.resets = []
+        self.events = []
+
+    def counts(self, edge):
+        values = [0] * len(COUNTERS)
+        for event_edge, which, count in self.events:
+            if event_edge > edge or any(effect >= event_edge for effect in self.resets if effect <= edge):
+                continue
+            if self.copy_at(event_edge) == 0:
+                values[which] = (values[which] + count) % COUNTER_WRAP
+        return values
+
+    def copy_at(self, edge):
+        value = 0
+        for change_edge, change_value in sorted(self.copy_changes):
+            if change_edge <= edge:
+                value = change_value
+        return value
+
+
 # self-test
 
 class SelfTest:
@@ -812,6 +962,144 @@ def random_flit(generator, slot0, generic):
         flit.credits[name] = generator.randrange(16)
     flit.ak = generator.randrange(2)
     return flit, owed
+
+
+def counter_hold_cases(test):
+    hold = CounterHold()
+    test.check('copy window at the nominal clocks', hold.copy_edges == 47, f'{hold.copy_edges}')
+    test.check('core reset bound at the nominal clocks', hold.core_return_edges == 90, f'{hold.core_return_edges}')
+
+    # no hold: the bounds are the events
+    for edge in range(100, 200):
+        hold.event(edge, 'flits')
+    test.check('no hold counts every event', hold.bounds('flits', 300) == (100, 100), f'{hold.bounds("flits", 300)}')
+
+    # set in traffic: events of the copy window are uncertain, later ones are never counted
+    hold.write(300, 320, 1)
+    for edge in range(300, 600):
+        hold.event(edge, 'flits')
+        if edge % 10 == 0:
+            hold.event(edge, 'stalls')
+    low, high = hold.bounds('flits', 599)
+    test.check('hold set in traffic', (low, high) == (100, 100 + (320 + 47 + 4) - 300 + 1), f'{(low, high)}')
+    test.check('held counters keep one value', hold.bounds('flits', 599) == hold.bounds('flits', 450))
+    test.check('held stalls', hold.bounds('stalls', 599) == (0, 8), f'{hold.bounds("stalls", 599)}')
+
+    # cleared: counting resumes from the held value
+    hold.write(600, 620, 0)
+    for edge in range(600, 800):
+        hold.event(edge, 'flits')
+    low, high = hold.bounds('flits', 799)
+    test.check('counting resumes from the held value', (low, high) == (100 + 799 - (620 + 47 + 4), 172 + 4 + 200),
+               f'{(low, high)}')
+
+    # merged writes: set then cleared in flight leave one window, then counting
+    hold = CounterHold()
+    hold.write(100, 120, 1)
+    hold.write(121, 141, 0)
+    test.check('merged writes open one window', len(hold.windows) == 1 and hold.windows[0].close_edge == 141 + 47)
+    for edge in range(50, 400):
+        hold.event(edge, 'flits')
+    test.check('the last write reaches the core', hold.possible(300) == {0} and hold.possible(150) == {0, 1})
+    hold.write(400, 420, 1)
+    hold.write(421, 441, 1)
+    test.check('a write that keeps the hold keeps it', hold.possible(600) == {1})
+
+    # a refused write changes nothing
+    hold = CounterHold()
+    hold.write(100, 120, 1, refused=True)
+    test.check('refused write changes nothing', hold.possible(110) == {0} and hold.target == 0)
+
+    # core reset: counters clear and the hold returns within the bound
+    hold = CounterHold()
+    hold.write(100, 120, 1)
+    for edge in list(range(50, 400)) + list(range(461, 1000)):
+        hold.event(edge, 'flits')
+    hold.core_reset(400, 460)
+    low, high = hold.bounds('flits', 999)
+    test.check('core reset clears and counts until the hold returns', (low, high) == (0, 90 + HOLD_SLACK),
+               f'{(low, high)}')
+    test.check('the hold returns after the core reset', hold.possible(460 + 90 + HOLD_SLACK + 1) == {1})
+
+    # APB reset: the cleared hold reaches the core and the counters count from the held value
+    hold = CounterHold()
+    hold.write(100, 120, 1)
+    for edge in range(50, 1200):
+        hold.event(edge, 'lines')
+    hold.apb_reset(500)
+    low, high = hold.bounds('lines', 1199)
+    test.check('apb reset clears the hold', hold.target == 0 and hold.possible(500 + 132 + HOLD_SLACK + 1) == {0})
+    test.check('counters hold until the copy after the apb reset', hold.possible(450) == {1})
+    test.check('apb reset bounds', (low, high) == (46 + 1199 - (500 + 132 + 4), 46 + 76 + 141 + 1199 - 636),
+               f'{(low, high)}')
+
+    # the held set once read is where counting resumes
+    hold = CounterHold()
+    hold.write(100, 120, 1)
+    for edge in range(50, 600):
+        hold.event(edge, 'lines')
+    hold.anchor(300, 'lines', 60)
+    hold.write(400, 420, 0)
+    test.check('counting resumes from the read held set',
+               hold.bounds('lines', 599) == (60 + 599 - (420 + 47 + 4), 60 + 599 - 396 + 1), f'{hold.bounds("lines", 599)}')
+    try:
+        hold.anchor(590, 'lines', 0)
+        test.check('no anchor while the hold is clear', False)
+    except ModelError:
+        test.check('no anchor while the hold is clear', True)
+
+    # wrap
+    hold = CounterHold()
+    hold.event(10, 'flits', COUNTER_WRAP + 5)
+    test.check('counters wrap', hold.read_matches('flits', 400, 420, 5))
+
+    # the core's counters lie within the bounds for any copy edge inside each window
+    generator = random.Random(11)
+    for trial in range(200):
+        hold = CounterHold()
+        core = CoreCounters()
+        edge = 20
+        quiet = []
+        for step in range(6):
+            kind = generator.choice(('write', 'write', 'write', 'core', 'apb'))
+            edge += generator.randrange(30, 200)
+            if kind == 'write':
+                start = edge
+                end = start + generator.randrange(15, 30)
+                value = generator.randrange(2)
+                hold.write(start, end, value)
+                core.copy_changes.append((generator.randrange(start, end + hold.copy_edges + 1), value))
+                edge = end + hold.copy_edges
+            elif kind == 'core':
+                end = edge + generator.randrange(10, 60)
+                hold.core_reset(edge, end)
+                core.resets.append(edge)
+                quiet.append((edge - HOLD_SLACK - 1, end + HOLD_SLACK + 1))
+                core.copy_changes.append((edge, 0))
+                core.copy_changes.append((generator.randrange(end, end + hold.core_return_edges + 1), hold.target))
+                edge = end + hold.core_return_edges
+            else:
+                hold.apb_reset(edge)
+                core.copy_changes.append((generator.randrange(edge, edge + hold.apb_return_edges + 1), 0))
+                edge += hold.apb_return_edges
+        offset = generator.randrange(-HOLD_SLACK, HOLD_SLACK + 1)
+        for event_edge in range(0, edge + 200):
+            if generator.random() < 0.6 and not any(low <= event_edge <= high for low, high in quiet):
+                which = generator.choice(COUNTERS)
+                hold.event(event_edge, which)
+                core.events.append((event_edge + offset, COUNTERS.index(which), 1))
+        for probe in range(0, edge + 200, 37):
+            if any(low <= probe <= high for low, high in quiet):
+                continue
+            counts = core.counts(probe + offset)
+            for which in COUNTERS:
+                low, high = hold.bounds(which, probe)
+                value = counts[COUNTERS.index(which)]
+                if not low <= value <= high:
+                    test.check(f'core counters within the hold bounds, trial {trial}', False,
+                               f'{which} at edge {probe} is {value}, bounds {low} to {high}')
+                    return
+    test.check('core counters within the hold bounds', True)
 
 
 def selftest():
@@ -935,6 +1223,8 @@ def selftest():
     bench.run(6)
     test.check('flits resume three edges after arb_stall falls',
                resume + 3 in bench.flit_edges and resume + 2 not in bench.flit_edges)
+
+    counter_hold_cases(test)
 
     print(f'FIGURE flits_per_kcycle {flits}')
     print(f'FIGURE lines_per_kcycle {lines}')

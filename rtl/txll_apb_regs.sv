@@ -48,7 +48,7 @@ module txll_apb_regs (
   logic                     ctrl_ack_sync;
   logic                     ctrl_stale_q;
   logic                     ctrl_stale_sync;
-  logic [8:0]               ctrl_send_q;
+  logic [9:0]               ctrl_send_q;
   logic                     snapshot_request_q;
   logic                     snapshot_request_sync;
   logic                     snapshot_ack_q;
@@ -57,7 +57,7 @@ module txll_apb_regs (
   logic                     core_running_sync;
 
   // pclk side
-  logic [8:0]               ctrl_q;
+  logic [9:0]               ctrl_q;
   logic                     ctrl_dirty_q;
   logic                     ctrl_launch;
   logic                     ctrl_in_flight;
@@ -83,6 +83,7 @@ module txll_apb_regs (
 
   // core side
   logic                     ctrl_take;
+  logic                     count_hold_q;
   logic                     snapshot_take;
   logic [3:0]               event_q;
   logic [31:0]              flit_count_q;
@@ -108,7 +109,7 @@ module txll_apb_regs (
   assign ctrl_write = access & apb_pwrite & ~error;
 
   // read data
-  assign ctrl_value = {16'b0, ctrl_q[8:1], 7'b0, ctrl_q[0]};
+  assign ctrl_value = {16'b0, ctrl_q[8:1], 6'b0, ctrl_q[9], ctrl_q[0]};
   assign status_value = {30'b0, ctrl_in_flight, core_in_reset};
   assign flit_value = snapshot_copy_q[31:0];
   assign control_flit_value = snapshot_copy_q[63:32];
@@ -142,9 +143,9 @@ module txll_apb_regs (
   // control register
   always_ff @(posedge pclk)
     if (!prst_n)
-      ctrl_q <= CTRL_RESET;
+      ctrl_q <= {1'b0, CTRL_RESET};
     else if (ctrl_write)
-      ctrl_q <= {apb_pwdata[15:8], apb_pwdata[0]};
+      ctrl_q <= {apb_pwdata[1], apb_pwdata[15:8], apb_pwdata[0]};
 
   // ctrl copy, pclk side
   // A four-phase handshake that is started again after a write, after an APB
@@ -174,6 +175,7 @@ module txll_apb_regs (
     if (ctrl_launch) begin
       ctrl_send_q[0] <= ctrl_q[0];
       ctrl_send_q[8:1] <= (ctrl_q[8:1] == 8'd0) ? 8'd1 : ctrl_q[8:1];
+      ctrl_send_q[9] <= ctrl_q[9];
     end
 
   txll_sync u_ctrl_ack_sync (
@@ -214,15 +216,20 @@ module txll_apb_regs (
       ctrl_tx_enable <= CTRL_RESET[0];
       ctrl_age_limit <= CTRL_RESET[8:1];
       ctrl_stale_q <= 1'b1;
+      count_hold_q <= 1'b0;
     end else if (ctrl_take) begin
       ctrl_tx_enable <= ctrl_send_q[0];
       ctrl_age_limit <= ctrl_send_q[8:1];
       ctrl_stale_q <= 1'b0;
+      count_hold_q <= ctrl_send_q[9];
     end
 
   // event counters
+  // While the hold is set no event reaches the counters, so they keep one value.
   always_ff @(posedge clk)
     if (!rst_n)
+      event_q <= '0;
+    else if (count_hold_q)
       event_q <= '0;
     else
       event_q <= {event_stall, event_line, event_control_flit, event_flit};
