@@ -536,6 +536,7 @@ proc clock_groups {minimum_sinks} {
     set block [design_block]
     set groups {}
     set ungated {}
+    set spares {}
     foreach iterm [[$block findNet clk_core] getITerms] {
         set inst [$iterm getInst]
         if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -545,14 +546,31 @@ proc clock_groups {minimum_sinks} {
             }
         } elseif {[regexp {^u_lane(\d)\.} [$inst getName] -> lane]} {
             if {[is_flop $inst]} { dict lappend groups lane:$lane $inst }
+        } elseif {[string match spare_* [$inst getName]]} {
+            lappend spares $inst
         } elseif {[is_flop $inst]} {
             lappend ungated $inst
         }
     }
+    # Spare flops stay out of the regions, which the clock stage builds its taps from,
+    # and join the chains of the region nearest them.
     set index 0
+    set centres {}
     foreach region [register_regions $ungated] {
         dict set groups region:$index $region
+        lappend centres [list region:$index {*}[centroid $region]]
         incr index
+    }
+    foreach inst $spares {
+        lassign [instance_centre $inst] x y
+        set nearest ""
+        set best 1e9
+        foreach centre $centres {
+            lassign $centre group centre_x centre_y
+            set distance [expr {abs($centre_x - $x) + abs($centre_y - $y)}]
+            if {$distance < $best} { set nearest $group; set best $distance }
+        }
+        dict lappend groups $nearest $inst
     }
     return $groups
 }
@@ -596,6 +614,9 @@ proc build_clock_trunk {trunk_buffer feed_buffer tap_buffer sram_buffer spacing 
             dict lappend gate_pins [clock_gate_group $inst $minimum_sinks] $iterm
         } elseif {[regexp {^u_lane(\d)\.} $name -> lane]} {
             lset lane_pins $lane [concat [lindex $lane_pins $lane] [list $iterm]]
+        } elseif {[string match spare_* $name]} {
+            # spare flops stay on clk_core until the tree is built (hang_spare_flops)
+            continue
         } elseif {[is_flop $inst]} {
             lappend register_insts $inst
         } else {
@@ -1116,6 +1137,21 @@ proc tune_lane_taps_flavour {corner target} {
     }
 }
 
+# Spare flops are held, but their scan input and scan enable are chain and tree links
+# like any other, and a delay cell in front of them is connected to the held pin, which
+# the resizer refuses (RSZ-3009). Hold repair lifts the mark on the spare flops alone,
+# since it only inserts cells. Returns the flops whose mark was lifted.
+proc free_spare_flops {} {
+    set freed {}
+    foreach inst [[design_block] getInsts] {
+        if {[string match spare_* [$inst getName]] && [is_flop $inst] && [$inst isDoNotTouch]} {
+            $inst setDoNotTouch 0
+            lappend freed $inst
+        }
+    }
+    return $freed
+}
+
 # Hold repair after the tree, then legalisation and estimated wires again. The clock
 # stage calls it in the functional mode (flow/cts_repair.tcl) and again in scan shift
 # (flow/shift_hold.tcl).
@@ -1124,7 +1160,9 @@ proc tune_lane_taps_flavour {corner target} {
 # or three smaller delay cells.
 proc repair_hold_with_delay_cells {margin} {
     unset_dont_use [get_lib_cells {*/HB?xp67_ASAP7_75t_*}]
+    set spare_flops [free_spare_flops]
     repair_timing -hold -hold_margin $margin
+    foreach inst $spare_flops { $inst setDoNotTouch 1 }
     set_dont_use [get_lib_cells {*/HB?xp67_ASAP7_75t_*}]
     detailed_placement
     check_placement -verbose

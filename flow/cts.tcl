@@ -4,6 +4,7 @@ source flow/clock.tcl
 source flow/scan_order.tcl
 source flow/scan_enable.tcl
 source flow/hold.tcl
+source flow/spares.tcl
 read_views {slow fast}
 load_stage 3_place.odb func
 
@@ -47,6 +48,11 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -apply_ndr none -sink_clust
     -root_buf BUFx16f_ASAP7_75t_SL \
     -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 
+# spare flops
+# Each clk_core spare flop leaves clk_core for the nearest register-tap leaf, and a group
+# with none within reach moves beside one. The pclk spares are sinks of pclk's tree.
+puts "spare groups moved beside a leaf: [hang_spare_flops]"
+
 # The tree's buffers are legalised before the taps are balanced. In run cts-8 they were
 # first legalised among five thousand new hold buffers, and the latest registers came
 # 9 ps later than at the balance.
@@ -80,6 +86,10 @@ estimate_parasitics -placement
 # scan enable trees at 40 loads a net
 puts "scan enable buffers added: [split_scan_enable_nets 40 BUFx6f_ASAP7_75t_L]"
 estimate_parasitics -placement
+
+# Spares are left alone from here on: resizing, buffering, hold repair and dead-logic
+# removal skip them. Supply connection lifts the mark while it runs (connect_supplies).
+set_spares_dont_touch 1
 
 # The timing repair runs in a session of its own (flow/cts_repair.tcl), whose
 # constraints name the port budgets' reference registers on the balanced tree.

@@ -64,7 +64,7 @@ $(eval $(call content_stamp,pdn,flow/pdn.tcl $(FLOW_COMMON)))
 $(FLOW_BUILD)/2_pdn.odb: $(FLOW_BUILD)/1_floorplan.odb $(STAMPS)/pdn.sha
 	$(OPENROAD) -log $(LOGS)/pdn.log flow/pdn.tcl
 
-$(eval $(call content_stamp,place,flow/place.tcl flow/scan.tcl flow/clock.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
+$(eval $(call content_stamp,place,flow/place.tcl flow/scan.tcl flow/clock.tcl flow/spares.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
 $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/2_pdn.odb $(STAMPS)/place.sha
 	$(OPENROAD) -log $(LOGS)/place.log flow/place.tcl
 
@@ -103,9 +103,9 @@ cts: $(CTS_ODB)
 route: $(ROUTE_ODB)
 eco: $(FINAL_ODB)
 final: $(FLOW_BUILD)/6_final.spef
-gds: $(FINAL_GDS) $(FLOW_BUILD)/final.png $(FLOW_BUILD)/units.png
+gds: $(FINAL_GDS) $(FLOW_BUILD)/final.png $(FLOW_BUILD)/units.png $(FLOW_BUILD)/spares.png
 
-$(eval $(call content_stamp,cts,flow/cts.tcl flow/cts_repair.tcl flow/shift_hold.tcl flow/scan.tcl flow/scan_order.tcl flow/scan_enable.tcl flow/hold.tcl $(CLOCK_PROCS) $(FLOW_COMMON) $(CONSTRAINTS)))
+$(eval $(call content_stamp,cts,flow/cts.tcl flow/cts_repair.tcl flow/shift_hold.tcl flow/scan.tcl flow/scan_order.tcl flow/scan_enable.tcl flow/hold.tcl flow/spares.tcl $(CLOCK_PROCS) $(FLOW_COMMON) $(CONSTRAINTS)))
 $(CTS_ODB): $(PLACED_ODB) $(STAMPS)/cts.sha
 	$(OPENROAD) -log $(LOGS)/cts.log flow/cts.tcl
 	$(OPENROAD) -log $(LOGS)/cts_repair.log flow/cts_repair.tcl
@@ -152,3 +152,9 @@ $(FLOW_BUILD)/units.png: $(FLOW_BUILD)/4_cts.def $(STAMPS)/unit_image.sha
 $(eval $(call content_stamp,final_image,flow/layout_image.py))
 $(FLOW_BUILD)/final.png: $(FINAL_GDS) $(STAMPS)/final_image.sha
 	klayout -zz -r flow/layout_image.py -rd layout=$< -rd layers=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd image=$@
+
+# the final picture with each spare group marked
+$(eval $(call content_stamp,spare_image,flow/spare_image.py flow/layout_image.py))
+$(FLOW_BUILD)/spares.png: $(FINAL_GDS) $(STAMPS)/spare_image.sha
+	klayout -zz -r flow/spare_image.py -rd layout=$< -rd layers=$(PLATFORM_DIR)/KLayout/asap7.lyp \
+	    -rd def=$(FLOW_BUILD)/6_final.def -rd image=$@

@@ -1,9 +1,51 @@
 source flow/setup.tcl
 source flow/scan.tcl
 source flow/clock.tcl
+source flow/spares.tcl
 read_views slow
 load_stage 2_pdn.odb func
 plan_lane_clocks
+
+# spare cells, placed and fixed ahead of the design
+puts "spare groups: [place_spare_groups]"
+
+# a tie cell for each SRAM
+# Synthesis maps every constant to one tie cell, whose net reached all 512 wmask_in pins
+# of the eight SRAMs over 115 um (3.2 ns of slew in release 1.1). Each SRAM gets its own,
+# which global placement puts beside its pins.
+set block [ord::get_db_block]
+set old_ties {}
+foreach macro [$block getInsts] {
+    if {[[$macro getMaster] getName] ne $macro_master} continue
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster TIEHIx1_ASAP7_75t_L] "wmask_tie_[$macro getName]"]
+    set net [odb::dbNet_create $block "wmask_[$macro getName]"]
+    [$tie findITerm H] connect $net
+    set count 0
+    foreach iterm [$macro getITerms] {
+        if {![string match {wmask_in*} [[$iterm getMTerm] getName]]} continue
+        set old [$iterm getNet]
+        set driver [$old getFirstOutput]
+        if {$driver eq "NULL" || ![string match TIEHI* [[[$driver getInst] getMaster] getName]]} {
+            error "[$macro getName]/[[$iterm getMTerm] getName] is not tied high"
+        }
+        if {$old ni $old_ties} { lappend old_ties $old }
+        $iterm disconnect
+        $iterm connect $net
+        incr count
+    }
+    if {$count != 64} { error "[$macro getName] has $count wmask_in pins" }
+}
+foreach net $old_ties {
+    if {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+        set driver [[$net getFirstOutput] getInst]
+        puts "tie cell [$driver getName] drives nothing else and is removed"
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+    } else {
+        puts "tie net [$net getName] keeps [expr {[llength [$net getITerms]] - 1}] other pins"
+    }
+}
+global_connect
 
 # global placement
 global_placement -timing_driven -routability_driven -density 0.62

@@ -39,7 +39,9 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 set hold_cells [get_lib_cells {*/HB?xp67_ASAP7_75t_*}]
 unset_dont_use $hold_cells
+set spare_flops [free_spare_flops]
 repair_timing -hold -hold_margin $hold_margin
+foreach inst $spare_flops { $inst setDoNotTouch 1 }
 set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/route_congestion_repair.rpt
