@@ -1,27 +1,18 @@
 #!/usr/bin/env python3
 """Fan-in cones of the changed registers and outputs in the resynthesised netlist.
 
-usage: cones.py NETLIST OUTPUT.tcl REPORT.txt
+usage: ECO_CHANGE=CHANGE.tcl cones.py NETLIST OUTPUT.tcl REPORT.txt
 
 Writes a Tcl file that eco/netlist.tcl sources: the cells to copy, the nets that
 start the cones (register outputs and input ports) and the pins that the cones end
-on. Cones stop at flops, ports, macros and tie cells.
+on. Cones stop at flops, ports, macros and tie cells. The registers and outputs come
+from the change description, a Tcl file of set statements that tclsh reads.
 """
 
+import os
 import re
+import subprocess
 import sys
-
-# changed next state and changed outputs, from the patch to the register block
-REGISTERS = [
-    'u_apb_regs.ctrl_q[9]',
-    'u_apb_regs.ctrl_send_q[9]',
-    'u_apb_regs.count_hold_q',
-    'u_apb_regs.event_q[0]',
-    'u_apb_regs.event_q[1]',
-    'u_apb_regs.event_q[2]',
-    'u_apb_regs.event_q[3]',
-]
-OUTPUTS = ['apb_prdata[1]']
 
 FLOP = re.compile(r'^(DFF|SDF|DHL|DLL|ICG)')
 MACRO = re.compile(r'^fakeregfile')
@@ -63,10 +54,32 @@ def unescape(name):
     return name[1:] if name.startswith('\\') else name
 
 
+def read_change():
+    if 'ECO_CHANGE' not in os.environ:
+        sys.exit('cones: ECO_CHANGE names no change description')
+    path = os.environ['ECO_CHANGE']
+    script = (
+        'source $env(ECO_CHANGE)\n'
+        'foreach name [dict keys $change_new_flops] { puts "new $name" }\n'
+        'foreach name $change_registers { puts "register $name" }\n'
+        'foreach name $change_outputs { puts "output $name" }\n')
+    result = subprocess.run(['tclsh'], input=script, text=True, capture_output=True)
+    if result.returncode:
+        sys.exit(f'cones: {path}: {result.stderr.strip()}')
+    change = {'new': [], 'register': [], 'output': []}
+    for line in result.stdout.splitlines():
+        kind, name = line.split(' ', 1)
+        change[kind].append(name)
+    return change
+
+
 def main():
     if len(sys.argv) != 4:
         sys.exit(__doc__)
     netlist, output, report = sys.argv[1:]
+    change = read_change()
+    new_flops = change['new']
+    registers = new_flops + [r for r in change['register'] if r not in new_flops]
     inputs, outputs, cells = parse(netlist)
 
     drivers = {}
@@ -83,12 +96,12 @@ def main():
 
     # end points
     targets = []
-    for register in REGISTERS:
+    for register in registers:
         if register not in flops:
             sys.exit(f'cones: register {register} not found in {netlist}')
         name = flops[register]
         targets.append(('register', name, 'D', cells[name][1]['D']))
-    for port in OUTPUTS:
+    for port in change['output']:
         if port not in outputs:
             sys.exit(f'cones: output {port} not found in {netlist}')
         targets.append(('port', port, '', port))
@@ -122,8 +135,7 @@ def main():
                 pending.append(input_net)
 
     copied.sort()
-    new_registers = [flops[r] for r in REGISTERS if r.startswith('u_apb_regs.ctrl_q[9]')
-                     or r.startswith('u_apb_regs.ctrl_send_q[9]') or r.startswith('u_apb_regs.count_hold_q')]
+    new_registers = [flops[r] for r in new_flops]
 
     def tcl(text):
         return '{' + text + '}'
@@ -148,7 +160,7 @@ def main():
         handle.write(']\n')
 
     with open(report, 'w') as handle:
-        handle.write(f'cones of {len(REGISTERS)} registers and {len(OUTPUTS)} outputs in {netlist}\n')
+        handle.write(f'cones of {len(registers)} registers and {len(change["output"])} outputs in {netlist}\n')
         handle.write(f'cells copied {len(copied)}\n')
         masters = {}
         for name in copied:

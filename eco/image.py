@@ -17,8 +17,8 @@ with open(globals()["def"]) as handle:
 if not places:
     raise SystemExit("image: no new cell found in the DEF")
 
-# The new cells are drawn as 3 um squares on the outline layer, which the release
-# picture shows in black, and the picture is then made as release 1.1's.
+# The new cells are drawn as 3 um squares on the outline layer, which the flow's
+# picture shows in black, and the picture is then made as the flow's.
 marked = pya.Layout()
 marked.read(layout)
 top = marked.top_cell()

@@ -5,6 +5,7 @@ read_db $::env(ECO_START)
 set block [ord::get_db_block]
 set db [ord::get_db]
 source $build_dir/eco_cones.tcl
+source $::env(ECO_CHANGE)
 
 # start state
 # Instances and nets of the start database are listed, so that later stages can tell
@@ -75,19 +76,13 @@ proc disconnect {inst pin} {
 }
 
 # new flops
-# Each new flop takes the cell of a neighbour of its own register and clock, and hangs
-# on that neighbour's leaf of the clock tree, so that the tree's skew and the scan link
-# between them stay as short as the neighbour's own.
-set neighbours {
-    u_apb_regs.ctrl_q[9] u_apb_regs.ctrl_q[0]
-    u_apb_regs.ctrl_send_q[9] u_apb_regs.ctrl_send_q[0]
-    u_apb_regs.count_hold_q ctrl_tx_enable
-}
+# Each new flop takes the cell and the clock leaf of the flop that the change names for
+# it (leaf), so that the tree's skew stays as it was.
 set new_flops {}
 foreach {name synthesised_master} $eco_new_registers {
     set register [register_name $name]
-    if {![dict exists $neighbours $register]} { error "no neighbour named for $register" }
-    set neighbour [existing_register [dict get $neighbours $register]]
+    if {![dict exists $change_new_flops $register leaf]} { error "the change names no leaf for $register" }
+    set neighbour [existing_register [dict get $change_new_flops $register leaf]]
     set clock_net [[$neighbour findITerm CLK] getNet]
     set leaf [net_driver $clock_net]
     if {$leaf eq "" || ![string match BUF* [[[$leaf getInst] getMaster] getName]]} {
@@ -100,10 +95,25 @@ foreach {name synthesised_master} $eco_new_registers {
     dict set new_flops $register [list $flop $neighbour]
     puts "new flop [$flop getName] ([[$flop getMaster] getName]) beside [$neighbour getName] on [$clock_net getName]"
 }
+foreach register [dict keys $change_new_flops] {
+    if {![dict exists $new_flops $register]} { error "new flop $register is not in eco_cones.tcl" }
+}
 
 # cone inputs
 # Register outputs are taken at the flop. Ports are taken behind their input buffer,
-# and apb_pwdata[1], which release 1.1 does not read, gets a buffer like its neighbours.
+# and a port that the start design does not read gets a copy of the buffer of the port
+# that the change names for it.
+proc port_buffer {name} {
+    global block
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "no port $name" }
+    set loads [[$bterm getNet] getITerms]
+    if {[llength $loads] != 1} { return "" }
+    set inst [[lindex $loads 0] getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { return "" }
+    return $inst
+}
+
 set nets {}
 foreach source $eco_sources {
     lassign $source net kind reference pin
@@ -112,7 +122,7 @@ foreach source $eco_sources {
             set inst [existing_register $reference]
             set odb_net [[$inst findITerm $pin] getNet]
             if {$odb_net eq "NULL"} {
-                set odb_net [new_net "eco1_[register_name [odb_name $reference]]_$pin"]
+                set odb_net [new_net "${change_prefix}_[register_name [odb_name $reference]]_$pin"]
                 connect $inst $pin $odb_net
             }
         }
@@ -120,24 +130,31 @@ foreach source $eco_sources {
             set bterm [$block findBTerm $reference]
             if {$bterm eq "NULL"} { error "no port $reference" }
             set port_net [$bterm getNet]
-            set buffers [lmap iterm [$port_net getITerms] {
-                set inst [$iterm getInst]
-                expr {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] ? $inst : [continue]}
-            }]
-            if {[llength [$port_net getITerms]] == 0} {
-                set buffer [new_instance BUFx2_ASAP7_75t_R "eco1_input_[string map {[ _ ] {}} $reference]"]
+            set read [llength [$port_net getITerms]]
+            if {[dict exists $change_new_inputs $reference]} {
+                if {$read} { error "$reference is read in the start design already" }
+                set model_port [dict get $change_new_inputs $reference buffer]
+                set model [port_buffer $model_port]
+                if {$model eq ""} { error "$model_port has no input buffer of its own" }
+                set port_name [string map {[ _ ] {}} $reference]
+                set buffer [new_instance [[$model getMaster] getName] "${change_prefix}_input_$port_name"]
                 connect $buffer A $port_net
-                set odb_net [new_net "eco1_[string map {[ _ ] {}} $reference]"]
+                set odb_net [new_net "${change_prefix}_$port_name"]
                 connect $buffer Y $odb_net
-            } elseif {[llength $buffers] == 1 && [llength [$port_net getITerms]] == 1} {
-                set odb_net [[[lindex $buffers 0] findITerm Y] getNet]
+            } elseif {!$read} {
+                error "$reference is not read in the start design and is not among the change's new inputs"
             } else {
                 set odb_net $port_net
+                set buffer [port_buffer $reference]
+                if {$buffer ne ""} { set odb_net [[$buffer findITerm Y] getNet] }
             }
         }
         default { error "cone input $net is a $kind, which the change does not expect" }
     }
     dict set nets $net $odb_net
+}
+foreach port [dict keys $change_new_inputs] {
+    if {![dict exists $nets $port]} { error "new input $port is in no cone" }
 }
 
 # copied cells
@@ -154,16 +171,16 @@ proc resolve {net} {
     return $net
 }
 proc cone_net {net} {
-    global nets
+    global nets change_prefix
     set net [resolve $net]
-    if {![dict exists $nets $net]} { dict set nets $net [new_net "eco1_$net"] }
+    if {![dict exists $nets $net]} { dict set nets $net [new_net "${change_prefix}_$net"] }
     return [dict get $nets $net]
 }
 set copied 0
 foreach cell $eco_cells {
     lassign $cell name master pins
     if {[string match BUFx* $master]} continue
-    set inst [new_instance $master "eco1_$name"]
+    set inst [new_instance $master "${change_prefix}_$name"]
     dict for {pin net} $pins { connect $inst $pin [cone_net $net] }
     incr copied
 }
@@ -190,7 +207,7 @@ foreach target $eco_targets {
 # new flop outputs that no cone reads still drive the scan chain
 dict for {register pair} $new_flops {
     set flop [lindex $pair 0]
-    if {[[$flop findITerm QN] getNet] eq "NULL"} { connect $flop QN [new_net "eco1_[register_name [$flop getName]]_QN"] }
+    if {[[$flop findITerm QN] getNet] eq "NULL"} { connect $flop QN [new_net "${change_prefix}_[register_name [$flop getName]]_QN"] }
 }
 
 # dead gates
@@ -225,60 +242,32 @@ while {[llength $pending]} {
 }
 
 # scan chains
-# Each new flop follows its neighbour in the neighbour's chain, so the pclk flops join
-# chain 7 and the clk_core flop a clk_core chain. Its scan input takes the neighbour's
-# scan link and its output feeds the flop that followed the neighbour.
+# Each new flop follows the flop that the change names in its chain (after). Its scan
+# input takes that flop's scan link and its output feeds the flop that followed. The
+# chain must be of the new flop's clock, which is that of its leaf neighbour's chain.
 set chains [read_chains $::env(ECO_START_CHAINS)]
 dict for {register pair} $new_flops {
     lassign $pair flop neighbour
-    lassign [chain_position $chains [$neighbour getName]] chain position
+    set chain [dict get $change_new_flops $register chain]
+    if {![dict exists $chains $chain]} { error "$register: no chain $chain" }
+    set clock [dict get $chains [lindex [chain_position $chains [$neighbour getName]] 0] clock]
+    if {[dict get $chains $chain clock] ne $clock} {
+        error "$register: chain $chain is not of clock $clock, which [$neighbour getName] is on"
+    }
+    set previous [[existing_register [dict get $change_new_flops $register after]] getName]
     set names [dict get $chains $chain names]
+    set position [lsearch -exact $names $previous]
+    if {$position < 0} { error "$register: $previous is not in chain $chain" }
     set follower_name [lindex $names [expr {$position + 1}]]
-    if {$follower_name eq ""} { error "[$neighbour getName] ends chain $chain" }
+    if {$follower_name eq ""} { error "$previous ends chain $chain" }
     set follower [$block findInst $follower_name]
     set link [disconnect $follower SI]
     connect $flop SI $link
     connect $follower SI [[$flop findITerm QN] getNet]
     dict set chains $chain names [linsert $names [expr {$position + 1}] [$flop getName]]
-    puts "chain $chain: [$flop getName] between [$neighbour getName] and $follower_name"
+    puts "chain $chain: [$flop getName] between $previous and $follower_name"
 }
 write_chains $chains $build_dir/4_scan_chains.txt
-
-# a tie cell for each SRAM
-# One tie cell drove all 512 wmask_in pins of the eight SRAMs on one net of 115 um.
-# Each SRAM now gets its own, placed by its pins later.
-set old_ties {}
-foreach macro [$block getInsts] {
-    if {[[$macro getMaster] getName] ne $macro_master} continue
-    set pins [lmap iterm [$macro getITerms] {
-        expr {[string match {wmask_in*} [[$iterm getMTerm] getName]] ? $iterm : [continue]}
-    }]
-    if {[llength $pins] != 64} { error "[$macro getName] has [llength $pins] wmask_in pins" }
-    set tie [new_instance TIEHIx1_ASAP7_75t_L "eco1_wmask_tie_[$macro getName]"]
-    set net [new_net "eco1_wmask_[$macro getName]"]
-    connect $tie H $net
-    foreach iterm $pins {
-        set old [$iterm getNet]
-        set driver [net_driver $old]
-        if {$driver eq "" || ![string match TIEHI* [[[$driver getInst] getMaster] getName]]} {
-            error "[$macro getName]/[[$iterm getMTerm] getName] is not tied high"
-        }
-        if {$old ni $old_ties} { lappend old_ties $old }
-        $iterm disconnect
-        $iterm connect $net
-    }
-}
-foreach net $old_ties {
-    set driver [net_driver $net]
-    if {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
-        lappend removed [[$driver getInst] getName]
-        odb::dbInst_destroy [$driver getInst]
-        odb::dbNet_destroy $net
-    } else {
-        puts "tie net [$net getName] keeps [expr {[llength [$net getITerms]] - 1}] other pins"
-        lappend touched [$net getName]
-    }
-}
 
 connect_supplies
 

@@ -15,24 +15,10 @@ hold_start_design
 
 # first places
 # Each new cell starts at the mean of the cells that it connects to, taken in rounds
-# so that cells between new cells follow them. A tie cell starts just west of its
-# SRAM's wmask_in pins.
-foreach name $added {
-    set inst [$block findInst $name]
-    if {[regexp {^eco1_wmask_tie_(.*)$} $name -> macro_name]} {
-        set macro [$block findInst $macro_name]
-        set ys [lmap iterm [$macro getITerms] {
-            expr {[string match {wmask_in*} [[$iterm getMTerm] getName]] ? [[$iterm getBBox] yCenter] : [continue]}
-        }]
-        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-        $inst setLocation [expr {[[$macro getBBox] xMin] - 2 * $dbu}] $y
-        $inst setPlacementStatus PLACED
-    }
-}
+# so that cells between new cells follow them.
 for {set round 0} {$round < 6} {incr round} {
     foreach name $added {
         set inst [$block findInst $name]
-        if {[string match eco1_wmask_tie_* $name]} continue
         set xs {}
         set ys {}
         foreach iterm [$inst getITerms] {

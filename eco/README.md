@@ -1,0 +1,59 @@
+ECO stage scripts
+=================
+
+The scripts in this folder write a functional change onto the final database
+of a routed release. The patched RTL is synthesised with the flow's own
+script, and the cones of the changed registers and outputs are copied from
+that netlist into the start database. New cells are placed with every start
+cell locked, hold is repaired in both modes, and only the nets that the
+change touched are routed again. The scripts place cells and route every
+layer, so a change in metal alone needs a mode of its own.
+
+Change description
+------------------
+
+A change is described by a Tcl file of `set` statements, which `ECO_CHANGE`
+names. Release 1.2's counter hold is written this way in
+`tests/cases/counter_hold_change.tcl`.
+
+| variable | contents |
+|---|---|
+| `change_prefix` | prefix of the new cell and net names (new flops keep their register names) |
+| `change_registers` | existing registers whose next state changes |
+| `change_outputs` | output ports whose cone changes |
+| `change_new_flops` | each new register with `leaf` (the flop whose cell and clock leaf it takes), `chain` (the scan chain that it joins) and `after` (the flop that it follows there) |
+| `change_new_inputs` | each input port that the start design does not read, with `buffer` (the port whose input buffer is copied) |
+
+The chain of a new flop must be of the same clock as the chain of its leaf
+flop. A port that a cone reads but the start design does not read stops the
+netlist stage unless it is listed as a new input.
+
+Running a change
+----------------
+
+Every stage is started from the top of the repository and reads these
+variables:
+
+| variable | value |
+|---|---|
+| `BUILD_DIR` | build folder of the change, with `lib/` as the flow's build has it and the patched netlist `synth.v` |
+| `THREADS` | threads of each OpenROAD session |
+| `ECO_START` | final database of the start release |
+| `ECO_START_CHAINS` | scan listing of the start release |
+| `ECO_CHANGE` | change description |
+
+The stages run in this order, each saving its database in `BUILD_DIR`:
+
+```
+python3 eco/cones.py $BUILD_DIR/synth.v $BUILD_DIR/eco_cones.tcl $BUILD_DIR/eco_cones.txt
+openroad -no_init -no_splash -threads $THREADS -exit -log $BUILD_DIR/logs/netlist.log eco/netlist.tcl
+openroad -no_init -no_splash -threads $THREADS -exit -log $BUILD_DIR/logs/place.log eco/place.tcl
+openroad -no_init -no_splash -threads $THREADS -exit -log $BUILD_DIR/logs/shift_hold.log eco/shift_hold.tcl
+openroad -no_init -no_splash -threads $THREADS -exit -log $BUILD_DIR/logs/route.log eco/route.tcl
+openroad -no_init -no_splash -threads $THREADS -exit -log $BUILD_DIR/logs/fill.log eco/fill.tcl
+```
+
+The route stage starts `eco/detailed_route.tcl` in sessions of its own.
+Extraction and the GDS of the result use the flow's scripts
+(`flow/final.tcl`, `flow/gds.py`), and `eco/image.py` marks the new cells on
+the layout picture.
