@@ -3,7 +3,9 @@ OWN_FLOW = $(or $(FLOW_BUILD),build/flow)
 OWN_DB = $(OWN_FLOW)/6_final.odb
 OWN_SPEF = $(OWN_FLOW)/6_final.spef
 OWN_CHAINS = $(OWN_FLOW)/4_scan_chains.txt
-OWN_ENV = BUILD_DIR=$(OWN_FLOW) THREADS=$(THREADS) OWN_DIR=$(OWN_DIR) OWN_DB=$(OWN_DB) OWN_SPEF=$(OWN_SPEF) SCAN_CHAINS=$(OWN_CHAINS)
+OWN_PLACED = $(OWN_FLOW)/3_place.odb
+OWN_ENV = BUILD_DIR=$(OWN_FLOW) THREADS=$(THREADS) OWN_DIR=$(OWN_DIR) OWN_DB=$(OWN_DB) OWN_SPEF=$(OWN_SPEF) SCAN_CHAINS=$(OWN_CHAINS) \
+	PLACED_DB=$(OWN_PLACED)
 OWN_OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 OWN_RUN = scripts/own_run.sh
 # Set for a changed design: the patched RTL for the four-state simulation, and the own
@@ -31,14 +33,16 @@ own-checks: $(OWN_DB) $(OWN_SPEF) $(OWN_CHAINS) $(OWN_FLOW)/lib/.unpacked
 	    $(OWN_OPENROAD) scripts/clock_report.tcl || failed=$$((failed + 1)); \
 	  $(OWN_ENV) OWN_CORNER=$$corner $(OWN_RUN) "lanes $$corner" $(OWN_DIR)/logs/lanes_$$corner.log \
 	    $(OWN_OPENROAD) scripts/lane_timing.tcl || failed=$$((failed + 1)); \
+	  $(OWN_ENV) OWN_CORNER=$$corner $(OWN_RUN) "spares $$corner" $(OWN_DIR)/logs/spares_$$corner.log \
+	    $(OWN_OPENROAD) scripts/check_spares.tcl || failed=$$((failed + 1)); \
 	done; \
 	$(OWN_ENV) $(OWN_RUN) "lane table" $(OWN_DIR)/logs/lane_table.log tclsh scripts/lane_table.tcl || failed=$$((failed + 1)); \
 	$(OWN_ENV) $(OWN_RUN) design $(OWN_DIR)/logs/design.log $(OWN_OPENROAD) scripts/check_design.tcl || failed=$$((failed + 1)); \
 	$(OWN_ENV) $(OWN_RUN) xprop $(OWN_DIR)/logs/xprop.log tests/xprop/run.sh $(OWN_XPROP_RTL) || failed=$$((failed + 1)); \
 	$(OWN_ENV) $(OWN_RUN) scan $(OWN_DIR)/logs/scan.log tests/scan/run.sh || failed=$$((failed + 1)); \
-	checks=8; \
+	checks=10; \
 	if [ -n "$(OWN_LANE_REFERENCE)" ]; then \
-	  checks=9; \
+	  checks=11; \
 	  $(OWN_ENV) LANE_REFERENCE=$(OWN_LANE_REFERENCE) $(OWN_RUN) "lane change" $(OWN_DIR)/logs/lane_change.log \
 	    tclsh scripts/lane_compare.tcl || failed=$$((failed + 1)); \
 	fi; \
@@ -46,7 +50,7 @@ own-checks: $(OWN_DB) $(OWN_SPEF) $(OWN_CHAINS) $(OWN_FLOW)/lib/.unpacked
 	[ $$failed -eq 0 ]
 
 # Each check is fed a deliberately bad input and must fail on it.
-own-checks-faults: $(OWN_DB) $(OWN_SPEF) $(OWN_CHAINS) $(OWN_FLOW)/lib/.unpacked
+own-checks-faults: $(OWN_DB) $(OWN_SPEF) $(OWN_CHAINS) $(OWN_PLACED) $(OWN_FLOW)/lib/.unpacked
 	$(OWN_ENV) OWN_FAULT_DIR=build/own_faults bash tests/own_faults.sh
 
 # Reports behind two items of the specification, outside make signoff: the tie cells'

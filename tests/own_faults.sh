@@ -8,6 +8,7 @@ work=${OWN_FAULT_DIR:-build/own_faults}
 database=${OWN_DB:-build/flow/6_final.odb}
 spef=${OWN_SPEF:-build/flow/6_final.spef}
 chains=${SCAN_CHAINS:-build/flow/scan_chains.txt}
+placed=${PLACED_DB:-build/flow/3_place.odb}
 export BUILD_DIR=${BUILD_DIR:-build/flow}
 export THREADS=${THREADS:-4}
 openroad=(openroad -no_init -no_splash -threads "$THREADS" -exit)
@@ -16,7 +17,7 @@ failed=0
 
 rm -rf "$work"
 mkdir -p "$work"
-for input in "$database" "$spef" "$chains"; do
+for input in "$database" "$spef" "$chains" "$placed"; do
   if [ ! -f "$input" ]; then
     echo "own faults: $input does not exist"
     echo "own faults: 0 passed, 1 failed"
@@ -48,15 +49,16 @@ expect_failure() {
   judge "$name" "$pattern" "$log" $?
 }
 
-# doctor NAME TCL: a copy of the routed database changed by TCL. The parasitics are
-# copied after it, so they are not older than the database, and nets that TCL adds
-# have none. The flow's do-not-touch marks are lifted first, or the edits stop.
+# doctor NAME TCL [DATABASE]: a copy of DATABASE (the routed one by default) changed by
+# TCL. The parasitics of the routed database are copied after it, so they are not older
+# than the database, and nets that TCL adds have none. The flow's do-not-touch marks are
+# lifted first, or the edits stop.
 doctor() {
-  local name=$1 script=$2
+  local name=$1 script=$2 source=${3:-$database}
   cat >"$work/$name.tcl" <<EOF
 source flow/setup.tcl
 read_views slow
-read_db $database
+read_db $source
 set block [ord::get_db_block]
 foreach inst [\$block getInsts] { \$inst setDoNotTouch 0 }
 foreach net [\$block getNets] { \$net setDoNotTouch 0 }
@@ -68,7 +70,9 @@ EOF
     failed=$((failed + 1))
     return 1
   fi
-  cp "$spef" "$work/$name.spef"
+  if [ "$source" = "$database" ]; then
+    cp "$spef" "$work/$name.spef"
+  fi
 }
 
 # clock tree: four delay cells in front of the leaf of a lane 1 register
@@ -107,6 +111,90 @@ if [ -f "$reference/lanes_SS.tsv" ] && [ -f "$reference/lanes_FF.tsv" ]; then
     env OWN_DIR="$work/lane_change" LANE_REFERENCE="$reference" tclsh scripts/lane_compare.tcl
 else
   echo "FAIL fault lane change: $reference holds no lane table to change"
+  failed=$((failed + 1))
+fi
+
+# spares on the placed database: one gate set PLACED, one NAND2 input moved from its
+# group's TIEHI net to the TIELO net, and the easternmost group moved into the lane strip
+if doctor placed_spares '
+set names [lsort [lsearch -all -inline -regexp [lmap inst [$block getInsts] { $inst getName }] {^spare_\d+_\d+_}]]
+[$block findInst [lsearch -inline $names *_nor0]] setPlacementStatus PLACED
+set nand [$block findInst [lsearch -inline $names *_nand1]]
+regexp {^(spare_\d+_\d+)_} [$nand getName] -> group
+[$nand findITerm A] disconnect
+[$nand findITerm A] connect [$block findNet ${group}_lo]
+set east ""
+foreach name $names {
+    set inst [$block findInst $name]
+    if {$east eq "" || [[$inst getBBox] xMax] > [[$east getBBox] xMax]} { set east $inst }
+}
+regexp {^(spare_\d+_\d+)_} [$east getName] -> group
+set shift [expr {[[$block getCoreArea] xMax] - 3 * [$block getDbUnitsPerMicron] - [[$east getBBox] xMax]}]
+foreach name [lsearch -all -inline $names ${group}_*] {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x + $shift}] $y
+    $inst setPlacementStatus FIRM
+}
+puts "$group moved east by [expr {$shift / 1000.0}] um"' "$placed"; then
+  env CHECK_DB="$work/placed_spares.odb" "${openroad[@]}" scripts/check_floorplan.tcl >"$work/placed_spares.log" 2>&1
+  status=$?
+  judge "floorplan spare fixed" " spare fixed: .*_nor0 PLACED" "$work/placed_spares.log" $status
+  judge "floorplan spare ties" " spare ties: [0-9]+ gate inputs .*_nand1/A" "$work/placed_spares.log" $status
+  judge "floorplan spare lane strip" " spare grid: groups in the lane strip .*: 1 spare_" "$work/placed_spares.log" $status
+fi
+
+# spares on the routed database: one clk_core spare flop moved onto the leaf of a lane tap
+# and another behind four delay cells, then a chain listing with a pclk spare moved from
+# chain 7 into chain 0
+if doctor spares '
+set names [lmap inst [$block getInsts] { $inst getName }]
+set flops [lsort [lsearch -all -inline -regexp $names {^spare_\d+_\d+_dff[01]$}]]
+set flop [$block findInst [lindex $flops 0]]
+set tap [$block findInst [lindex [lsort [lsearch -all -inline -regexp $names {^clock_lane_\d+_\d+$}]] 0]]
+set leaf [[$tap findITerm Y] getNet]
+[$flop findITerm CLK] disconnect
+[$flop findITerm CLK] connect $leaf
+puts "[$flop getName] now on [$leaf getName]"
+set late [lindex $flops end]
+for {set stage 0} {$stage < 4} {incr stage} {
+    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins [get_pins $late/CLK] -buffer_name fault_spare_clock_$stage
+}
+puts "$late behind four delay cells"'; then
+  env OWN_DIR="$work/spares" OWN_DB="$work/spares.odb" OWN_SPEF="$work/spares.spef" OWN_CORNER=SS SCAN_CHAINS="$chains" \
+    "${openroad[@]}" scripts/check_spares.tcl >"$work/spares.log" 2>&1
+  status=$?
+  judge "spares leaves" "spares SS: clock leaves .*clock_lane_" "$work/spares.log" $status
+  judge "spares leaf reach" "spares SS: nearest leaf pin .*clock_lane_" "$work/spares.log" $status
+  judge "spares arrivals" "spares SS: clock arrivals .*against clk_core sinks" "$work/spares.log" $status
+fi
+awk 'NR == FNR {
+       if ($1 == "chain") chain = $2
+       else if (chain == 7 && moved == "" && $2 ~ /^spare_pclk/) moved = $2
+       next
+     }
+     $1 == "chain" {
+       chain = $2
+       position = 0
+       if (chain == 0) $6 += 1
+       if (chain == 7) $6 -= 1
+       print
+       next
+     }
+     NF == 2 && $2 == moved { next }
+     NF == 2 {
+       printf "  %d %s\n", position++, $2
+       if (chain == 0 && position == 5) printf "  %d %s\n", position++, moved
+       next
+     }
+     { print }' "$chains" "$chains" >"$work/spares_chains.txt"
+if grep -q '^  5 spare_pclk' "$work/spares_chains.txt"; then
+  expect_failure "spares chains" "spares SS: chains .*spare_pclk" "$work/spares_chains.log" \
+    env OWN_DIR="$work/spares_chains" OWN_DB="$database" OWN_SPEF="$spef" OWN_CORNER=SS SCAN_CHAINS="$work/spares_chains.txt" \
+    "${openroad[@]}" scripts/check_spares.tcl
+else
+  echo "FAIL fault spares chains: $chains lists no pclk spare in chain 7"
   failed=$((failed + 1))
 fi
 
