@@ -345,20 +345,29 @@ proc split_lane_scan_loads {cell} {
                 if {![$iterm isOutputSignal]} continue
                 set net [$iterm getNet]
                 if {$net eq "NULL"} continue
+                # the register that ends a chain drives its scan_out port
                 set loads {}
                 foreach load [$net getITerms] {
                     if {![$load isInputSignal]} continue
                     if {[dict exists $port_path [[$load getInst] getName]]} continue
-                    lappend loads "[[$load getInst] getName]/[[$load getMTerm] getName]"
+                    lappend loads [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+                }
+                foreach bterm [$net getBTerms] {
+                    lappend loads [sta::get_port_pin [get_ports [string map {[ \\[ ] \\]} [$bterm getName]]]]
                 }
                 if {[llength $loads] == 0} continue
                 lassign [instance_centre $inst] x y
-                insert_buffer -buffer_cell $cell -load_pins [get_pins $loads] \
+                insert_buffer -buffer_cell $cell -load_pins $loads \
                     -location [list $x $y] -buffer_name lane_scan_split_$count -net_name lane_scan_split_net_$count
                 incr count
             }
         }
     }
+    set inserted 0
+    foreach inst [[design_block] getInsts] {
+        if {[string match lane_scan_split_* [$inst getName]]} { incr inserted }
+    }
+    if {$inserted != $count} { error "lane scan neighbours: $inserted delay cells for $count loads" }
     puts "lane scan neighbours: $count loads moved behind $cell"
 }
 
