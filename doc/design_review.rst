@@ -12,13 +12,15 @@ through while its first clock stage ran and before its first route stage.
 Rows 38 to 42 concern the plan of release 1.2, the counter hold as a
 functional change on release 1.1's database, and rows 43 to 47 the same
 plan worked through again from the requirements and the plan alone, while
-the change was being written.
+the change was being written. Rows 48 to 54 concern the plan of release
+1.3, revision B with spare cells.
 The specification carries every fix listed.
 The result column gives the state at run signoff-5 (commit 3f6c952) for rows
 1 to 23, naming an earlier run only for a figure that later runs did not
 report, and at run signoff-10, the release run of release 1.1 (commit
 5bfd2d4), for rows 24 to 37, and at run signoff-11, the release run of
-release 1.2, for rows 38 to 47.
+release 1.2, for rows 38 to 47, and at build revb-2, the release candidate
+of release 1.3, for rows 48 to 54.
 
 .. list-table::
    :header-rows: 1
@@ -592,3 +594,86 @@ release 1.2, for rows 38 to 47.
      - placement stage of the change; slack of the change
      - pass: the ``event_q`` endpoints had 394 ps of setup slack and more
        on the estimates, and slack passed (signoff-11)
+   * - 48
+     - Spares marked ``dont_touch`` before global placement stop the flow.
+       The scan step cannot connect a marked flop's pins, the clock trunk
+       and the scan order rewire them, and supply connection skips marked
+       cells (ODB-0383), so the place or clock stage stops or
+       ``check_supplies`` fails. A spare flop with no clock stops the scan
+       step.
+     - serious
+     - Spares are created with clock, scan enable and supplies connected,
+       kept out of the register regions by name, and marked only at the end
+       of the clock stage. Supply connection lifts the mark while it runs,
+       and so does hold repair on the spare flops, whose scan inputs and
+       enables may need a delay cell (RSZ-3009 in spares-1).
+     - the flow through global placement in CI; the full build to GDS;
+       ``check_supplies`` and the command's ``grid`` check
+     - pass: the CI flow and the full builds revb-1 and revb-2 ran to GDS with the spares marked; ``check_supplies`` and the command's ``grid`` check passed (revb-2)
+   * - 49
+     - Hung on the nearest ungated leaf, a spare flop beside the lane
+       clusters lands on a lane tap at about 216 ps and becomes an early
+       sink, and a path into it loses up to 65 ps. A spare in a small
+       register region is merged into a far tap's tree.
+     - serious
+     - Spares stay out of the register regions. After the tree each spare
+       flop hangs on the register-tap leaf with the nearest pin, never a
+       lane tap, and a group with no leaf pin within 10 um moves beside
+       one.
+     - own check ``spares`` (leaves, leaf reach, arrivals against the
+       insertion and skew limits) and own clock check over every sink
+     - pass: own check ``spares`` at SS and FF, 80 ``clk_core`` spare flops on register-tap leaves with a pin 10.5 um away at most, none on a lane tap, arrivals at most 294.4 ps late and 57.1 ps from the earliest sink; six groups moved beside a leaf (revb-2)
+   * - 50
+     - A fresh base build throws the dice again on a closure held by
+       1.6 ps of late insertion, lane registers 2.0 ps past the derived
+       219.3 ps and +2.85 ps of FF hold.
+     - serious
+     - The east trunk, the lane taps and the clock stage's calibrated
+       targets stay, no spare stands in the lane clusters, and each build
+       is judged on the clock stage and the global routes before its
+       detailed route.
+     - run records spares-1, revb-1 and revb-2 against release 1.2
+     - pass: setup +6.63 ps, hold +7.26 ps at FF, late insertion 333.0 ps and the latest lane register at 219.3 ps, against +6.47 ps, +2.85 ps, 348.4 ps and 221.3 ps in release 1.2 (revb-2)
+   * - 51
+     - The ECO scripts cannot make a change in metal alone. They create and
+       destroy cells, take fill out and put it back, and repair hold with
+       new delay cells, and a metal-only change can neither add a delay
+       cell nor change a flavour.
+     - serious
+     - Each group carries an HB1 delay cell. The metal-only mode of the ECO
+       scripts is planned with the change that uses it.
+     - the own spare report (cells of every group); the CI design check
+       (15 cells a group)
+     - pass: every group holds its ``hb1``, and the CI design check found 42 groups of exactly their 15 cells (revb-2)
+   * - 52
+     - A 20 um square grid reaches 20 um, cells in the SRAM pair channels
+       lie 27 to 36 um from a group, and its count is about 38 plus two.
+     - minor
+     - A staggered grid of 15 um rows and 30 um points, offset by 15 um in
+       alternate rows, reaches 15 um between its outer rows and columns.
+       Points in blocked areas move to their edge.
+     - own spare report: count, area and the largest distance from a
+       standard cell to its nearest group
+     - open: 42 groups, 77.8 um2; 15 um inside the grid, but 33.2 um at the north-east corner and 47.3 um at the pin buffers over the SRAM row (revb-2)
+   * - 53
+     - Tying every input and leaving every output open conflicts with the
+       scan chain: a tied scan enable fails the floorplan check's count of
+       ``scan_en`` pins, and an open output leaves the next flop's scan
+       input without a net.
+     - minor
+     - A spare flop has only its data input tied. Its scan enable is on
+       the ``scan_en`` tree, and its scan input and output are in a chain
+       of its own clock, with a net of its own on QN.
+     - CI design check (``scan_en`` pins, spare ties); own scan check and
+       the shift simulation through every chain; own check ``spares``
+       (chains)
+     - pass: the CI design check's ``scan_en`` count and spare ties passed, the shift simulation returned all eight chains, and ``spares`` found every spare flop in its chain (revb-2)
+   * - 54
+     - CI cannot check the spares' clock leaves, because its design check
+       reads the placed database, before the tree.
+     - minor
+     - The CI design check holds names, grid, ties and fixed status; the
+       own checks on the final database hold leaves, chains and arrivals.
+     - CI design check and own check ``spares``, each with fault cases in
+       ``make own-checks-faults``
+     - pass: the CI design check and ``spares`` passed, and their seven fault cases failed as they should, 24 of 24 in all (revb-2)

@@ -1209,7 +1209,8 @@ Protocol models
 The credit, order and rollover rules are model-checked in Murphi with rumur
 before the scheduler and packer RTL is written. Each model runs at the
 smallest size at which requests collide, with idle fields undefined, and a
-model that runs past five minutes is cut down.
+model that runs past five minutes is cut down. ``make model`` runs both,
+outside CI, in about five minutes.
 
 .. list-table::
    :header-rows: 1
@@ -1356,7 +1357,13 @@ before it is relied on.
        per corner, from extracted parasitics
    * - floorplan and scan
      - utilisation, outline, keep-outs, pin sides, macro orientation, chains
-       and routing layers of the placed design, in CI
+       and routing layers of the placed design, in CI, and the spare groups'
+       names, grid, ties and fixed status
+   * - spares
+     - each spare flop on a register-tap leaf of its own clock with a pin
+       within 12 um, in a chain of its own clock as listed, and its clock
+       arrival within the insertion and skew limits, per corner; the count,
+       area and reach of the groups
    * - threshold mix
      - SLVT share of the cells at most 28%
    * - scan shift
@@ -1373,12 +1380,25 @@ before it is relied on.
      - the LEF abstract and both Liberty models read back by OpenROAD and
        OpenSTA, pins equal to the ports and each on its side, and boundary
        arcs within 2 ps of flat timing of the routed block at the same corner
-   * - lane change (release 1.2)
+   * - lane change (a change on a routed release)
      - every figure of the lane table (setup, hold and lane clock arrivals
        per lane and corner, and the lane clock skew) within 0.5 ps of
-       release 1.1's
+       the start release's
 
 The block is flat, so no timing across a hierarchy is needed.
+
+``make signoff`` runs every stage to GDS, the hand-off views, the sign-off
+command, the own checks and the reports. Each step runs even when one fails,
+and any failure fails the target. ``make own-checks`` runs the checks above
+on the final database and writes their reports to ``build/own/``, and
+``make own-checks-faults`` feeds each check a deliberately bad database,
+netlist or view and expects it to fail. ``make reports`` gives the hold
+buffers by cause and the power by part. Two reports lie behind items of this
+specification and run outside ``make signoff``: ``make tie-nets`` lists the
+tie cells' nets with the slew at each SRAM pin (see *Memories*), and ``make
+two-corner-arcs`` the FF arcs that sessions with both corners drop (see
+*Known costs of the two-corner sessions*). All three write to
+``build/reports/``.
 
 The views' tolerance of 2 ps is five times the largest difference seen in
 trials of the views on the database of route-3, which were not kept as runs
@@ -1403,12 +1423,21 @@ model. The command's clock figures count only the level's registers, so
 skew and insertion over SRAM clock pins and lane clock pins come from the
 clock tree script.
 
+The command's ``record`` check compares a run's main figures with
+``runs/signoff.csv``, within 2%. Its rows are written by ``signoff run
+signoff/yamuna_txll.toml --record`` on a release build, and written again
+whenever a change is meant to move those figures. Revision B moves them, so
+its release build writes the row again.
+
 Release 1.2 change
 ------------------
 
 Release 1.2 adds the counter hold, ``CTRL`` bit 1 (*Yamuna-TXLL interface*,
 section *Counter hold*), as a functional change written onto release 1.1's
-final database. The RTL, testbench, reference model and flow scripts of
+final database. This section describes release 1.2 as it is built from its
+own commit, ab18233. Later commits carry the counter hold in the RTL (see
+*Revision B*) and no longer hold the change's patch, configuration, views or
+make targets. The RTL, testbench, reference model and flow scripts of
 release 1.1 stay as they are, so make still builds release 1.1's database,
 and the change is a patch and a set of scripts that run on that database.
 Release 1.1 holds no spare cells, since every cell serves the function, so
@@ -1601,3 +1630,324 @@ kept through a core reset or an APB reset, bit 1 not read back, the sent bit
 not loaded, stalls, lines or control flits counted during the hold, and the
 hold dropped while ``tx_enable`` is 0). The bench failed on each of them.
 That copy is not kept in the project.
+
+Revision B
+----------
+
+Release 1.3 is revision B, a new base build of the block. Its RTL is release
+1.1's with the counter hold and no other change. Commit 0dd21bf takes release
+1.2's patch into ``rtl/``, ``tb/`` and ``model/`` exactly as the change had
+it, and the RTL is frozen again at that commit. The testbench is release
+1.2's patched bench and matches the locked bench. The outline, the locked
+limits and every target stay as they are. The flow is release 1.1's with
+spare cells added, which the placement stage places and the clock stage
+connects. The east trunk, the lane taps and the calibrated targets of the
+clock stage are unchanged, and no spare stands in the lane clusters.
+
+One step of the clock stage also works as intended for the first time. It
+puts the scan load of each lane register behind a delay cell (HB1) of its
+own beside the register, so that the register drives only its port path
+and a short link, and hold repair can work on the delay cell's output net,
+since the port path is held. Up to release 1.2 it
+placed five of its 532 cells, because the pin names reached the timer with
+doubled escapes, and in revb-1 two lane registers with long scan links
+missed lane output setup by 20.0 and 2.1 ps at SS. Revision B places all
+532, and the scan load of the register that ends a chain, its
+``scan_out`` port, counts too.
+
+Release 1.2's configuration, views, patch and make targets are not part of
+revision B. The stage scripts in ``eco/`` stay for a later change, but they
+place cells, so a change in metal alone needs a mode of its own, which is
+planned with that change.
+
+The synthesis script maps every constant of the block to one tie cell of
+each kind (see *Memories*). Release 1.2's change gave each SRAM its own
+``wmask_in`` tie cell, and the placement stage of revision B does the same
+before global placement, so the old tie cell, which then drives nothing, is
+removed.
+
+Spare cells
+~~~~~~~~~~~
+
+Releases 1.0 to 1.2 hold no spare cells, so any change to them places cells
+and routes every layer, as release 1.2 did. A production base layer carries
+spare cells, so that a fix found after the masks are made can be done by
+changing metal and vias alone. Revision B spreads groups of spare cells over
+the standard-cell area. Their number follows the reach of an ECO wire, not
+the utilisation.
+
+A group contains 15 LVT cells (``_ASAP7_75t_L``), chosen for the late fixes
+that a link layer's control logic usually needs: a register bit with an
+enable, a changed decode term, an inversion and a two-input select.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Cell
+     - Instances
+     - Use
+   * - ``SDFHx1``
+     - ``dff0``, ``dff1``
+     - a new or changed register bit. With the AOI22 or OAI22 feeding its
+       output back it becomes a register bit with an enable. A scan flop is
+       used so that the bit is already in a chain.
+   * - ``NAND2x1``
+     - ``nand0``, ``nand1``
+     - a changed decode term
+   * - ``NOR2x1``
+     - ``nor0``, ``nor1``
+     - a changed decode term
+   * - ``INVx1``
+     - ``inv0``, ``inv1``
+     - an inversion, and the inverted select of a two-input select
+   * - ``BUFx2``
+     - ``buf``
+     - a connection longer than an x1 cell should drive, or a load split off
+       a net
+   * - ``HB1xp67``
+     - ``hb1``
+     - hold repair of a change in metal alone
+   * - ``AOI22x1``
+     - ``aoi22``
+     - a two-input select, or an enable in front of a flop
+   * - ``OAI22x1``
+     - ``oai22``
+     - the same select with the other polarity
+   * - ``XOR2x1``
+     - ``xor2``
+     - a conditional inversion or a parity term
+   * - ``TIELOx1``
+     - ``tielo``
+     - the group's low tie
+   * - ``TIEHIx1``
+     - ``tiehi``
+     - the group's high tie
+
+The flow repairs hold with delay cells before detailed routing and with
+flavour changes after it (see *Repair margins*). A change in metal alone can
+neither add a cell nor change a flavour, because both alter the base layers,
+so each group carries one HB1 for the hold repair of its new paths (40 to 43
+ps at SS into 3 fF, see *Balance*). A path that needs more takes the buffer
+or the HB1 of a neighbouring group as well.
+
+The cells stand in two abutting rows. The lower row holds the two flops, the
+two NAND2 and the TIELO (3.51 um), and the upper row the rest (3.35 um),
+with widths from the kit's LEF. That is 6.86 um of cells of 0.27 um height,
+1.85 um2, in a footprint of about 3.5 by 0.54 um.
+
+Grid and reach
+~~~~~~~~~~~~~~
+
+The ``clk_core`` groups stand on a staggered grid. Its rows are 15 um apart,
+row r at 7.5 + 15r um above the core's south edge. Its points are 30 um
+apart in a row, and alternate rows are offset by 15 um, so column c lies at
+15c um from the core's west edge and a point exists where c + r is odd. On
+the 209.088 x 95.04 um core this gives rows 0 to 5 and columns 0 to 13,
+seven points a row and 42 in all.
+
+The points are the corners of one parity on a square mesh of 15 um pitch.
+Of the four corners of any mesh square, the two at the ends of one diagonal
+are points. Take a place at (u, v) from the square's lower left corner, with
+u and v between 0 and 15 um. If the points are the lower left and upper
+right corners, the place lies u + v and 30 - u - v from them, and otherwise
+15 - u + v and 15 + u - v. Either pair sums to 30 um, so the nearer point is
+at most 15 um away by Manhattan distance, and exactly 15 um on the other
+diagonal. This holds between the outer rows and columns. The bands outside
+them reach further: below row 0 (7.5 um) a place can lie 22.5 um from a
+point, above row 5 (12.54 um, beside the SRAM row) 27.5 um, and east of
+column 13, between 195 um and the lane strip, about 21 um.
+
+An ECO connection of 15 um is short enough to be routed on M2 and M3, the
+lowest signal layers above the cell pins. With the platform's layer figures
+(see *Repair margins*), 15 um of M2 has 46.2 x 15 = 693 ohm and
+0.185 x 15 = 2.77 fF. The Elmore delay of the wire itself is
+0.5 x 693 ohm x 2.77 fF = 0.96 ps, and the wire resistance into an x1 input
+pin of 0.5 to 1 fF (INVx1 0.60 fF, NAND2x1 0.96 fF at SS in the kit's
+Liberty) adds 0.35 to 0.69 ps, which makes 1.3 to 1.7 ps. On M3 (36.3 ohm
+and 0.154 fF a um) it is 0.9 to 1.2 ps. The wire also loads its x1 driver.
+INVx1 LVT at SS with a 20 ps input slew gains 4 to 5 ps per fF of load
+between 1.44 and 2.88 fF (kit's Liberty), so the 2.77 fF adds 11 to 14 ps.
+A 15 um connection therefore costs about 15 ps at SS, under 2% of the 941 ps
+period. At 30 um, a connection to a group and back, the wire's own delay
+grows fourfold to about 5 ps and the driver's share doubles, about 30 ps in
+all. The reach is therefore set by the routing tracks free for an ECO wire
+and by the cells within reach, not by delay.
+
+The groups do not all stand on their points (see below), so the distance
+from every standard cell to its nearest group is measured on the final
+database by the own spare check. In revb-2 it was 47.3 um at most, at an
+input buffer of the north pins over the SRAM row, and 33.2 um outside the
+SRAM pin channels and the lane strip, at the north-east corner. The grid
+misses its 15 um there because its last row lies 12.5 um below the north
+edge and it has no point past the core's edge, so the corner beside the
+lane strip has none of its own. This is open.
+
+Blocked areas
+~~~~~~~~~~~~~
+
+The following areas hold no spare:
+
+* the SRAM row and the 2 um halos around each macro, where the rows stop
+* the pin channel of each SRAM pair, under its soft blockage with its 4 um
+  mouth
+* the lane strip, 8 um wide along the core's east edge (in signoff-11 every
+  lane register lay within 4.7 um of that edge)
+* the tap cells and every other fixed cell
+
+The placement stage finds the free stretches of each row by query, cutting
+the rows at placed and fixed instances, blockages and the lane strip. Each
+group takes the free spot of two abutting rows whose centre lies nearest its
+point by Manhattan distance. A point inside a blocked area thus moves to the
+nearest free spot at its edge, and the SRAM channels and the lane clusters
+are reached from their borders. Points are placed in order of the distance
+to their spot, nearest first, and a point is dropped when its spot lies
+within 10 um of a group already placed, because a second group there adds
+no reach. Grid points lie at least 30 um apart by Manhattan distance, so
+only a point moved out of a blocked area can be dropped.
+
+Two more groups carry ``pclk`` flops and stand beside the APB registers. In
+signoff-11's placement the ``pclk`` registers lay between x = 16.5 and
+63.9 um and y = 1.4 and 22.7 um (die coordinates), and the groups take the
+free spots nearest (27.0, 6.0) and (42.0, 13.0) um.
+
+In the first trial of the placement stage (spares-1), 40 of the 42 grid points
+were placed and two were dropped, 6_5 and 8_5, which lie inside the SRAM
+row. With the two ``pclk`` groups that makes 42 groups, 630 cells and 84
+flops, about 78 um2 (42 x 1.85 um2). That is about 1% of release 1.2's
+7,669 um2 of cells, and it raises utilisation of the 19,872 um2 core by 0.4
+points. The run record gives the place of each group. The final counts of
+release 1.3 are 42 groups, 630 cells, 84 flops and 77.8 um2 (revb-2).
+
+Names and connections
+~~~~~~~~~~~~~~~~~~~~~
+
+Each instance is named ``spare_<column>_<row>_<cell>``, so a later script
+finds the spares by pattern. The column counts 15 um half pitches from the
+core's west edge and the row counts 15 um rows from its south edge, as in the
+grid above, and a group keeps the name of its point when it is moved. The
+two ``pclk`` groups have the columns ``pclk0`` and ``pclk1`` and row 0. The
+cell names are those of the table above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Pins
+     - Net
+   * - TIEHI output, every input of ``nand0``, ``nand1`` and ``oai22``
+     - ``spare_<column>_<row>_hi`` (8 loads)
+   * - TIELO output, every input of ``nor0``, ``nor1``, ``inv0``,
+       ``inv1``, ``buf``, ``hb1``, ``aoi22`` and ``xor2``, ``D`` of both
+       flops
+     - ``spare_<column>_<row>_lo`` (16 loads)
+   * - gate outputs
+     - none, left open
+   * - ``QN`` of each flop
+     - ``spare_<column>_<row>_dff0_qn`` or ``_dff1_qn``, which the scan
+       stitch carries on to the next scan input
+   * - ``SI`` of each flop
+     - the previous flop of its chain
+   * - ``SE`` of each flop
+     - the ``scan_en`` tree
+   * - ``CLK`` of each flop
+     - a register-tap leaf of ``clk_core``, or the ``pclk`` tree
+
+Every output of an unused group is constant. The ties are chosen so that a
+change can take over some inputs and leave the rest where they are: a NAND2
+or NOR2 with one input moved inverts it, an XOR2 passes it, and with its A
+inputs moved an AOI22 acts as a NAND2 and an OAI22 as a NOR2.
+
+Placement, clock and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The placement stage creates every group before global placement and fixes
+it (FIRM), so placement, legalisation and repair work around the spares.
+
+The ``clk_core`` spare flops stay on ``clk_core`` while the trunk and the
+tree are built. The clock stage leaves them out of the register regions,
+whose centroids place the register taps (see *Structure*), and out of the
+trunk's sinks, so the taps and trees are built as they would be without
+spares. After the tree builder runs, each ``clk_core`` spare flop moves to
+a register-tap leaf, a net below a ``clock_registers_*`` tap, through
+buffers, that drives registers. It takes the leaf with the pin nearest to
+it, whether the leaf's driver or one of its registers' clock pins, because
+the flop is wired to that pin. A spare flop is therefore never behind a
+clock gate. A lane tap is never used, because the lane registers carry the
+thinnest margins of the block (see *Margins*). A group whose flops have no
+leaf pin within 10 um moves whole to the free spot nearest a point 4 um
+short of that pin, and the cells that it then covers are legalised with the
+tree's buffers. Each spare flop adds a clock pin of 0.46 fF (SDFHx1 LVT at
+SS) to its leaf. The ``pclk`` spare flops are sinks of the ``pclk`` tree,
+which the tree builder makes with the other ``pclk`` registers.
+
+After global placement each ``clk_core`` spare flop is stitched with the
+register region whose centroid lies nearest, in chains 0 to 6, and the
+``pclk`` spares join chain 7. Once the tree is built the chains are ordered
+again along it (see *Modes and scan*), with each spare flop on its leaf. A
+spare flop taken into use is therefore already scanned and on a balanced
+leaf.
+
+The spares are marked ``dont_touch`` at the end of the clock stage, once the
+scan order and the split ``scan_en`` trees are built, so that resizing,
+buffering, hold repair and dead-logic removal leave them alone. Supply
+connection skips marked instances (ODB-0383), so it lifts the mark while it
+runs and restores it, as it does for the clock trunk. A spare flop's scan
+input and scan enable are chain and tree links like any other, and hold
+repair may need a delay cell in front of them, which the resizer cannot
+connect to a marked cell (RSZ-3009). Hold repair therefore lifts the mark on
+the spare flops while it runs, in the clock stage and on the global routes.
+It only inserts cells, so the flops themselves stay as they are.
+
+Verification of the spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Spares add sinks, tie nets and blocked sites, and release 1.3 must show that
+none of them costs a target. The sign-off command's equivalence, gate-level,
+crossing and electrical checks are run on a netlist with spares in the first
+trial, before the full build. With ``scan_en`` at 0 a spare flop's output
+reaches only the next flop's scan input, which is not selected, so no output
+sees a spare flop, and no spare gate drives a net. An equivalence check that
+compares only the registers that an output can see therefore finds nothing
+of the spares to compare. If a check cannot judge spares that only the
+netlist has, the groups are instantiated in the RTL instead, as a wrapper of
+kit cells like the clock gates, so that every check sees them in both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Judgement of the spares
+   * - equivalence
+     - pass on the placed database of spares-1 (6 of 6), 9,736 registers'
+       next states and 575 outputs proved equal with ``scan_en`` at 0. No
+       spare flop is compared.
+   * - RTL match, structure
+     - pass on the same database (6 of 6, 7 of 7). The open outputs and
+       tied inputs of the spare gates are not findings.
+   * - gate-level simulation
+     - pass on the same netlist, 24 of 24 runs. The spare flops load 0 and
+       shift only along their chains.
+   * - clock-domain crossings
+     - pass on the same netlist (8 of 8). A spare flop has no path but its
+       scan link, which the check does not search with ``scan_en`` at 0.
+   * - electrical (open outputs, tie nets, slew, capacitance, fanout)
+     - not judged on a placed database (``extraction found no routed
+       net``). Passed on the routed builds revb-1 and revb-2 (13 of 13).
+
+Every check judged the spares on the netlist alone, so the groups stay out
+of the RTL.
+
+The floorplan check in CI must hold the grid, names, ties and fixed status
+of the spares on the placed database and fail on a bad case. The own checks
+on the final database must hold their clock leaves, their chains and their
+clock arrivals within the skew limit, and a script of the project's own
+reports the spare count, the area and the distance from every standard cell
+to its nearest group. In revb-2 the CI design check passed its 18 spare
+items on the placed database, the own check ``spares`` passed at SS and FF
+(80 ``clk_core`` spare flops on register-tap leaves with a pin 10.5 um away
+at most, 84 spare flops in their chains, spare arrivals at most 294.4 ps
+late and 57.1 ps from the earliest sink of their clock at SS), and
+``make own-checks-faults`` passed 24 of 24 cases, seven of them for the
+spares.

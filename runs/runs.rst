@@ -261,3 +261,30 @@ from signoff-1 on.
      - 0
      - 42,338 cells and 8 macros
      - 49.9%
+   * - `spares-1 <spares-1.rst>`_
+     - clock stage of revision B with 42 spare groups; equiv, rtl, structure, crossings and gatesim passed on the placed netlist; the first clock stage stopped in hold repair (RSZ-3009 on a spare scan input)
+     - +13.40 (clock stage estimates)
+     - 0
+     - +7.15 func, +8.01 shift (estimates)
+     - \-
+     - \-
+     - \-
+     - 47% (placement, the flow's figure)
+   * - `revb-1 <revb-1.rst>`_
+     - first full build of revision B: SIGNOFF FAIL on slack (two lane outputs, -20.0 ps at SS), rebuilt and record; own checks not run
+     - -20.0 (sign-off, lane output); +7.10 between registers
+     - -22.1
+     - +1.22 at SS, lane output (sign-off)
+     - 0
+     - 0
+     - 42,937 cells and 8 macros
+     - 50.8%
+   * - `revb-2 <revb-2.rst>`_
+     - release candidate of release 1.3 (flow of 2053d37): slack passed, rebuilt and record failed against release 1.1's views and row, then update-views, the record run SIGNOFF PASS (29 passed); own checks 10 of 10; own check faults 24 of 24
+     - +6.63 (sign-off)
+     - 0
+     - +7.26 at FF (sign-off)
+     - 0
+     - 0
+     - 43,229 cells and 8 macros
+     - 50.3%
