@@ -5,9 +5,13 @@ Revb-2 is ``make signoff THREADS=8`` in ``build/flow`` at commit 2053d37's
 flow, with the stage files from placement on removed first, from 05:05 to
 06:47. Synthesis, floorplan and power grid were those of spares-1, from the
 same inputs. On that build ``make update-views`` rewrote both Liberty views
-(the LEF came out unchanged), the record run wrote the row of
-``runs/signoff.csv``, and ``make own-checks-faults`` ran. It is the build of
-release 1.3's release candidate.
+(the LEF came out unchanged), ``signoff run signoff/yamuna_txll.toml
+--record`` wrote the row of ``runs/signoff.csv`` (``SIGNOFF PASS
+yamuna_txll: 29 passed``), ``--release`` then passed (``SIGNOFF PASS
+yamuna_txll: 30 passed; not applicable: frozen, antenna, levels, faults``),
+and ``make own-checks-faults THREADS=4`` passed 24 of 24 cases. It is the
+build of release 1.3's release candidate. It is not a clean-checkout build,
+so it is not the release run.
 
 .. image:: images/revb-2.png
 
@@ -109,7 +113,27 @@ which switch with the lane registers' outputs.
 
 The mutant draw has release 1.2's three survivors (two in the scheduler's
 header select, one in an age counter) and again put no mutant in the
-counter hold logic. A further draw with ``--seed`` was not run.
+counter hold logic. Two further draws were run on this build with
+``signoff run signoff/yamuna_txll.toml --only mutants --seed N``, each with
+its own ``--out``:
+
+====  ===========================  =================================================
+Seed  Result                       Survivors
+====  ===========================  =================================================
+3     pass, 2 of 2 items           one in control, an age counter bit of the scheduler
+                                   (``u_scheduler.g_age[2].waited[7]`` stuck at 0)
+4     fail: all 25 of 30 (83.3%,   ``u_packer.g_slot[3].ndr`` bit 13, ``snapshot_arrived``
+      85% at least), control       stuck at 1, an ``older_drs`` count bit and
+      passed                       ``drs_header_lead[6]`` in the data buffer, the
+                                   data buffer's reset of ``read_data_valid``, and in
+                                   control ``~ndr_dequeue[0]`` in the scheduler
+====  ===========================  =================================================
+
+Neither draw put a mutant in the counter hold logic either. The closest,
+``apb_pwdata[11]`` stuck at 1 in the ``CTRL`` write that also loads the hold
+bit (seed 3), was caught by ``core_reset``. The seed 4 draw misses the bar:
+its six survivors are weaknesses of the bench, which is locked and cannot
+take a new test, and they are listed as open.
 
 Not run here: the Murphi models, and a clean-checkout build, which is the
 release run.

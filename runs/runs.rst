@@ -280,7 +280,7 @@ from signoff-1 on.
      - 42,937 cells and 8 macros
      - 50.8%
    * - `revb-2 <revb-2.rst>`_
-     - release candidate of release 1.3 (flow of 2053d37): slack passed, rebuilt and record failed against release 1.1's views and row, then update-views, the record run SIGNOFF PASS (29 passed); own checks 10 of 10; own check faults 24 of 24
+     - release candidate of release 1.3 (flow of 2053d37): slack passed, rebuilt and record failed against release 1.1's views and row, then update-views, the record run SIGNOFF PASS (29 passed) and the release run SIGNOFF PASS (30 passed); own checks 10 of 10; own check faults 24 of 24
      - +6.63 (sign-off)
      - 0
      - +7.26 at FF (sign-off)

@@ -14,8 +14,9 @@ Main builds release 1.3, revision B. Its RTL is release 1.1's with the
 counter hold (`CTRL` bit 1) and no other change, frozen at commit 0dd21bf,
 and its flow places spare cells for a later change in metal alone
 (specification, Revision B). Release 1.3 is not signed off yet: its release
-candidate is build revb-2 of the flow at 2053d37, whose views and record row
-are committed, and its release run from a clean checkout is still to be made.
+candidate is build revb-2 of the flow at 2053d37 (`SIGNOFF PASS` with
+`--release` there), whose views and record row are committed, and its
+release run from a clean checkout is still to be made.
 The signed-off
 releases are 1.2 (run signoff-11, commit ab18233), 1.1 (signoff-10, 5bfd2d4)
 and 1.0 (signoff-6, built from 6660718). Each is built from its own commit
@@ -100,8 +101,9 @@ Open:
   a mode of its own.
 - Skew at FF grew to 59.0 ps (49.8 ps in release 1.2), because the flavour
   step tunes the lane taps at SS alone.
-- The mutant draws put no mutant in the counter hold logic; a draw with
-  `--seed` has not been run on revision B.
+- No mutant draw put a mutant in the counter hold logic (default, seeds 3
+  and 4). The seed 4 draw caught 25 of 30, under the 85% bar, and its six
+  survivors need tests that the locked bench cannot take (`runs/revb-2.rst`).
 - Two-corner flow sessions read FF input hold up to 5.8 ps tight and drop
   FF arcs of 2,930 RVT XOR2x2 and XNOR2x2 cells (STA-1111). The sign-off
   figures stand.
