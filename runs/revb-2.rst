@@ -132,8 +132,9 @@ Seed  Result                       Survivors
 Neither draw put a mutant in the counter hold logic either. The closest,
 ``apb_pwdata[11]`` stuck at 1 in the ``CTRL`` write that also loads the hold
 bit (seed 3), was caught by ``core_reset``. The seed 4 draw misses the bar:
-its six survivors are weaknesses of the bench, which is locked and cannot
-take a new test, and they are listed as open.
+its six survivors are weaknesses of the bench. The bench is locked, so a
+new test would go into an extra bench, which counts outside the release
+bars only, and they are listed as open.
 
 Not run here: the Murphi models, and a clean-checkout build, which is the
 release run.

@@ -16,8 +16,7 @@ and its flow places spare cells for a later change in metal alone
 (specification, Revision B). Release 1.3 is not signed off yet: its release
 candidate is build revb-2 of the flow at 2053d37 (`SIGNOFF PASS` with
 `--release` there), whose views and record row are committed, and its
-release run from a clean checkout is still to be made.
-The signed-off
+release run from a clean checkout is still to be made. The signed-off
 releases are 1.2 (run signoff-11, commit ab18233), 1.1 (signoff-10, 5bfd2d4)
 and 1.0 (signoff-6, built from 6660718). Each is built from its own commit
 with `git checkout COMMIT && make signoff THREADS=8` and an empty `build/`,
@@ -103,7 +102,8 @@ Open:
   step tunes the lane taps at SS alone.
 - No mutant draw put a mutant in the counter hold logic (default, seeds 3
   and 4). The seed 4 draw caught 25 of 30, under the 85% bar, and its six
-  survivors need tests that the locked bench cannot take (`runs/revb-2.rst`).
+  survivors need tests, which the locked bench cannot take and an extra
+  bench would give outside the release bars (`runs/revb-2.rst`).
 - Two-corner flow sessions read FF input hold up to 5.8 ps tight and drop
   FF arcs of 2,930 RVT XOR2x2 and XNOR2x2 cells (STA-1111). The sign-off
   figures stand.
