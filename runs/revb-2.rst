@@ -136,5 +136,9 @@ its six survivors are weaknesses of the bench. The bench is locked, so a
 new test would go into an extra bench, which counts outside the release
 bars only, and they are listed as open.
 
-Not run here: the Murphi models, and a clean-checkout build, which is the
-release run.
+A local ``.ci/run`` on a clean clone of commit 88ae570 with an empty
+``build/`` passed (``ci: 10 passed, 0 failed``), and its ``synth.v`` and
+``3_place.odb`` equal revb-2's byte for byte.
+
+Not run here: the Murphi models, and a clean-checkout build to GDS, which
+is the release run.
