@@ -348,6 +348,11 @@ dict for {group insts} $groups {
 set reach_all {-1.0 "" ""}
 set reach_open {-1.0 "" ""}
 set measured 0
+# cells outside the channels and the lane strip by distance to their nearest group, in
+# bands of 5 um; the last band holds every larger distance
+set reach_bands {15 20 25}
+set band_counts [lrepeat [expr {[llength $reach_bands] + 1}] 0]
+set open_measured 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match spare_* [$inst getName]]} continue
@@ -365,7 +370,12 @@ foreach inst [$block getInsts] {
         lassign $box a0 b0 a1 b1
         if {$x >= $a0 && $x <= $a1 && $y >= $b0 && $y <= $b1} { set in_channel 1 }
     }
-    if {!$in_channel && [lindex $nearest 0] > [lindex $reach_open 0]} { set reach_open [list {*}$nearest [$inst getName] $x $y] }
+    if {$in_channel} continue
+    if {[lindex $nearest 0] > [lindex $reach_open 0]} { set reach_open [list {*}$nearest [$inst getName] $x $y] }
+    incr open_measured
+    set band 0
+    while {$band < [llength $reach_bands] && [lindex $nearest 0] > [lindex $reach_bands $band]} { incr band }
+    lset band_counts $band [expr {[lindex $band_counts $band] + 1}]
 }
 if {!$measured || [lindex $reach_open 2] eq ""} { stop $check "no standard cells to measure the reach from" }
 
@@ -385,6 +395,14 @@ puts $report [format "largest distance from a standard cell to its nearest group
 lassign $reach_open distance group cell x y
 puts $report [format "the same outside the SRAM pin channels and the %.0f um lane strip %.1f um, %s at %.1f %.1f to %s" \
     $lane_strip $distance $cell $x $y $group]
+set low 0
+set band_text {}
+foreach high [list {*}$reach_bands {}] count $band_counts {
+    set range [expr {$high eq "" ? "over $low um" : "$low to $high um"}]
+    lappend band_text [format "%s %d (%.1f%%)" $range $count [expr {100.0 * $count / $open_measured}]]
+    set low $high
+}
+puts $report "those $open_measured cells by distance to their nearest group: [join $band_text ", "]"
 puts $report ""
 puts $report "arrivals in ps of the rising edge at CLK: nominal, late and early"
 foreach clock {clk_core pclk} {
