@@ -1777,11 +1777,26 @@ and by the cells within reach, not by delay.
 The groups do not all stand on their points (see below), so the distance
 from every standard cell to its nearest group is measured on the final
 database by the own spare check. In revb-2 it was 47.3 um at most, at an
-input buffer of the north pins over the SRAM row, and 33.2 um outside the
-SRAM pin channels and the lane strip, at the north-east corner. The grid
-misses its 15 um there because its last row lies 12.5 um below the north
-edge and it has no point past the core's edge, so the corner beside the
-lane strip has none of its own. This is open.
+input buffer of the north pins over the SRAM row, which no group can reach
+from outside the row. Outside the SRAM pin channels and the lane strip,
+35,082 of the 38,055 standard cells (92.2%) lay within 15 um of a group,
+2,506 (6.6%) at 15 to 20 um, 432 (1.1%) at 20 to 25 um and 35 (0.1%)
+farther, 33.2 um at most, at the north-east corner.
+
+The staggered grid reaches 15 um only between its rows. At an edge the
+margin between the edge and the nearest row adds to the half point pitch of
+15 um: the first row lies 7.5 um above the south edge, so cells along it lie
+up to about 22.5 um from a group, and the last row lies 12.5 um below the
+north edge, up to about 27.5 um. The grid also stops at its last point
+inside the core, so the north-east corner beside the lane strip has no point
+of its own (33.2 um). Inside the grid, the cells beyond 20 um lie where
+groups moved away from their points: south of the SRAM row, where the row's
+points moved to its south edge and groups 9_4 and 10_3 then moved 8 to 11 um
+further south beside a leaf of the tree (see *Placement, clock and scan*). A grid
+that reached 15 um at every edge would need rows on the north and south
+edges and a point at each row's ends, about 50 groups against the plan's
+35 to 40. This is open: cells at the edges are reached by ECO wires of up
+to about 33 um, which cost about 35 ps at SS by the figures above.
 
 Blocked areas
 ~~~~~~~~~~~~~

@@ -6,9 +6,9 @@ INTEGRATION_ENV = BUILD_DIR=$(INTEGRATION_FLOW) THREADS=$(THREADS) \
 INTEGRATION_OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 INTEGRATION_SECTION = python3 scripts/doc_section.py $(INTEGRATION_DOC) --run "$(RUN_NAME)" --commit "$(COMMIT)"
 
-.PHONY: integration-doc pin-order lane-table integration-names
+.PHONY: integration-doc pin-order lane-table spare-table integration-names
 
-integration-doc: pin-order lane-table
+integration-doc: pin-order lane-table spare-table
 
 # The run and commit that made the database are named in the document, and make cannot
 # tell them, so both must be given.
@@ -41,3 +41,10 @@ lane-table: integration-names
 	$(INTEGRATION_SECTION) lane-table $(INTEGRATION_DIR)/lanes/lane_table.rst \
 	  --target lane-table --script scripts/lane_timing.tcl --script scripts/lane_table.tcl || exit 1; \
 	[ $$failed -eq 0 ]
+
+spare-table: integration-names
+	mkdir -p $(INTEGRATION_DIR)/logs
+	$(INTEGRATION_ENV) INTEGRATION_DIR=$(INTEGRATION_DIR) scripts/own_run.sh "spare table" \
+	  $(INTEGRATION_DIR)/logs/spare_table.log $(INTEGRATION_OPENROAD) scripts/spare_table.tcl
+	$(INTEGRATION_SECTION) spare-table $(INTEGRATION_DIR)/spare_table.rst \
+	  --target spare-table --script scripts/spare_table.tcl

@@ -74,7 +74,7 @@ the own checks pass.
 | `make own-checks`, `make own-checks-faults` | own checks (specification, Project scripts), and each on a bad input |
 | `make handoff`, `make update-views` | views in `build/handoff/` and their check, then copied to `views/` |
 | `make reports`, `make tie-nets`, `make two-corner-arcs` | reports in `build/reports/` |
-| `make integration-doc RUN_NAME=... COMMIT=...` | pin order and lane table into the integration manual |
+| `make integration-doc RUN_NAME=... COMMIT=...` | pin order, lane table and spare table into the integration manual |
 
 A stage is redone when its inputs' checksums change. `doc/` holds the
 specification, interface, integration and model manuals and the design
