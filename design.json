@@ -58,8 +58,8 @@
       "+test=workload",
       "+test=drs_stream",
       "+test=latency",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
+      "+test=random,random,random +seed=1",
+      "+test=random,random,random +seed=2",
       "+test=late_drs",
       "+test=core_reset",
       "+test=apb_reset",

@@ -1268,9 +1268,10 @@ was reported. Latency limits are checked in uncontended runs.
    * - ``latency``
      - one message of each kind alone on an idle link
      - a header within 7 edges, the last chunk within 9
-   * - ``random`` (two seeds)
+   * - ``random`` (two seeds, three times in each run)
      - mixed traffic with gaps, random ``arb_stall``, credit starvation and
-       bursts of grants, random returns and acks
+       bursts of grants, random returns and acks; each repeat draws on from
+       where the last one left the run's random state
      - the flit checks
    * - ``late_drs``
      - DRS headers late and DRS credits at zero while D2H data flows, then
