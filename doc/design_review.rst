@@ -19,8 +19,9 @@ The result column gives the state at run signoff-5 (commit 3f6c952) for rows
 1 to 23, naming an earlier run only for a figure that later runs did not
 report, and at run signoff-10, the release run of release 1.1 (commit
 5bfd2d4), for rows 24 to 37, and at run signoff-11, the release run of
-release 1.2, for rows 38 to 47, and at build revb-2, the release candidate
-of release 1.3, for rows 48 to 54.
+release 1.2, for rows 38 to 47, and at run signoff-12, the release run of
+release 1.3 (commit fcef16b), for rows 48 to 54. Signoff-12 repeated every
+database of the release candidate revb-2 byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -609,7 +610,7 @@ of release 1.3, for rows 48 to 54.
        enables may need a delay cell (RSZ-3009 in spares-1).
      - the flow through global placement in CI; the full build to GDS;
        ``check_supplies`` and the command's ``grid`` check
-     - pass: the CI flow and the full builds revb-1 and revb-2 ran to GDS with the spares marked; ``check_supplies`` and the command's ``grid`` check passed (revb-2)
+     - pass: the CI flow and the full builds revb-1, revb-2 and signoff-12 ran to GDS with the spares marked; ``check_supplies`` and the command's ``grid`` check passed (signoff-12)
    * - 49
      - Hung on the nearest ungated leaf, a spare flop beside the lane
        clusters lands on a lane tap at about 216 ps and becomes an early
@@ -622,7 +623,7 @@ of release 1.3, for rows 48 to 54.
        one.
      - own check ``spares`` (leaves, leaf reach, arrivals against the
        insertion and skew limits) and own clock check over every sink
-     - pass: own check ``spares`` at SS and FF, 80 ``clk_core`` spare flops on register-tap leaves with a pin 10.5 um away at most, none on a lane tap, arrivals at most 294.4 ps late and 57.1 ps from the earliest sink; six groups moved beside a leaf (revb-2)
+     - pass: own check ``spares`` at SS and FF, 80 ``clk_core`` spare flops on register-tap leaves with a pin 10.5 um away at most, none on a lane tap, arrivals at most 294.4 ps late and 57.1 ps from the earliest sink; six groups moved beside a leaf (signoff-12)
    * - 50
      - A fresh base build throws the dice again on a closure held by
        1.6 ps of late insertion, lane registers 2.0 ps past the derived
@@ -632,8 +633,8 @@ of release 1.3, for rows 48 to 54.
        targets stay, no spare stands in the lane clusters, and each build
        is judged on the clock stage and the global routes before its
        detailed route.
-     - run records spares-1, revb-1 and revb-2 against release 1.2
-     - pass: setup +6.63 ps, hold +7.26 ps at FF, late insertion 333.0 ps and the latest lane register at 219.3 ps, against +6.47 ps, +2.85 ps, 348.4 ps and 221.3 ps in release 1.2 (revb-2)
+     - run records spares-1, revb-1, revb-2 and signoff-12 against release 1.2
+     - pass: setup +6.63 ps, hold +7.26 ps at FF, late insertion 333.0 ps and the latest lane register at 219.3 ps, against +6.47 ps, +2.85 ps, 348.4 ps and 221.3 ps in release 1.2 (signoff-12)
    * - 51
      - The ECO scripts cannot make a change in metal alone. They create and
        destroy cells, take fill out and put it back, and repair hold with
@@ -644,7 +645,7 @@ of release 1.3, for rows 48 to 54.
        scripts is planned with the change that uses it.
      - the own spare report (cells of every group); the CI design check
        (15 cells a group)
-     - pass: every group holds its ``hb1``, and the CI design check found 42 groups of exactly their 15 cells (revb-2)
+     - pass: every group holds its ``hb1``, and the CI design check found 42 groups of exactly their 15 cells (signoff-12's placed database)
    * - 52
      - A 20 um square grid reaches 20 um, cells in the SRAM pair channels
        lie 27 to 36 um from a group, and its count is about 38 plus two.
@@ -654,7 +655,7 @@ of release 1.3, for rows 48 to 54.
        Points in blocked areas move to their edge.
      - own spare report: count, area and the largest distance from a
        standard cell to its nearest group
-     - open: 42 groups, 77.8 um2; 15 um inside the grid, but 33.2 um at the north-east corner and 47.3 um at the pin buffers over the SRAM row (revb-2)
+     - open: 42 groups, 77.8 um2; 92.2% of the standard cells outside the SRAM pin channels and the lane strip within 15 um and 98.8% within 20 um, but 33.2 um at the north-east corner and 47.3 um at the pin buffers over the SRAM row (signoff-12)
    * - 53
      - Tying every input and leaving every output open conflicts with the
        scan chain: a tied scan enable fails the floorplan check's count of
@@ -667,7 +668,7 @@ of release 1.3, for rows 48 to 54.
      - CI design check (``scan_en`` pins, spare ties); own scan check and
        the shift simulation through every chain; own check ``spares``
        (chains)
-     - pass: the CI design check's ``scan_en`` count and spare ties passed, the shift simulation returned all eight chains, and ``spares`` found every spare flop in its chain (revb-2)
+     - pass: the CI design check's ``scan_en`` count and spare ties passed, the shift simulation returned all eight chains, and ``spares`` found every spare flop in its chain (signoff-12)
    * - 54
      - CI cannot check the spares' clock leaves, because its design check
        reads the placed database, before the tree.
@@ -676,4 +677,4 @@ of release 1.3, for rows 48 to 54.
        own checks on the final database hold leaves, chains and arrivals.
      - CI design check and own check ``spares``, each with fault cases in
        ``make own-checks-faults``
-     - pass: the CI design check and ``spares`` passed, and their seven fault cases failed as they should, 24 of 24 in all (revb-2)
+     - pass: the CI design check and ``spares`` passed, and their seven fault cases failed as they should, 24 of 24 in all (signoff-12)

@@ -1364,14 +1364,15 @@ before it is relied on.
      - each spare flop on a register-tap leaf of its own clock with a pin
        within 12 um, in a chain of its own clock as listed, and its clock
        arrival within the insertion and skew limits, per corner; the count,
-       area and reach of the groups
+       area and reach of the groups, with the cells counted by distance
    * - threshold mix
      - SLVT share of the cells at most 28%
    * - scan shift
      - a shift simulation through all eight chains
    * - four-state reset
      - an Icarus simulation in which no control output is unknown after
-       reset
+       reset. Icarus exits with status 0 on a failed immediate assertion,
+       so this check and the unit runs fail on its ERROR line
    * - design
      - die and core equal to the frozen outline to the database unit and
        2.2:1, utilisation of the routed core at most 58% (no floor, see
@@ -1427,8 +1428,9 @@ clock tree script.
 The command's ``record`` check compares a run's main figures with
 ``runs/signoff.csv``, within 2%. Its rows are written by ``signoff run
 signoff/yamuna_txll.toml --record`` on a release build, and written again
-whenever a change is meant to move those figures. Revision B moves them, so
-its release build writes the row again.
+whenever a change is meant to move those figures. Revision B moves them: its
+row was written on the release candidate revb-2, and the release run
+signoff-12 wrote it again with the same bytes.
 
 Release 1.2 change
 ------------------
@@ -1777,7 +1779,8 @@ and by the cells within reach, not by delay.
 
 The groups do not all stand on their points (see below), so the distance
 from every standard cell to its nearest group is measured on the final
-database by the own spare check. In revb-2 it was 47.3 um at most, at an
+database by the own spare check. In signoff-12 (and revb-2, whose database
+it repeated) it was 47.3 um at most, at an
 input buffer of the north pins over the SRAM row, which no group can reach
 from outside the row. Outside the SRAM pin channels and the lane strip,
 35,082 of the 38,055 standard cells (92.2%) lay within 15 um of a group,
@@ -1833,7 +1836,7 @@ row. With the two ``pclk`` groups that makes 42 groups, 630 cells and 84
 flops, about 78 um2 (42 x 1.85 um2). That is about 1% of release 1.2's
 7,669 um2 of cells, and it raises utilisation of the 19,872 um2 core by 0.4
 points. The run record gives the place of each group. The final counts of
-release 1.3 are 42 groups, 630 cells, 84 flops and 77.8 um2 (revb-2).
+release 1.3 are 42 groups, 630 cells, 84 flops and 77.8 um2 (signoff-12).
 
 Names and connections
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1950,7 +1953,8 @@ kit cells like the clock gates, so that every check sees them in both.
        scan link, which the check does not search with ``scan_en`` at 0.
    * - electrical (open outputs, tie nets, slew, capacitance, fanout)
      - not judged on a placed database (``extraction found no routed
-       net``). Passed on the routed builds revb-1 and revb-2 (13 of 13).
+       net``). Passed on the routed builds revb-1, revb-2 and signoff-12
+       (13 of 13).
 
 Every check judged the spares on the netlist alone, so the groups stay out
 of the RTL.
@@ -1960,10 +1964,19 @@ of the spares on the placed database and fail on a bad case. The own checks
 on the final database must hold their clock leaves, their chains and their
 clock arrivals within the skew limit, and a script of the project's own
 reports the spare count, the area and the distance from every standard cell
-to its nearest group. In revb-2 the CI design check passed its 18 spare
+to its nearest group. In revb-2, and again in the release run signoff-12,
+the CI design check passed its 18 spare
 items on the placed database, the own check ``spares`` passed at SS and FF
 (80 ``clk_core`` spare flops on register-tap leaves with a pin 10.5 um away
 at most, 84 spare flops in their chains, spare arrivals at most 294.4 ps
 late and 57.1 ps from the earliest sink of their clock at SS), and
 ``make own-checks-faults`` passed 24 of 24 cases, seven of them for the
 spares.
+
+Release 1.3 is signed off in run signoff-12: ``make signoff THREADS=8`` from
+a clean checkout of commit fcef16b with an empty ``build/``, which repeated
+every database of revb-2 byte for byte and gave ``SIGNOFF PASS`` (30 passed)
+with the own checks 10 of 10. On that build the record run passed and wrote
+the same row, ``make update-views`` wrote the same views, the release run
+gave ``SIGNOFF PASS`` and ``make own-checks-faults`` passed 24 of 24. The run
+record compares every figure with release 1.2's.

@@ -288,3 +288,12 @@ from signoff-1 on.
      - 0
      - 43,229 cells and 8 macros
      - 50.3%
+   * - `signoff-12 <signoff-12.rst>`_
+     - release run of release 1.3 (commit fcef16b), every database equal to revb-2's: SIGNOFF PASS (30 passed) with rebuilt and record; own checks 10 of 10; record run PASS (29 passed), views rewritten with the same bytes, release run SIGNOFF PASS (30 passed); own check faults 24 of 24
+     - +6.63 (sign-off)
+     - 0
+     - +7.26 at FF (sign-off)
+     - 0
+     - 0
+     - 43,229 cells and 8 macros
+     - 50.3%

@@ -13,7 +13,7 @@ empty `build/`:
 | 1.0 | signoff-6 | 6660718 (released at 709165e) | `git checkout 6660718 && make signoff THREADS=8` |
 | 1.1 | signoff-10 | 5bfd2d4 | `git checkout 5bfd2d4 && make signoff THREADS=8` |
 | 1.2 | signoff-11 | ab18233 | `git checkout ab18233 && make signoff THREADS=8` |
-| 1.3 (revision B) | not yet; release candidate build revb-2 | the commit that adds revb-2's views and record row | release run still to be made |
+| 1.3 (revision B) | signoff-12 | fcef16b | `git checkout fcef16b && make signoff THREADS=8` |
 
 At a fixed thread count the flow repeats its databases exactly, so a release
 build gives the figures below again. Release 1.2's `make signoff` builds and
@@ -378,6 +378,9 @@ Release 1.3
 Release 1.3 is revision B, a new base build: release 1.1's RTL with the
 counter hold and no other change (frozen at commit 0dd21bf), the flow of
 release 1.1 with spare cells, the frozen outline and the same locked limits
-(specification, Revision B). Its release candidate is build revb-2, whose
-figures the README gives. Its release run from a clean checkout is still to
-be made.
+(specification, Revision B). Its release candidate was build revb-2, and it
+is signed off in run signoff-12, `make signoff THREADS=8` from a clean
+checkout of commit fcef16b, which repeated every database of revb-2 byte for
+byte (`SIGNOFF PASS`, 30 passed; own checks 10 of 10; record and release
+runs `SIGNOFF PASS`; own check faults 24 of 24). The README gives its
+figures, and `runs/signoff-12.rst` compares them with release 1.2's.
