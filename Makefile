@@ -11,6 +11,7 @@ include model/model.mk
 include scripts/own.mk
 include scripts/handoff.mk
 include scripts/integration.mk
+include eco/revc.mk
 
 .PHONY: help test unit bench ci signoff early
 

@@ -1980,3 +1980,349 @@ with the own checks 10 of 10. On that build the record run passed and wrote
 the same row, ``make update-views`` wrote the same views, the release run
 gave ``SIGNOFF PASS`` and ``make own-checks-faults`` passed 24 of 24. The run
 record compares every figure with release 1.2's.
+
+Revision C
+----------
+
+Release 1.4 is revision C, a change in metal alone on release 1.3's routed
+database. It changes two things that software sees, and it is wired from
+spare cells that release 1.3 placed, as if release 1.3's base layers were
+already on wafers. The RTL, testbench, reference model and flow scripts of
+release 1.3 stay as they are, so make still builds release 1.3's databases
+byte for byte before the change runs on them.
+
+STALLS rule
+~~~~~~~~~~~
+
+In revisions A and B, ``STALLS`` counts every cycle in which ``arb_stall``
+was sampled high. That includes stalls while nothing could be sent, for lack
+of traffic, of transmit credit or of ``tx_enable``, so the count did not
+measure what the ARB/MUX held back. In revision C a cycle counts only when
+the scheduler would have sent a flit had the stall been low, which is the
+scheduler's send condition with the stall taken out:
+
+.. code-block:: systemverilog
+
+   event_stall = stall_q & tx_enable & (any_message | owed_some | returns_waiting);
+
+Here ``tx_enable`` is the core's copy of ``CTRL.tx_enable``. ``any_message``
+is high when a req, rsp or ndr header is at its queue head with a transmit
+credit of its class, or when a D2H data header or a DRS header has its line
+in the staging path (``dh_ge[1]``, ``drs_ge[1]``). A DRS header whose line
+has not reached that path is therefore not sendable. ``owed_some`` is high
+while a data header already sent owes chunks, and ``returns_waiting`` while
+credit returns or acks wait to be sent.
+
+The term replaces the stall input of the existing event register
+(``event_q[3]``), so a counted stall reaches ``STALLS`` at the same edge as
+in revision B: a stall sampled at edge s is held in ``stall_q`` for the
+cycle after s, the term is registered at s+1 and ``STALLS`` counts it at
+s+2. The counter hold, the snapshots and both resets act on it exactly as
+before. No flop is added.
+
+Revision field
+~~~~~~~~~~~~~~
+
+``STATUS`` bits 7 to 4, ``revision``, read 2 in revision C. Revisions A and
+B have no such field and read 0 there, so software can tell which rule
+``STALLS`` follows. The other ``STATUS`` bits keep their meaning.
+
+First cycles after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Let E be the ``clk_core`` edge at which a core reset ends (*Yamuna-TXLL
+interface*, section *Clocks and resets*). ``stall_q`` is cleared by the
+reset, so it is 0 in the cycle after E, and in that cycle the queues, rings,
+staging, credit counters and return accumulators are empty as well. A stall
+is therefore never counted there, whatever ``arb_stall`` does. The readies
+rise at E+1, so the first transfer, and the first credit, return or ack
+that is counted, is sampled at E+2. From there:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Kind of traffic, presented from E+2
+     - Flag set at
+     - Earliest stall counted, sampled at
+     - ``STALLS`` counts it at
+   * - req, rsp or ndr header, with a credit granted at E+2
+     - E+3 (queue and credit flags)
+     - E+3
+     - E+5
+   * - credit return or ack
+     - E+3 (``returns_waiting``)
+     - E+3
+     - E+5
+   * - D2H data header with its line, or DRS header with its line
+     - E+5 (``dh_ge[1]``, ``drs_ge[1]``)
+     - E+5
+     - E+7
+   * - owed chunks
+     - the edge that decides a data header
+     - that edge
+     - two edges later
+
+A header reaches its queue head one edge after its transfer and a credit
+its counter one edge after it is sampled, so both flags are set at E+3.
+Returns and acks are accumulated from the samples of E+2 and flagged at
+E+3. A line is written into its ring, read from the SRAM and registered
+before it reaches the staging path. A decision registered at edge d loads
+the lane registers at d+2 and reads flags registered at d-1, and on an idle
+link a req header reaches the lane registers 4 edges after its transfer and
+a data header 6 (the reference model's uncontended latencies), so the data headers' flags come two edges
+after a plain header's. Chunks are
+owed only once a data header has been sent, so with ``arb_stall`` high from
+the end of the reset onward no chunk can be owed.
+
+The core copy of ``CTRL`` takes its reset value at the core reset, with
+``tx_enable`` at 1, until the APB side sends ``CTRL`` again. An APB reset
+alone changes nothing in the core, so the rule and the count run on.
+
+Wiring in metal
+~~~~~~~~~~~~~~~
+
+Every term of the rule is a net of the scheduler's critical loop or one of
+its registered flags, and a tap loads that net with a spare's input pin and
+the wire to the spare's group. A metal change can neither resize the driver
+that the load slows nor add a buffer. Before the mapping was fixed, each
+candidate net was therefore read in release 1.3's final database and
+extraction (run signoff-12) at SS by ``eco/metal_candidates.tcl``
+(``make build/revc/metal_candidates.txt``). For each net it gives the worst
+setup slack through the net, the pin of the net nearest to a spare group and
+its Manhattan distance from the group's centre, and the slack lost to two
+loads put on the net in place of its extracted wires. The tap is the
+spare's input pin (0.6 fF) and a wire 20% longer than that distance at
+0.19 fF/um. A reroute of the whole net is taken as a quarter more of its
+own wire. A net may be tapped only if 5 ps remain after both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 22 8 13 16 9 9 12
+
+   * - Net
+     - Carries
+     - Slack (ps)
+     - Driver, fanout
+     - Nearest pin to group 9_0 (um), distance (um)
+     - Tap (ps)
+     - Reroute (ps)
+     - Left (ps)
+   * - ``_23082_``
+     - ``owed_some | any_message``
+     - 52.7
+     - OR4x1 L, 3
+     - (138.1, 16.3), 8.3
+     - 14.8
+     - 0.5
+     - 37.4 (tapped)
+   * - ``_00304_``
+     - ``~returns_waiting``
+     - 283.0
+     - SDFHx1 L, 2
+     - (138.0, 18.5), 10.4
+     - 22.6
+     - 2.6
+     - 257.8 (tapped)
+   * - ``_23083_``
+     - ``tx_enable``
+     - 141.3
+     - INVx1 R, 2
+     - (136.8, 6.9), 2.4
+     - 11.0
+     - 4.4
+     - 125.9 (tapped)
+   * - ``_09177_``
+     - ``~tx_enable``
+     - 141.2
+     - SDFHx1 R, 4
+     - (137.4, 8.0), 0.8
+     - 8.2
+     - 5.3
+     - 127.8
+   * - ``net2757``
+     - ``stall_q``
+     - 154.0
+     - BUFx2 R, 3
+     - (137.7, 17.7), 9.3
+     - 9.4
+     - 14.9
+     - 129.7 (tapped)
+   * - ``_00346_``
+     - ``~stall_q``
+     - 149.7
+     - SDFHx1 R, 3
+     - (137.8, 17.1), 8.8
+     - 28.3
+     - 1.4
+     - 120.0
+   * - ``_13443_``
+     - ``req_ge[1]``
+     - 23.7
+     - NOR2x1 R, 7
+     - (142.4, 8.8), 5.0
+     - 11.9
+     - 3.9
+     - 7.9
+   * - ``_13427_``
+     - ``rsp_ge[1] | dh_ge[1]``
+     - 6.6
+     - NAND2x1 R, 4
+     - (138.2, 13.9), 6.0
+     - 15.1
+     - 1.1
+     - -9.6
+   * - ``_13490_``
+     - ``ndr_ge[1] | drs_ge[1]``
+     - 85.1
+     - NAND2x1 R, 2
+     - (137.9, 16.1), 7.8
+     - 27.7
+     - 0.2
+     - 57.1
+   * - ``_00358_``
+     - ``~owed_some``
+     - 176.6
+     - SDFHx1 R, 4
+     - (137.9, 16.9), 8.6
+     - 25.4
+     - 1.9
+     - 149.3
+   * - ``_01874_``
+     - ``~req_queue_ge[1]``
+     - 24.5
+     - SDFHx1 L, 6
+     - (142.7, 10.7), 7.2
+     - 22.3
+     - 1.6
+     - 0.6
+   * - ``_01500_``
+     - ``~req_credit_ge[1]``
+     - 25.5
+     - SDFHx1 L, 6
+     - (142.7, 10.7), 7.2
+     - 23.5
+     - 1.5
+     - 0.5
+   * - ``_01818_``
+     - ``~rsp_queue_ge[1]``
+     - 11.5
+     - SDFHx1 L, 3
+     - (146.7, 8.5), 9.5
+     - 22.2
+     - 0.5
+     - -11.2
+   * - ``_01503_``
+     - ``~rsp_credit_ge[1]``
+     - 10.9
+     - SDFHx1 L, 3
+     - (146.0, 9.6), 9.5
+     - 22.7
+     - 0.3
+     - -12.1
+   * - ``_01760_``
+     - ``~ndr_queue_ge[1]``
+     - 29.0
+     - SDFHx1 L, 6
+     - (137.0, 12.6), 4.3
+     - 12.0
+     - 1.2
+     - 15.8
+   * - ``_01506_``
+     - ``~ndr_credit_ge[1]``
+     - 24.5
+     - SDFHx1 L, 6
+     - (137.2, 9.0), 0.6
+     - 5.3
+     - 2.4
+     - 16.9
+   * - ``_01241_``
+     - ``~drs_ge[1]``
+     - 17.3
+     - SDFHx1 L, 3
+     - (137.5, 16.6), 7.9
+     - 20.2
+     - 0.4
+     - -3.3
+   * - ``_01242_``
+     - ``~dh_ge[1]``
+     - 7.3
+     - SDFHx1 L, 10
+     - (137.7, 13.6), 5.2
+     - 13.7
+     - 3.2
+     - -9.6
+
+Every candidate is nearest to group 9_0, whose cells stand at x 135.6 to
+139.2 um and y 8.4 to 8.9 um beside the credit and queue flags. The registered
+flags of the loop (``_01241_`` to ``_01818_``) and the loop's own terms
+(``_13427_``, ``_13443_``) keep less than 5 ps, or none, so no term is built
+from them. Synthesis already forms ``owed_some | any_message`` in one
+``OR4x1`` (``_23082_``, 52.7 ps), and the other inputs of the rule have
+over 100 ps, so the term is built from four nets with 37 ps or more left:
+
+.. code-block:: text
+
+   spare_9_0_inv0   returns_waiting  = ~_00304_
+   spare_9_0_nor0   nothing_sendable = ~(_23082_ | returns_waiting)
+   spare_9_0_nand0  stall_enabled_n  = ~(net2757 & _23083_)      stall_q, tx_enable
+   spare_9_0_nor1   stall_counted    = ~(nothing_sendable | stall_enabled_n)
+   spare_9_0_buf    event_stall      -> _60507_/B                 event register's AND gate
+
+The buffer drives the 76 um to the event register's ``AND3x1`` at (68.7,
+16.7) um, whose input ``B`` leaves ``net2757``, so ``net2757`` keeps only
+the scheduler's own loads. The revision field needs ``STATUS`` bit 5 at 1
+during a read of ``STATUS``. The read data bit 5 is an ``AND3x1``
+(``_37214_``) of the write strobe, the read strobe and an ``OR3x1`` of the
+selected values (``_12375_``), and ``_11998_`` is already the decode of
+every word but ``STATUS``. The pclk group pclk1, at x 40.2 to 43.7 um and y
+12.7 to 13.2 um beside the APB read path, gives:
+
+.. code-block:: text
+
+   spare_pclk1_0_inv0   read5_n = ~_12375_
+   spare_pclk1_0_nand0  read5   = ~(read5_n & _11998_)       -> _37214_/C
+
+Both taps on the APB side have over 1.1 ns of slack. The change description
+(``tests/cases/revision_c_change.tcl``) lists these connections, and
+``eco/metal_netlist.tcl`` wires them and lists the spares used and left in
+each group (``metal_spares.txt``). No spare flop is used, and no cell has
+to be found for hold: the new paths start at flops of the same clock three
+or more gates and a long wire before their ends. Were hold to fail, only a
+group's ``HB1``, buffer or inverters already placed could repair it.
+
+Routing
+~~~~~~~
+
+Every mask from V7 up, the M8 and M9 supply mesh, is kept with the base
+layers. M1 to M7 and V1 to V6 may change, but only on the nets that the
+change makes or reconnects. The detailed router otherwise moves
+neighbouring nets and the clock trunks, so every other net, clock nets
+included, is held as it was routed. A reconnected net is routed again whole,
+and its timing is read from its new route, not from the tap's load alone.
+
+Predicted change
+~~~~~~~~~~~~~~~~
+
+The change's configuration (``signoff/yamuna_txll_revc.toml``, name
+``yamuna_txll-revc``) includes the locked limits, and its ``[frozen]`` table
+starts from release 1.3's final database and keeps the ports, pins, pin
+order, outline, clock tree and base layers, with V7, M8, V8 and M9 held. Its
+goals were written before the change's first run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Figure
+     - At most
+     - Count
+   * - cells added, removed, resized, moved
+     - 0 each
+     - Only spares are wired, and fill stays.
+   * - nets rerouted
+     - 17
+     - 7 new nets (5 of the term, 2 of the read bit), 4 tapped nets
+       (``_23082_``, ``_00304_``, ``_23083_``, ``_11998_``), 2 nets whose
+       load moves to a new net and which take a spare's input instead
+       (``net2757``, ``_12375_``) and the 4 tie nets of groups 9_0 and pclk1, whose used inputs leave them.

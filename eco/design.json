@@ -1,0 +1,89 @@
+{
+  "top": "yamuna_txll",
+  "files": [
+    "build/revc/src/rtl/txll_pkg.sv",
+    "build/revc/src/rtl/txll_sync.sv",
+    "build/revc/src/rtl/txll_reset_sync.sv",
+    "build/revc/src/rtl/txll_clock_gate.sv",
+    "build/revc/src/rtl/txll_lane_clock.sv",
+    "build/revc/src/rtl/txll_sram_2p.sv",
+    "build/revc/src/rtl/txll_crc.sv",
+    "build/revc/src/rtl/txll_lane_tx.sv",
+    "build/revc/src/rtl/txll_apb_regs.sv",
+    "build/revc/src/rtl/txll_ingress.sv",
+    "build/revc/src/rtl/txll_hdr_queue.sv",
+    "build/revc/src/rtl/txll_data_buffer.sv",
+    "build/revc/src/rtl/txll_stage.sv",
+    "build/revc/src/rtl/txll_scheduler.sv",
+    "build/revc/src/rtl/txll_packer.sv",
+    "build/revc/src/rtl/txll_credit.sv",
+    "build/revc/src/rtl/yamuna_txll.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "yamuna_txll_tb",
+    "files": [
+      "build/revc/src/tb/txll_tb_pkg.sv",
+      "build/revc/src/tb/yamuna_txll_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=drs_stream",
+      "+test=latency",
+      "+test=random,random,random +seed=1",
+      "+test=random,random,random +seed=2",
+      "+test=late_drs",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=apb",
+      "+test=starve",
+      "+test=idle_credit,model_cases",
+      "+test=count_hold,count_hold_resets"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "build/revc/src/model/txll_ref.py",
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
