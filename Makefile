@@ -22,6 +22,7 @@ help:
 	@echo "make place     implementation through placement"
 	@echo "make handoff   hand-off views of the final database in $(HANDOFF_DIR), and their check"
 	@echo "make signoff   every stage to GDS, the hand-off views, then the sign-off command and the own scripts"
+	@echo "make revc      revision C wired in metal on release 1.3's final database"
 
 unit:
 	bash tests/unit/run.sh
@@ -37,11 +38,14 @@ early: place
 ci: unit model-ref
 	bash tests/xprop/run.sh
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
+	$(MAKE) revc-sources
+	python3 $(REVC_SOURCES)/model/txll_ref.py --selftest
+	signoff run $(REVC_CONFIG) --only lock,design,bench --out build/signoff_revc_ci
 	$(MAKE) ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff_early
 
 # Every stage to GDS, the hand-off views, then the sign-off command, the project's own
-# checks and the reports. The views come first because the command compares the committed
+# checks and the reports, first for release 1.3 and then for revision C on its database. The views come first because the command compares the committed
 # ones with them. Each step runs even when one fails, and any failing fails the target.
 SIGNOFF_FAILED := build/signoff/yamuna_txll.failed
 
@@ -52,4 +56,7 @@ signoff: gds final
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) || touch $(SIGNOFF_FAILED)
 	$(MAKE) own-checks || touch $(SIGNOFF_FAILED)
 	$(MAKE) reports || touch $(SIGNOFF_FAILED)
+	$(MAKE) revc-handoff || touch $(SIGNOFF_FAILED)
+	signoff run $(REVC_CONFIG) --out $(REVC_SIGNOFF_OUT) -j $(THREADS) || touch $(SIGNOFF_FAILED)
+	$(MAKE) revc-own-checks || touch $(SIGNOFF_FAILED)
 	test ! -e $(SIGNOFF_FAILED)

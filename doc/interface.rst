@@ -557,7 +557,7 @@ except while ``presetn`` is in effect. Addresses are word-aligned, and
      - 0x00000000
      - bit 0 core in reset; bit 1 ``CTRL`` copy in flight (also while
        ``CTRL`` is sent again after either reset, so it can read 1 for a few
-       cycles after reset)
+       cycles after reset); bits 7 to 4 ``revision`` (from revision C)
    * - 0x010
      - ``FLITS``
      - RO
@@ -581,7 +581,7 @@ except while ``presetn`` is in effect. Addresses are word-aligned, and
      - RO
      - core snapshot
      - 0
-     - cycles with ``arb_stall`` sampled high
+     - stalled cycles (see `Stall count`_)
    * - 0x020
      - ``TXCRD0``
      - RO
@@ -603,6 +603,32 @@ wrap.
 ``CTRL.tx_enable`` at 0 stops new flits as ``arb_stall`` does. ``age_limit``
 is the starvation threshold in flits. A written 0 reads back as 0 and is
 taken as 1 by the core.
+
+Stall count
+~~~~~~~~~~~
+
+Revision C (release 1.4) reads 2 in ``STATUS.revision``. Revisions A and B
+(releases 1.0 to 1.3) have no such field and read 0 there.
+
+In revisions A and B, ``STALLS`` counts every ``clk_core`` cycle in which
+``arb_stall`` was sampled high. In revision C it counts such a cycle only
+if a flit would have been decided in it had ``arb_stall`` been low, that is
+with the core's copy of ``tx_enable`` at 1 and at least one of these
+waiting:
+
+* a req, rsp or ndr message at its queue head with a transmit credit of its
+  class,
+* a D2H data header with its line, or an S2M DRS header whose line has
+  reached the block's staging path, with a credit of its class,
+* data chunks still owed by a data header already sent,
+* credit returns or acks to be sent.
+
+A stall while nothing could be sent, for lack of traffic, of transmit credit,
+of a DRS header's line or of ``tx_enable``, is not counted. A counted stall
+sampled at edge s adds to ``STALLS`` at edge s+2 in every revision, and the
+counter hold, the snapshots and the resets act on it alike. In the first
+cycle after a core reset ends nothing can wait, so no stall is counted
+there.
 
 Counter hold
 ~~~~~~~~~~~~

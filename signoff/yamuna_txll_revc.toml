@@ -120,3 +120,45 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 17
+
+# faults in revision C's new logic, which a random mutant draw seldom reaches; each is
+# planted in the patched copies and must fail the bench
+[[fault]]
+name = "revc_term_stuck_0"
+build = "bash tests/faults/revision_c.sh term_stuck_0"
+fails = "bench"
+
+[[fault]]
+name = "revc_term_stuck_1"
+build = "bash tests/faults/revision_c.sh term_stuck_1"
+fails = "bench"
+
+[[fault]]
+name = "revc_stall_dropped"
+build = "bash tests/faults/revision_c.sh stall_dropped"
+fails = "bench"
+
+[[fault]]
+name = "revc_tx_enable_dropped"
+build = "bash tests/faults/revision_c.sh tx_enable_dropped"
+fails = "bench"
+
+[[fault]]
+name = "revc_message_dropped"
+build = "bash tests/faults/revision_c.sh message_dropped"
+fails = "bench"
+
+[[fault]]
+name = "revc_owed_dropped"
+build = "bash tests/faults/revision_c.sh owed_dropped"
+fails = "bench"
+
+[[fault]]
+name = "revc_returns_dropped"
+build = "bash tests/faults/revision_c.sh returns_dropped"
+fails = "bench"
+
+[[fault]]
+name = "revc_revision_wrong"
+build = "bash tests/faults/revision_c.sh revision_wrong"
+fails = "bench"

@@ -1,0 +1,29 @@
+#!/bin/bash
+# deliberate test bug: plants one fault of revision C's new logic into the patched
+# copies that make revc-sources writes, for the fault entries of the change's
+# sign-off configuration
+set -euo pipefail
+
+make -s revc-sources
+scheduler=build/revc/src/rtl/txll_scheduler.sv
+registers=build/revc/src/rtl/txll_apb_regs.sv
+term='assign event_stall = stall_q \& tx_enable \& (any_message | owed_some | returns_waiting);'
+
+case "${1:-}" in
+  term_stuck_0) file=$scheduler; edit="s/$term/assign event_stall = 1'b0;/" ;;
+  term_stuck_1) file=$scheduler; edit="s/$term/assign event_stall = 1'b1;/" ;;
+  stall_dropped) file=$scheduler; edit="s/$term/assign event_stall = tx_enable \& (any_message | owed_some | returns_waiting);/" ;;
+  tx_enable_dropped) file=$scheduler; edit="s/$term/assign event_stall = stall_q \& (any_message | owed_some | returns_waiting);/" ;;
+  message_dropped) file=$scheduler; edit="s/$term/assign event_stall = stall_q \& tx_enable \& (owed_some | returns_waiting);/" ;;
+  owed_dropped) file=$scheduler; edit="s/$term/assign event_stall = stall_q \& tx_enable \& (any_message | returns_waiting);/" ;;
+  returns_dropped) file=$scheduler; edit="s/$term/assign event_stall = stall_q \& tx_enable \& (any_message | owed_some);/" ;;
+  revision_wrong) file=$registers; edit="s/localparam logic \[3:0\] REVISION = 4'd2;/localparam logic [3:0] REVISION = 4'd3;/" ;;
+  *) echo "revision_c.sh: unknown fault '${1:-}'" >&2; exit 2 ;;
+esac
+
+before=$(sha256sum "$file")
+sed -i "$edit" "$file"
+if [ "$(sha256sum "$file")" = "$before" ]; then
+  echo "revision_c.sh: fault $1 changed nothing in $file" >&2
+  exit 1
+fi
