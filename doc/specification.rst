@@ -2054,10 +2054,11 @@ that is counted, is sampled at E+2. From there:
      - E+3 (``returns_waiting``)
      - E+3
      - E+5
-   * - D2H data header with its line, or DRS header with its line
-     - E+5 (``dh_ge[1]``, ``drs_ge[1]``)
-     - E+5
-     - E+7
+   * - D2H data header with its line, or DRS header with its line, with a
+       credit granted at E+2
+     - E+6 (``dh_ge[1]``, ``drs_ge[1]``)
+     - E+6
+     - E+8
    * - owed chunks
      - the edge that decides a data header
      - that edge
@@ -2066,14 +2067,18 @@ that is counted, is sampled at E+2. From there:
 A header reaches its queue head one edge after its transfer and a credit
 its counter one edge after it is sampled, so both flags are set at E+3.
 Returns and acks are accumulated from the samples of E+2 and flagged at
-E+3. A line is written into its ring, read from the SRAM and registered
-before it reaches the staging path. A decision registered at edge d loads
-the lane registers at d+2 and reads flags registered at d-1, and on an idle
-link a req header reaches the lane registers 4 edges after its transfer and
-a data header 6 (the reference model's uncontended latencies), so the data headers' flags come two edges
-after a plain header's. Chunks are
-owed only once a data header has been sent, so with ``arb_stall`` high from
-the end of the reset onward no chunk can be owed.
+E+3. A decision registered at edge d loads the lane registers at d+2 and
+reads flags registered at d-1. On an idle link with credit in hand, a req
+header reaches the lane registers 4 edges after its transfer and a data
+header 6 (the reference model's uncontended latencies), so a line's flag
+comes 3 edges after its transfer, 2 edges after the line is read from its
+ring. A line is read only with a credit of its class, and a credit can be
+used from the second edge after it is sampled (*Yamuna-TXLL interface*,
+section *Receive side*). With its credit granted at E+2, a line that
+transfers at E+2 is therefore read at E+4, one edge later than it would be
+with a credit already held, and its flag is set at E+6. Chunks are owed
+only once a data header has been sent, so with ``arb_stall`` high from the
+end of the reset onward no chunk can be owed.
 
 The core copy of ``CTRL`` takes its reset value at the core reset, with
 ``tx_enable`` at 1, until the APB side sends ``CTRL`` again. An APB reset
