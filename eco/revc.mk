@@ -59,7 +59,7 @@ $(REVC_BUILD)/7_1_metal.odb: $(FINAL_ODB) $(REVC_BUILD)/synth.v $(REVC_STAMPS)/n
 	$(REVC_ENV) $(OPENROAD) -log $(REVC_LOGS)/metal_netlist.log eco/metal_netlist.tcl
 
 # only the nets that the change made or reconnected are routed
-$(eval $(call revc_stamp,route,eco/metal_route.tcl $(wildcard eco/metal_splice.*) eco/common.tcl $(FLOW_COMMON)))
+$(eval $(call revc_stamp,route,eco/metal_route.tcl eco/metal_route_held.tcl eco/metal_wires.tcl eco/common.tcl $(FLOW_COMMON)))
 $(REVC_BUILD)/6_final.odb: $(REVC_BUILD)/7_1_metal.odb $(REVC_STAMPS)/route.sha
 	$(REVC_ENV) $(OPENROAD) -log $(REVC_LOGS)/metal_route.log eco/metal_route.tcl
 
