@@ -78,7 +78,12 @@ $(REVC_BUILD)/final.png: $(REVC_BUILD)/6_final.gds $(REVC_STAMPS)/image.sha
 	    -rd def=$(REVC_BUILD)/6_final.def -rd nets=$(REVC_BUILD)/eco_rerouted_nets.txt \
 	    -rd spares=$(REVC_BUILD)/metal_spares.txt -rd image=$@
 
-revc: $(REVC_BUILD)/metal_candidates.txt $(REVC_BUILD)/6_final.spef $(REVC_BUILD)/6_final.gds $(REVC_BUILD)/final.png
+# the candidates' slack in the change's own extraction
+$(eval $(call revc_stamp,taps,eco/metal_taps.tcl eco/common.tcl $(REVC_CHANGE) $(FLOW_COMMON)))
+$(REVC_BUILD)/metal_taps.txt: $(REVC_BUILD)/6_final.spef $(REVC_STAMPS)/taps.sha
+	$(REVC_ENV) $(OPENROAD) -log $(REVC_LOGS)/metal_taps.log eco/metal_taps.tcl
+
+revc: $(REVC_BUILD)/metal_candidates.txt $(REVC_BUILD)/metal_taps.txt $(REVC_BUILD)/6_final.spef $(REVC_BUILD)/6_final.gds $(REVC_BUILD)/final.png
 
 # hand-off views of revision C, in a folder of their own
 revc-handoff: revc

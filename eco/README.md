@@ -6,8 +6,8 @@ of a routed release. The patched RTL is synthesised with the flow's own
 script, and the cones of the changed registers and outputs are copied from
 that netlist into the start database. New cells are placed with every start
 cell locked, hold is repaired in both modes, and only the nets that the
-change touched are routed again. The scripts place cells and route every
-layer, so a change in metal alone needs a mode of its own.
+change touched are routed again. These scripts place cells and route every
+layer. A change in metal alone has its own scripts, described at the end.
 
 Change description
 ------------------
@@ -57,3 +57,42 @@ The route stage starts `eco/detailed_route.tcl` in sessions of its own.
 Extraction and the GDS of the result use the flow's scripts
 (`flow/final.tcl`, `flow/gds.py`), and `eco/image.py` marks the new cells on
 the layout picture.
+
+Changes in metal alone
+----------------------
+
+A change that only wires spare cells is described by a Tcl file of its own,
+which `ECO_CHANGE` names as well. Revision C is written this way in
+`tests/cases/revision_c_change.tcl`.
+
+| variable | contents |
+|---|---|
+| `change_prefix` | prefix of the new nets |
+| `change_candidates` | nets that the change might tap, each with what it carries, for the slack table |
+| `change_spares` | each spare by name (`spare_<column>_<row>_<cell>`) with its pins and the nets they take |
+| `change_moves` | pins of existing cells, `instance/pin`, each with the new net it moves to |
+
+Every input of a used spare must be named, so that none is left on its tie
+net. The stages run in this order from the top of the repository, with
+`BUILD_DIR`, `THREADS`, `ECO_START` and `ECO_CHANGE` set as above:
+
+```
+openroad -no_init -no_splash -threads $THREADS -exit eco/metal_candidates.tcl
+openroad -no_init -no_splash -threads $THREADS -exit eco/metal_netlist.tcl
+openroad -no_init -no_splash -threads $THREADS -exit eco/metal_route.tcl
+openroad -no_init -no_splash -threads $THREADS -exit eco/metal_taps.tcl
+```
+
+`metal_candidates.tcl` reads each candidate's slack in the start release's
+extraction at SS and the slack left under a tap's load
+(`metal_candidates.txt`). `metal_netlist.tcl` wires the spares, creates no
+instance, and writes `7_1_metal.odb`, the nets that it made or reconnected
+(`eco_rerouted_nets.txt`) and the spares used and left in each group
+(`metal_spares.txt`). `metal_route.tcl` routes those nets alone in sessions
+of its own (`metal_route_held.tcl`), in which every other net is a special
+net, copies their wires back and checks them again with every net regular.
+It keeps the fill and fails if any wire outside the listed nets differs from
+the start. It writes `7_6_route.odb`, `6_final.odb` and `6_final.def`.
+After extraction, `metal_taps.tcl` reads the candidates' slack again
+(`metal_taps.txt`), and `eco/metal_image.py` marks the used spares and the
+rerouted nets on the layout picture. `eco/revc.mk` runs them for revision C.
