@@ -97,7 +97,7 @@ revc-update-views: revc
 # The own checks of release 1.3 on revision C, with the patched RTL, release 1.3's
 # placement (the change places nothing) and the lane table against release 1.3's.
 revc-own-checks: revc
-	$(MAKE) own-checks OWN_FLOW=$(REVC_BUILD) OWN_DIR=$(REVC_OWN_DIR) OWN_XPROP_RTL=$(REVC_SOURCES)/rtl \
+	OWN_PLACED_DB=$(PLACED_ODB) $(MAKE) own-checks OWN_FLOW=$(REVC_BUILD) OWN_DIR=$(REVC_OWN_DIR) OWN_XPROP_RTL=$(REVC_SOURCES)/rtl \
 	    OWN_PLACED=$(PLACED_ODB) OWN_CHAINS=$(FLOW_BUILD)/4_scan_chains.txt OWN_LANE_REFERENCE=$(OWN_DIR)
 
 revc-signoff: revc revc-handoff
