@@ -13,14 +13,16 @@ Rows 38 to 42 concern the plan of release 1.2, the counter hold as a
 functional change on release 1.1's database, and rows 43 to 47 the same
 plan worked through again from the requirements and the plan alone, while
 the change was being written. Rows 48 to 54 concern the plan of release
-1.3, revision B with spare cells.
+1.3, revision B with spare cells, and rows 55 to 60 the plan of release 1.4,
+revision C in metal alone.
 The specification carries every fix listed.
 The result column gives the state at run signoff-5 (commit 3f6c952) for rows
 1 to 23, naming an earlier run only for a figure that later runs did not
 report, and at run signoff-10, the release run of release 1.1 (commit
 5bfd2d4), for rows 24 to 37, and at run signoff-11, the release run of
 release 1.2, for rows 38 to 47, and at run signoff-12, the release run of
-release 1.3 (commit fcef16b), for rows 48 to 54. Signoff-12 repeated every
+release 1.3 (commit fcef16b), for rows 48 to 54, and at run revc-1, the
+first run of revision C, for rows 55 to 60. Signoff-12 repeated every
 database of the release candidate revb-2 byte for byte.
 
 .. list-table::
@@ -678,3 +680,73 @@ database of the release candidate revb-2 byte for byte.
      - CI design check and own check ``spares``, each with fault cases in
        ``make own-checks-faults``
      - pass: the CI design check and ``spares`` passed, and their seven fault cases failed as they should, 24 of 24 in all (signoff-12)
+   * - 55
+     - Every term of the rule is a net of the scheduler's critical loop or
+       one of its registered inputs, and a spare flop to register the term
+       loads that same net. The groups beside the scheduler stand 16 to
+       24 um from it, and 3 fF of wire and 1 fF of pin on an x1 driver cost
+       13 to 19 ps against 6.6 ps of loop slack at SS.
+     - serious
+     - No spare flop is used. Each candidate net is read in release 1.3's
+       extracted timing before the mapping is fixed, and a net is tapped
+       only if 5 ps remain after the tap's load and a reroute.
+     - the specification's candidate table (``metal_candidates.txt``), the
+       change's slack at SS and FF, and ``metal_taps.txt`` in the run record
+     - pass: the loop's flags keep -12.1 to +16.9 ps on the estimate and
+       were left alone; the term taps synthesis's own ``OR4x1`` of
+       ``owed_some | any_message`` (37.4 ps estimated, 35.1 measured) and
+       three nets with over 120 ps; setup +6.02 ps at SS against +6.63 in
+       release 1.3 (revc-1)
+   * - 56
+     - Holding every mask from V4 up cannot work, since a reconnected net
+       is routed again whole and its upper shapes vanish, and the reroute
+       moves a loop input's RC.
+     - serious
+     - Only V7 to M9 are held with the base layers. Every net that the
+       change does not make or reconnect keeps its wires, clock nets
+       included, and a reconnected net is timed on its new route.
+     - the change's frozen check and its goal on rerouted nets; own clock
+       check against release 1.3
+     - pass: ``frozen`` 10 of 10 with base layers and V7 to M9 held,
+       ``nets_rerouted`` 17 of at most 17, 43,417 nets' wires equal to the
+       start in the route stage's own comparison, insertion and skew
+       unchanged (revc-1)
+   * - 57
+     - A spare flop has no reset, so a term registered in it passes a stall
+       from before a one-edge core reset into ``STALLS``.
+     - minor
+     - No spare flop is used; the term enters the existing event register,
+       which the core reset clears.
+     - bench ``stall_resets``: ``STALLS`` after each reset alone in
+       mid-traffic with ``arb_stall`` high
+     - pass: every kind counted exactly from its earliest edge and nothing
+       counted with nothing offered (revc-1)
+   * - 58
+     - A registered term moves ``STALLS`` one cycle out of step with the
+       counter hold, so the consistent set mixes two moments.
+     - minor
+     - The term is combinational into the existing event register, so a
+       stall is counted in the same cycle as in revision B.
+     - bench ``stall_rule`` with the hold set and cleared; equivalence
+       with the patched RTL
+     - pass: ``STALLS`` did not move under the hold and counted exactly
+       after it; ``equiv`` 6 of 6 (revc-1)
+   * - 59
+     - A stall with waiting traffic in the first cycle after a reset cannot
+       happen, because the queues are empty then.
+     - minor
+     - The first cycle after each reset is tested as not counted, and the
+       earliest edge for each kind of traffic is derived in the
+       specification and tested.
+     - bench ``stall_resets``
+     - pass after the specification's data row was corrected from E+5 to
+       E+6, on which the bench's first run failed (revc-1)
+   * - 60
+     - "A message at a queue head" counts credit starvation and a DRS
+       header whose line is not in the buffer as ARB/MUX stall.
+     - minor
+     - The term is the scheduler's send condition with the stall taken out.
+     - bench ``stall_rule``: a stall with messages held for lack of
+       credit, with a DRS header alone and with ``tx_enable`` clear
+     - pass: none of them counted; fault entries with ``tx_enable`` or a
+       waiting term dropped caught, 8 of 8 (revc-1)

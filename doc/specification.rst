@@ -2331,3 +2331,56 @@ goals were written before the change's first run:
        (``_23082_``, ``_00304_``, ``_23083_``, ``_11998_``), 2 nets whose
        load moves to a new net and which take a spare's input instead
        (``net2757``, ``_12375_``) and the 4 tie nets of groups 9_0 and pclk1, whose used inputs leave them.
+
+In run revc-1, the first run of the change, 17 nets were rerouted and no
+cell was added, removed, resized or moved (run record revc-1).
+
+Verification of revision C
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patch changes copies of the testbench and the reference model as well as
+the RTL. The reference model counts a stall in ``Transmitter.decide`` only
+when ``sendable`` holds, and its self-test checks a stall with nothing
+queued, with headers but no credit, after the queue drained (none counted),
+and with credited headers and with a return waiting (counted).
+
+The bench still keeps twelve runs, so the two new tests join existing runs:
+``core_reset,stall_resets`` and ``apb_reset,stall_rule``. Every ``STATUS``
+read expects the revision field at 2. ``STALLS`` is bounded by a low count
+of stalls that were surely sendable and a high count of those that may have
+been. Headers with credit, owed chunks, returns and acks are known exactly
+from outside. A data line counts as surely sendable once it has been
+eligible for three edges with no chunk sent in the last three, and as
+possibly sendable from three edges after it became eligible.
+
+``stall_rule`` holds ``arb_stall`` high in timed episodes, each read back
+exactly through ``STALLS``. Not counted: no traffic, each of the five
+channels without credit, a DRS header without its line, and ``tx_enable``
+clear with traffic of every kind, credits, returns and an ack. Counted: each
+header channel, a D2H data line and a DRS line with the line at the same
+edge as its header, later or earlier, owed chunks (48 of 48 cycles), each
+return class alone and an ack alone. All of it runs without the hold, with
+the hold set (``STALLS`` must not move) and after the hold is cleared, and a
+last episode sets and clears the hold while a request waits behind the
+stall. ``stall_resets`` applies a core reset in mid-traffic with the stall
+held across its end, once for each kind of traffic offered at E+2, and
+requires ``STALLS`` to match the table above exactly, with ``STATUS`` read
+during each reset and in the first ``pclk`` cycle after it. It applies two
+APB resets with the stall held, after which every stall must still count,
+or, with ``tx_enable`` clear, none until the reset value of ``CTRL`` reaches
+the core.
+
+The first table above gave E+5 for a data line. The bench's first run of
+``stall_resets`` failed on exactly those rows (``STALLS`` 54 where E+5 gives
+55), and the RTL, the reference model and the bench's model all gave E+6.
+The derivation had left out that a line's credit is granted at E+2 as well,
+so the table was corrected and the bench takes its figures from it. The
+other rows matched at the first run.
+
+Eight faults in the new logic are fault entries of the change's
+configuration, planted by ``tests/faults/revision_c.sh`` in the patched
+copies: the term stuck at 0 and at 1, the stall, ``tx_enable``,
+``any_message``, ``owed_some`` and ``returns_waiting`` each dropped from it,
+and the revision read as 3. The bench caught all eight in revc-1 (``faults``
+8 of 8). Equivalence compares the final netlist with the resynthesised
+patched RTL.

@@ -96,22 +96,22 @@ Against release 1.3
 
 Sign-off figures of signoff-12 and revc-1, in ps unless marked:
 
-===============================  ============  ============
-Figure                           Release 1.3   Revision C
-===============================  ============  ============
-setup, func SS                   +6.63         +6.02
-setup, func TT / FF              +18.35 / +20.09  +18.35 / +20.09
-hold, func SS / FF               +18.09 / +7.30   +18.08 / +9.92
-hold, shift SS / FF              +24.39 / +7.26   +28.17 / +4.61
-insertion, late SS (own)         333.0         333.0
-skew SS / FF (own)               57.3 / 59.0   57.3 / 59.0
-lane table SS (own)              425.3 / 428.1  425.3 / 428.1
-clock slew, TT                   32.18         32.18
-IR drop                          2.075%        2.075%
-power, TT workload (mW)          75.086        75.086
-wire length (um)                 455,598       455,668
-vias                             615,877       616,071
-===============================  ============  ============
+===============================  ==================  ==================
+Figure                           Release 1.3         Revision C
+===============================  ==================  ==================
+setup, func SS                   +6.63               +6.02
+setup, func TT / FF              +18.35 / +20.09     +18.35 / +20.09
+hold, func SS / FF               +18.09 / +7.30      +18.08 / +9.92
+hold, shift SS / FF              +24.39 / +7.26      +28.17 / +4.61
+insertion, late SS (own)         333.0               333.0
+skew SS / FF (own)               57.3 / 59.0         57.3 / 59.0
+lane table SS (own)              425.3 / 428.1       425.3 / 428.1
+clock slew, TT                   32.18               32.18
+IR drop                          2.075%              2.075%
+power, TT workload (mW)          75.086              75.086
+wire length (um)                 455,598             455,668
+vias                             615,877             616,071
+===============================  ==================  ==================
 
 The worst setup path is the same in both, ``u_scheduler.available[4]`` to
 ``u_scheduler.owed[1]`` through ``_38373_``, and lost 0.6 ps. None of its

@@ -297,3 +297,12 @@ from signoff-1 on.
      - 0
      - 43,229 cells and 8 macros
      - 50.3%
+   * - `revc-1 <revc-1.rst>`_
+     - first run of revision C on release 1.3's database (commit 103b188): 17 nets rerouted, no cell added, removed, resized or moved; SIGNOFF FAIL on record alone (31 passed), then the record run SIGNOFF PASS (31 passed); own checks 11 of 11
+     - +6.02 (sign-off)
+     - 0
+     - +4.61 at FF, shift (sign-off)
+     - 0
+     - 0
+     - 43,229 cells and 8 macros
+     - 50.3%
