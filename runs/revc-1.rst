@@ -77,7 +77,10 @@ then gave::
 The record run then wrote the change's row and gave ``SIGNOFF PASS
 yamuna_txll-revc: 31 passed; not applicable: antenna, levels, record``.
 The goals read ``cells_added``, ``cells_removed``, ``cells_resized`` and
-``cells_moved`` at 0 and ``nets_rerouted`` at 17.
+``cells_moved`` at 0 and ``nets_rerouted`` at 17. With that row committed
+(36a38d5), the release run on the same build gave ``SIGNOFF PASS
+yamuna_txll-revc: 32 passed; not applicable: antenna, levels``, with
+``record`` 19 of 19 and ``faults`` 8 of 8.
 
 The own checks on the change (``make revc-own-checks``) first failed the
 design check, which read the placed database from the change's folder
