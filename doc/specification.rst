@@ -2384,3 +2384,28 @@ copies: the term stuck at 0 and at 1, the stall, ``tx_enable``,
 and the revision read as 3. The bench caught all eight in revc-1 (``faults``
 8 of 8). Equivalence compares the final netlist with the resynthesised
 patched RTL.
+
+A random mutant draw seldom lands in a handful of gates. The default draw
+of the patched RTL (revc-1) and the draws with seeds 1 to 6 put no mutant in
+the term or the revision field, so the fault entries above are the only
+test of that logic by mutation. The draws caught:
+
+==========  ==========  =========
+Draw        All         Control
+==========  ==========  =========
+default     28 of 30    19 of 20
+seed 1      25 of 30    18 of 20
+seed 2      26 of 30    20 of 20
+seed 3      30 of 30    19 of 20
+seed 4      26 of 30    19 of 20
+seed 5      29 of 30    19 of 20
+seed 6      26 of 30    18 of 20
+==========  ==========  =========
+
+Seed 1 falls below the 85% bar. Its five survivors lie in logic that
+revision C does not touch: bit 4 of the ndr credit base in
+``u_credit.ndr_ge_next``, the ``min2`` compare of ``slot0_ndr``,
+``g_age[0].count_up`` stuck at 0, the APB reset's scan-mode bypass stuck at
+0, and a constant bit of ``take_after_h1``. They need tests that the bench
+does not have yet.
+
