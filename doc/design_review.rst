@@ -22,7 +22,8 @@ report, and at run signoff-10, the release run of release 1.1 (commit
 5bfd2d4), for rows 24 to 37, and at run signoff-11, the release run of
 release 1.2, for rows 38 to 47, and at run signoff-12, the release run of
 release 1.3 (commit fcef16b), for rows 48 to 54, and at run revc-1, the
-first run of revision C, for rows 55 to 60. Signoff-12 repeated every
+first run of revision C, for rows 55 to 60, whose databases the release run
+of release 1.4, signoff-13 (commit 36a38d5), repeated. Signoff-12 repeated every
 database of the release candidate revb-2 byte for byte.
 
 .. list-table::

@@ -2409,3 +2409,12 @@ revision C does not touch: bit 4 of the ndr credit base in
 0, and a constant bit of ``take_after_h1``. They need tests that the bench
 does not have yet.
 
+Release 1.4 is signed off in run signoff-13: ``make signoff THREADS=8`` from
+a clean checkout of commit 36a38d5 with an empty ``build/``, which rebuilt
+release 1.3's databases equal to signoff-12's and revision C's equal to
+revc-1's, and gave ``SIGNOFF PASS`` on both (30 and 32 passed) with the own
+checks 10 of 10 and 11 of 11. On that build the change's record run passed
+and wrote the same row, its views were written again with the same bytes,
+its release run gave ``SIGNOFF PASS`` (32 passed), and
+``make own-checks-faults`` passed 24 of 24.
+

@@ -306,3 +306,12 @@ from signoff-1 on.
      - 0
      - 43,229 cells and 8 macros
      - 50.3%
+   * - `signoff-13 <signoff-13.rst>`_
+     - release run of release 1.4 (commit 36a38d5): release 1.3 rebuilt equal to signoff-12, SIGNOFF PASS (30 passed), own checks 10 of 10; revision C equal to revc-1, SIGNOFF PASS (32 passed) with rebuilt and record, own checks 11 of 11; record run PASS (31 passed, same row), views rewritten with the same bytes, release run SIGNOFF PASS (32 passed)
+     - +6.02 (sign-off)
+     - 0
+     - +4.61 at FF, shift (sign-off)
+     - 0
+     - 0
+     - 43,229 cells and 8 macros
+     - 50.3%

@@ -1,7 +1,7 @@
 Release history from the README
 ===============================
 
-What the README said of releases 1.0, 1.1 and 1.2, kept here because it is
+What the README said of releases 1.0 to 1.3, kept here because it is
 history. Each figure names its run; the run records in this folder hold the
 details.
 
@@ -14,10 +14,12 @@ empty `build/`:
 | 1.1 | signoff-10 | 5bfd2d4 | `git checkout 5bfd2d4 && make signoff THREADS=8` |
 | 1.2 | signoff-11 | ab18233 | `git checkout ab18233 && make signoff THREADS=8` |
 | 1.3 (revision B) | signoff-12 | fcef16b | `git checkout fcef16b && make signoff THREADS=8` |
+| 1.4 (revision C) | signoff-13 | 36a38d5 | `git checkout 36a38d5 && make signoff THREADS=8` |
 
 At a fixed thread count the flow repeats its databases exactly, so a release
 build gives the figures below again. Release 1.2's `make signoff` builds and
-signs off release 1.1 first, then the change.
+signs off release 1.1 first, then the change, and release 1.4's builds
+release 1.3 first, then revision C.
 
 Release 1.0
 -----------
@@ -382,5 +384,34 @@ release 1.1 with spare cells, the frozen outline and the same locked limits
 is signed off in run signoff-12, `make signoff THREADS=8` from a clean
 checkout of commit fcef16b, which repeated every database of revb-2 byte for
 byte (`SIGNOFF PASS`, 30 passed; own checks 10 of 10; record and release
-runs `SIGNOFF PASS`; own check faults 24 of 24). The README gives its
-figures, and `runs/signoff-12.rst` compares them with release 1.2's.
+runs `SIGNOFF PASS`; own check faults 24 of 24), and
+`runs/signoff-12.rst` compares its figures with release 1.2's. The README
+gave them, worst over corners and modes, as follows:
+
+| Target | Limit | Release 1.3 | Source |
+|---|---|---|---|
+| Setup, 5% OCV, 28/8 ps uncertainty | 941 ps | +6.63 ps (SS), +18.3 (TT), +20.1 (FF) | sign-off `slack` |
+| Hold, both modes | 0 ps | +18.1 ps (SS), +7.26 (FF) | sign-off `slack` |
+| Flits per 1000 cycles | 1000 | 1000 | bench `workload` |
+| DRS lines per 1000 cycles | 800 | 834 | bench `drs_stream` |
+| Header latency | 7 cycles | 6 | bench `latency` |
+| Line latency | 9 cycles | 7 | bench `latency` |
+| Counter hold after reset | 90 cycles | 23 to 27 edges | bench `count_hold_resets` |
+| Insertion, every sink | 350 ps | 310.0 ps, 333.0 late (SS) | own clock check |
+| Skew, flops and SRAMs | 80 ps | 57.3 ps (SS), 59.0 (FF) | own clock check |
+| Latest lane register | 219.3 ps | 219.3 ps (SS) | flow's final stage log |
+| Port registers from the mean | 47.05 ps | 13.9 ps (SS), 17.3 (FF) | sign-off `clocks` |
+| Clock slew (TT) | 60 ps | 32.2 ps | sign-off `clocks` |
+| Pin slew | 320 ps | 298.8 ps (FF) | sign-off `electrical` |
+| Lane setup / hold | 410 ps | 425.3 / 428.1 ps (SS) | own lane check |
+| Lane clock skew | 100 ps | 2.4 ps | own lane check |
+| IR drop | 3% | 2.08% | sign-off `ir` |
+| Power (TT, workload) | reported | 75.09 mW | sign-off `power` |
+| DRC, LVS | clean | clean | sign-off `drc`, `lvs` |
+| SLVT share | 28% | 8.0% | own design check |
+| Outline | 213.84 x 97.2 um | as frozen, 50.3% used | own design check |
+| Placed instances | 41,398 +-10% | 42,254 | own design check |
+| Spare reach | about 15 um | 92.2% of cells; 33.2 um at most (open) | own spare report |
+| Mutants | 85%, 70% | 28/30, 19/20 | sign-off `mutants` |
+| Coverage | 90% | 99.05%, 99.15% | sign-off `coverage` |
+
