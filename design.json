@@ -47,8 +47,8 @@
   "bench": {
     "top": "yamuna_txll_tb",
     "files": [
-      "tb/txll_tb_pkg.sv",
-      "tb/yamuna_txll_tb.sv"
+      "build/bench/tb/txll_tb_pkg.sv",
+      "build/bench/tb/yamuna_txll_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -61,8 +61,8 @@
       "+test=random,random,random +seed=1",
       "+test=random,random,random +seed=2",
       "+test=late_drs",
-      "+test=core_reset",
-      "+test=apb_reset",
+      "+test=core_reset,stall_resets",
+      "+test=apb_reset,stall_rule",
       "+test=apb",
       "+test=starve",
       "+test=idle_credit,model_cases",

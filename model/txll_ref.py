@@ -259,7 +259,9 @@ class Transmitter:
         self.owed = deque()
 
         self.stall = False
+        self.stalls = 0
         self.ages = {channel: 0 for channel in CHANNELS}
+        self.aged_last = len(AGE_ORDER) - 1
         self.decision = None
         self.slot = None
 
@@ -341,8 +343,15 @@ class Transmitter:
             flit.ak = 1
             self.acks -= 1
 
+    # the scheduler's send condition with the stall taken out
+    def sendable(self):
+        return (any(self.legal_counts().values()) or self.owed_chunks() > 0
+                or any(self.returns.values()) or self.acks > 0)
+
     def decide(self):
         if self.stall:
+            if self.sendable():
+                self.stalls += 1
             return None
         if self.owed_chunks() >= LINE_CHUNKS:
             decision = Decision('all-data')
@@ -357,7 +366,12 @@ class Transmitter:
         decision = Decision('protocol')
         aged = [channel for channel in AGE_ORDER
                 if remaining[channel] and self.ages[channel] >= self.age_limit]
-        code = self.choose(HEADER_FORMATS, remaining, taken, aged[0] if aged else None)
+        # aged channels take turns, from the one after the last served
+        turn = [channel for channel in aged if AGE_ORDER.index(channel) > self.aged_last]
+        aged_first = (turn or aged or [None])[0]
+        if aged_first is not None:
+            self.aged_last = AGE_ORDER.index(aged_first)
+        code = self.choose(HEADER_FORMATS, remaining, taken, aged_first)
         decision.flit.codes[0] = code
         self.take(decision, 0, code, remaining, taken)
         for slot in (1, 2, 3):
@@ -1223,6 +1237,31 @@ def selftest():
     bench.run(6)
     test.check('flits resume three edges after arb_stall falls',
                resume + 3 in bench.flit_edges and resume + 2 not in bench.flit_edges)
+
+    # STALLS counts a stall only where a flit would have gone
+    bench = Bench()
+    bench.run(4, lambda _: {'stall': True})
+    test.check('stall with nothing queued not counted', bench.transmitter.stalls == 0,
+               f'{bench.transmitter.stalls}')
+    for _ in range(4):
+        bench.header('req')
+    bench.run(12, lambda _: {'stall': True})
+    test.check('stall with headers but no credit not counted', bench.transmitter.stalls == 0,
+               f'{bench.transmitter.stalls}')
+    bench.run(1, lambda _: {'stall': True, 'grant': {'req': 4}})
+    bench.run(6, lambda _: {'stall': True})
+    bench.run(10)
+    counted = bench.transmitter.stalls
+    test.check('stall with credited headers counted', 0 < counted <= 7, f'{counted}')
+    bench.run(5, lambda _: {'stall': True})
+    bench.run(1)
+    test.check('stall after the queue drained not counted', bench.transmitter.stalls == counted,
+               f'{bench.transmitter.stalls}')
+    bench.run(1, lambda _: {'stall': True, 'freed': {'rsp': 1}})
+    bench.run(4, lambda _: {'stall': True})
+    bench.run(1)
+    test.check('stall with a return waiting counted', bench.transmitter.stalls > counted,
+               f'{bench.transmitter.stalls}')
 
     counter_hold_cases(test)
 

@@ -32,6 +32,7 @@ module txll_apb_regs (
   localparam logic [9:0] WORD_ID = 10'h000;
   localparam logic [9:0] WORD_CTRL = 10'h001;
   localparam logic [9:0] WORD_STATUS = 10'h002;
+  localparam logic [3:0] REVISION = 4'd2;
   localparam logic [9:0] WORD_FLITS = 10'h004;
   localparam logic [9:0] WORD_CTRL_FLITS = 10'h005;
   localparam logic [9:0] WORD_LINES = 10'h006;
@@ -110,7 +111,7 @@ module txll_apb_regs (
 
   // read data
   assign ctrl_value = {16'b0, ctrl_q[8:1], 6'b0, ctrl_q[9], ctrl_q[0]};
-  assign status_value = {30'b0, ctrl_in_flight, core_in_reset};
+  assign status_value = {24'b0, REVISION, 2'b0, ctrl_in_flight, core_in_reset};
   assign flit_value = snapshot_copy_q[31:0];
   assign control_flit_value = snapshot_copy_q[63:32];
   assign line_value = snapshot_copy_q[95:64];

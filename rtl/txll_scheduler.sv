@@ -48,8 +48,6 @@ module txll_scheduler
     else
       stall_q <= arb_stall;
 
-  assign event_stall = stall_q;
-
   // staging state
   logic [1:0] full;
   logic [1:0] headed;
@@ -120,6 +118,9 @@ module txll_scheduler
   assign send_flit = send_all_data | send_protocol | send_control;
   assign take_returns = send_protocol | send_control;
 
+  // stall counted only where the scheduler would otherwise have sent
+  assign event_stall = stall_q & tx_enable & (any_message | owed_some | returns_waiting);
+
   // aging
   logic [CHANNELS-1:0] aged;
   logic [CHANNELS-1:0] available;
@@ -131,12 +132,35 @@ module txll_scheduler
   assign available[CH_DRS] = drs_ge[1];
   assign available[CH_DH] = dh_ge[1];
 
+  // Aged channels take turns, starting after the one that had the last
+  // header slot. A fixed order would let a low channel whose head ages again
+  // before every header slot (age_limit 1) keep every slot from the others.
+  logic [CHANNELS-1:0] aged_ready;
+  logic [CHANNELS-1:0] after_served;
+  logic [CHANNELS-1:0] aged_turn;
+
+  assign aged_ready = aged & available;
+  assign aged_turn = aged_ready & after_served;
+
   always_comb begin
     aged_first = '0;
     for (int c = CHANNELS - 1; c >= 0; c--)
-      if (aged[c] & available[c])
+      if (aged_ready[c])
         aged_first = CHANNELS'(1) << c;
+    if (aged_turn != '0) begin
+      aged_first = '0;
+      for (int c = CHANNELS - 1; c >= 0; c--)
+        if (aged_turn[c])
+          aged_first = CHANNELS'(1) << c;
+    end
   end
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      after_served <= '0;
+    else if (send_protocol & (aged_first != '0))
+      for (int c = 0; c < CHANNELS; c++)
+        after_served[c] <= (aged_first & ((CHANNELS'(1) << c) - CHANNELS'(1))) != '0;
 
   // header slot: messages per format, as at-least flags
   logic [4:1] header_count [6];
@@ -636,5 +660,20 @@ module txll_scheduler
       assert (!(send_protocol && !slot0_data && (header_select[2] || header_select[3] || header_select[5])));
       assert (!(stage_load != 2'b00 && full == 2'b11));
     end
+
+  // an aged head misses at most eight decisions
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_aged_wait
+    int unsigned missed = 0;
+
+    always_ff @(posedge clk)
+      if (rst_n !== 1'b1 || !aged[c] || !available[c] || sent[c])
+        missed <= 0;
+      else if (send_flit)
+        missed <= missed + 1;
+
+    always_ff @(posedge clk)
+      if (reset_seen && rst_n === 1'b1)
+        assert (missed <= 8);
+  end
 
 endmodule

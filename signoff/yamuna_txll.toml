@@ -26,7 +26,7 @@ reason = "scan flops replace the plain flops after the floorplan and the eight c
 
 [[timing.offset]]
 name = ["u_lane*.lane_data*", "u_lane*.lane_valid*"]
-reason = "the lane registers hang on the east trunk at about 220 ps, ahead of the other registers, so that lane data lands in the window of the lane clock that each lane forwards from its own pin; the block specification (clock tree plan) allows them 235 ps at most"
+reason = "the lane registers hang on the east trunk at about 220 ps, ahead of the other registers, so that lane data lands in the window of the lane clock that each lane forwards from its own pin; the block specification (clock tree plan) allows them 219.3 ps at most"
 
 [[allow]]
 what = "unread_input"
@@ -87,3 +87,61 @@ sources.VSS = [
     ["M9", 160.0, 34.0], ["M9", 160.0, 40.0], ["M9", 160.0, 46.0], ["M9", 160.0, 74.0], ["M9", 160.0, 80.0], ["M9", 160.0, 86.0],
     ["M9", 200.0, 34.0], ["M9", 200.0, 40.0], ["M9", 200.0, 46.0], ["M9", 200.0, 74.0], ["M9", 200.0, 80.0], ["M9", 200.0, 86.0],
 ]
+
+# faults in logic that a random mutant draw seldom reaches: the stall term of the event
+# counter, the revision field and the aged channels' turn; each is planted in the
+# project's copy and must fail the bench
+[[fault]]
+name = "term_stuck_0"
+build = "bash tests/faults/scheduler.sh term_stuck_0"
+fails = "bench"
+
+[[fault]]
+name = "term_stuck_1"
+build = "bash tests/faults/scheduler.sh term_stuck_1"
+fails = "bench"
+
+[[fault]]
+name = "stall_dropped"
+build = "bash tests/faults/scheduler.sh stall_dropped"
+fails = "bench"
+
+[[fault]]
+name = "tx_enable_dropped"
+build = "bash tests/faults/scheduler.sh tx_enable_dropped"
+fails = "bench"
+
+[[fault]]
+name = "message_dropped"
+build = "bash tests/faults/scheduler.sh message_dropped"
+fails = "bench"
+
+[[fault]]
+name = "owed_dropped"
+build = "bash tests/faults/scheduler.sh owed_dropped"
+fails = "bench"
+
+[[fault]]
+name = "returns_dropped"
+build = "bash tests/faults/scheduler.sh returns_dropped"
+fails = "bench"
+
+[[fault]]
+name = "revision_wrong"
+build = "bash tests/faults/scheduler.sh revision_wrong"
+fails = "bench"
+
+[[fault]]
+name = "turn_dropped"
+build = "bash tests/faults/scheduler.sh turn_dropped"
+fails = "bench"
+
+[[fault]]
+name = "served_kept"
+build = "bash tests/faults/scheduler.sh served_kept"
+fails = "bench"
+
+[[fault]]
+name = "served_again"
+build = "bash tests/faults/scheduler.sh served_again"
+fails = "bench"

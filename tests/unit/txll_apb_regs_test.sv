@@ -15,6 +15,7 @@ module txll_apb_regs_test;
   localparam logic [11:0] ADDRESS_STALLS = 12'h01C;
   localparam logic [11:0] ADDRESS_TXCRD0 = 12'h020;
   localparam logic [11:0] ADDRESS_TXCRD1 = 12'h024;
+  localparam logic [31:0] STATUS_REVISION = 32'h0000_0020;
 
   logic        pclk = 1'b0;
   logic        clk = 1'b0;
@@ -341,7 +342,7 @@ module txll_apb_regs_test;
     #1;
     check(tx_enable === 1'b1 && age_limit === 8'd8, "core copy at reset values in core reset");
     wait_pclk(40);
-    read_expect(ADDRESS_STATUS, 32'h3, 1'b0, "STATUS in core reset");
+    read_expect(ADDRESS_STATUS, STATUS_REVISION | 32'h3, 1'b0, "STATUS in core reset");
     read_expect(ADDRESS_CTRL, 32'h0, 1'b1, "CTRL read in core reset");
     write_expect(ADDRESS_CTRL, 32'h0000_7700, 1'b1, "CTRL write in core reset");
     read_expect(ADDRESS_FLITS, 32'h0, 1'b1, "FLITS in core reset");

@@ -95,4 +95,11 @@ It keeps the fill and fails if any wire outside the listed nets differs from
 the start. It writes `7_6_route.odb`, `6_final.odb` and `6_final.def`.
 After extraction, `metal_taps.tcl` reads the candidates' slack again
 (`metal_taps.txt`), and `eco/metal_image.py` marks the used spares and the
-rerouted nets on the layout picture. `eco/revc.mk` runs them for revision C.
+rerouted nets on the layout picture.
+
+`eco/revc.mk`, `eco/design.json`, `eco/revision_c.patch`,
+`signoff/yamuna_txll_revc.toml` and `tests/faults/revision_c.sh` ran
+revision C on release 1.3's database. Release 1.5 carries revision C in its
+RTL and is a new layout, so make no longer includes them. They run at commit
+63d2143 (`git checkout 63d2143 && make signoff`), where the bench patch was
+`eco/revision_c_bench.patch`.
