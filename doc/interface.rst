@@ -34,21 +34,26 @@ Clocks and resets
 Each reset passes through a two-flop synchroniser in its own domain, for
 assertion as well as for release. The synchronised reset takes effect on
 every register of the domain at one clock edge, so the four lane valids
-change together, and so do the ready outputs. ``core_rst_n`` takes effect at the second
-``clk_core`` rising edge at which it is sampled low and ends at the second
-edge at which it is sampled high, and likewise ``presetn`` on ``pclk``. The
-clock of a domain must run while its reset is asserted.
+change together, and so do the ready outputs. ``core_rst_n`` takes effect
+at the second ``clk_core`` rising edge at which it is sampled low and ends
+at the second edge at which it is sampled high, and likewise ``presetn`` on
+``pclk``. The clock of a domain must run while its reset is asserted.
+
+After power-up, ``core_rst_n`` must stay low until ``presetn`` has been
+sampled low on three rising edges of ``pclk``.
 
 A reset of one domain alone leaves the other domain running.
 
 * Core reset. Header queues, data rings, staging, credit counters, return
   accumulators, event counters and the core copy of ``CTRL`` return to their
   reset values. Messages and lines that were accepted before the reset took
-  effect are discarded. Every ``tl_`` ready is low from the edge at which the
-  reset takes effect until at least one edge after it ends. A flit loaded at
-  the edge at which the reset takes effect still leaves, and every lane valid
-  is low from the next edge until the reset ends. APB accesses to core-domain registers complete
-  with ``apb_pslverr`` while the core is seen in reset (see `Registers`_).
+  effect are discarded. Every ``tl_`` ready is low from the edge at which
+  the reset takes effect through the edge E at which it ends, and high from
+  E+1, so the first transfer is sampled at E+2. A flit loaded at the edge at
+  which the reset takes effect still leaves, and every lane valid is low
+  from the next edge until the reset ends. APB accesses to core-domain
+  registers complete with ``apb_pslverr`` while the core is seen in reset
+  (see `Registers`_).
 * APB reset. The APB registers return to their reset values and
   ``apb_pready`` is low while the reset is in effect. The core keeps its last
   control values until the APB side sends ``CTRL`` again after the reset
@@ -58,10 +63,9 @@ Transaction-layer ingress
 -------------------------
 
 Every ``tl_`` port transfers on a ``clk_core`` rising edge at which its valid
-and its ready are both high. Each ready is driven from a register and can be
-high in the first cycle after the reset ends. A valid may be raised at any
-time and need not wait for ready. A sender may drop valid or change the
-payload while ready is low.
+and its ready are both high. Each ready is driven from a register. A valid
+may be raised at any time and need not wait for ready. A sender may drop
+valid or change the payload while ready is low.
 
 .. list-table::
    :header-rows: 1
@@ -400,9 +404,11 @@ slot. H formats start at bit 32, after the flit header.
 
 Codes 6 and 7 of ``Slot0`` and 7 of ``Slot1`` to ``Slot3`` are never sent. A
 generic slot that carries no message has a format code from 1 to 6 and is all
-zero. Within a flit, the messages of one channel appear in arrival order in
-slot order, and within a slot in order of increasing offset. Messages of
-different channels may be interleaved in any order.
+zero. A header slot that carries no message has format code 0 and is all
+zero above the flit header. Within a flit, the messages of one channel
+appear in arrival order in slot order, and within a slot in order of
+increasing offset. Messages of different channels may be interleaved in any
+order.
 
 Rollover
 ~~~~~~~~
@@ -430,9 +436,9 @@ and ``DataCrd``, the smaller of 15 and the count accumulated for that class,
 and sets ``Ak`` when an ack is owed. What a flit returns is removed from the
 accumulators. All-data flits return nothing. When no message can be sent and
 no chunk is owed, but credits or an ack are waiting, a control flit is sent,
-so returns never wait for traffic. Returns that arrive in the cycle in which a
-flit takes the accumulator's value are added after it, and are sent in a
-later flit. The flit that carries a return is free to be any later flit.
+so returns never wait for traffic. A flit loaded into the lane registers at
+edge L returns what was sampled up to edge L-4, and later samples go in a
+later flit.
 
 CRC
 ~~~
@@ -458,11 +464,15 @@ consumed the credit), and, for a data message, its whole line is already in
 the packer's path. At most four messages of one channel leave in one flit.
 
 A channel whose head message has had a credit but has not been sent in
-``CTRL.age_limit`` consecutive flits is aged. While a channel is aged, the
-next header slot takes the densest format that carries its head, so every
-message with credits leaves within ``CTRL.age_limit`` + 8 cycles of reaching
-the head of its channel while the link is not stalled. Aged channels are
-served in the order Req, Rsp, NDR, DRS, DH.
+``CTRL.age_limit`` consecutive flits is aged. Aged channels take the header
+slot in turn, and the slot takes the densest format that carries the head of
+the channel it serves. It serves the first aged channel with a legal head after
+the one it last served as aged, in the order Req, Rsp, NDR, DRS, DH and
+round again to Req, starting at Req after a core reset. Every message with
+credits therefore leaves within ``CTRL.age_limit`` + 8 decisions, counted
+from the first decision at which it is legal at the head of its channel,
+leaving out the cycles in which ``arb_stall`` or ``CTRL.tx_enable`` stops
+decisions.
 
 Each data ring is read in its own order, oldest line first. A ring is read
 only when the header of its next line is queued and a credit of its class
@@ -555,9 +565,8 @@ except while ``presetn`` is in effect. Addresses are word-aligned, and
      - RO
      - pclk
      - 0x00000000
-     - bit 0 core in reset; bit 1 ``CTRL`` copy in flight (also while
-       ``CTRL`` is sent again after either reset, so it can read 1 for a few
-       cycles after reset); bits 7 to 4 ``revision`` (from revision C)
+     - bit 0 core in reset; bit 1 ``CTRL`` copy in flight; bits 7 to 4
+       ``revision`` (from revision C)
    * - 0x010
      - ``FLITS``
      - RO
@@ -673,23 +682,30 @@ Crossings seen at the registers:
   copy is in flight uses the old value or the new one; which one is free.
   Writes that follow each other faster are merged, and the last one always
   reaches the core. ``STATUS`` bit 1 is high from the write until the core
-  has acknowledged the last value.
+  has acknowledged the last value. It falls at most 3 ``pclk`` cycles after
+  the last value takes effect in the core, also for the copy that is sent
+  again after either reset.
 * The core-domain registers (offsets 0x010 to 0x024) read a snapshot that the
   core takes on request. The APB side requests a new snapshot continuously,
   so a read returns values from at most 12 ``pclk`` cycles before the access.
   A read of a counter while it counts returns such a snapshot, and two reads
   of one counter never go backward unless it wraps or either domain is reset.
-  After an APB reset the snapshots read zero until the first new one lands.
+  After an APB reset the snapshots read zero until the first new one lands,
+  which is at most 12 ``pclk`` cycles after the reset ends.
+* In a snapshot, ``TXCRD0`` and ``TXCRD1`` show the credit counters as of
+  one ``clk_core`` edge x. They hold the grants sampled before x, less the
+  credits taken by the headers of flits decided before x and by the line
+  reads launched at or before x.
 * While the core is seen in reset (``STATUS`` bit 0), accesses to ``CTRL``
   and to the core-domain registers complete with ``apb_pslverr`` high, change
   nothing and read zero. The reset status reaches the APB side through a
-  two-flop synchroniser, so an access that starts within two ``pclk`` edges
-  of the core reset taking effect may still complete without error, with the
-  last snapshot. In the same way, an access that starts within two ``pclk``
-  edges after the core reset ends may still complete with ``apb_pslverr``.
-  A copy of ``CTRL`` in flight when the core reset takes effect is
-  abandoned, and the APB side sends ``CTRL`` again after the core reset
-  ends.
+  two-flop synchroniser. An access whose access phase begins at the first or
+  second ``pclk`` edge after the core reset takes effect may still complete
+  without error, with the last snapshot. In the same way, an access whose
+  access phase begins at the first or second ``pclk`` edge after the core
+  reset ends may still complete with ``apb_pslverr``. A copy of ``CTRL`` in
+  flight when the core reset takes effect is abandoned, and the APB side
+  sends ``CTRL`` again after the core reset ends.
 
 Scan
 ----

@@ -328,8 +328,7 @@ The documents leave these points open, and the models take them as follows.
 * The age counter counts flits of every kind in which the head was legal and
   not sent, and restarts when the head is sent or stops being legal. A stalled
   cycle sends no flit and does not count.
-* A generic slot with no message carries code 1, and an empty header slot
-  carries code 0.
+* A generic slot with no message carries code 1.
 
 Findings
 --------

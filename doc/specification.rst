@@ -154,9 +154,12 @@ arrives with the line) and a data credit of its class is free beyond the
 lines already in the read path and staging. The credit is consumed when the
 read is launched. Eligible rings are served oldest line first. A line in
 staging can therefore always be sent, and a DRS line whose header is late, or
-whose credits the host withholds, never blocks D2H data (or the reverse). Each
-line stays in staging for two cycles, so the two staging halves and the
-read-data register sustain one line per cycle in a run of all-data flits.
+whose credits the host withholds, never holds back the ring reads of D2H data
+(or the reverse). The two kinds meet only at the shared line bus, once a ring
+or the data-header queue fills (*Yamuna-TXLL interface*, section
+*Transaction-layer ingress*). Each line stays in staging for two cycles, so
+the two staging halves and the read-data register sustain one line per cycle
+in a run of all-data flits.
 
 Scheduler
 ~~~~~~~~~
@@ -177,11 +180,12 @@ captured at the decision edge, so the packer needs no queue read.
 
 Each channel has a counter of consecutive flits in which its head had a
 credit and was not sent. When the counter reaches ``CTRL.age_limit`` the
-channel's aged flag is set in a register, and the next header slot takes the
-densest format that carries that head. The comparison stays outside the loop
-because only the registered flag enters it. The bound that follows, and the
-order among aged channels, are given in the interface specification,
-section *Scheduling*.
+channel's aged flag is set in a register. The comparison stays outside the
+loop because only the registered flag enters it. A five-bit register,
+cleared by the core reset, marks the channels that follow the one the header
+slot last served as aged, so the turn among aged channels also comes from
+registered state. The turn and the bound that follows are given in the
+*Yamuna-TXLL interface*, section *Scheduling*.
 
 When no message can be sent and no chunk is owed, but a return accumulator is
 nonzero or an ack is owed, the scheduler sends a control flit (LLCRD). It is

@@ -27,7 +27,7 @@ reason = "scan flops replace the plain flops after the floorplan and the eight c
 
 [[timing.offset]]
 name = ["u_lane*.lane_data*", "u_lane*.lane_valid*"]
-reason = "the lane registers hang on the east trunk at about 220 ps, ahead of the other registers, so that lane data lands in the window of the lane clock that each lane forwards from its own pin; the block specification (clock tree plan) allows them 235 ps at most"
+reason = "the lane registers hang on the east trunk at about 220 ps, ahead of the other registers, so that lane data lands in the window of the lane clock that each lane forwards from its own pin; the block specification (clock tree plan) allows them 219.3 ps at most"
 
 [[allow]]
 what = "unread_input"
