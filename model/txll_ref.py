@@ -371,9 +371,15 @@ class Transmitter:
         aged_first = (turn or aged or [None])[0]
         if aged_first is not None:
             self.aged_last = AGE_ORDER.index(aged_first)
+            # while an aged head waits, one new line at most, in the header slot
+            for channel in DATA_CHANNELS:
+                remaining[channel] = min(remaining[channel], 1)
         code = self.choose(HEADER_FORMATS, remaining, taken, aged_first)
         decision.flit.codes[0] = code
         self.take(decision, 0, code, remaining, taken)
+        if aged_first is not None:
+            for channel in DATA_CHANNELS:
+                remaining[channel] = 0
         for slot in (1, 2, 3):
             if self.owed:
                 self.next_chunk(decision, slot)

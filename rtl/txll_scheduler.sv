@@ -91,12 +91,15 @@ module txll_scheduler
   logic [2:0] ndr_available;
   logic [1:0] drs_available;
   logic [1:0] dh_available;
+  logic [1:0] drs_generic;
+  logic [2:1] drs_lines;
+  logic [2:1] dh_lines;
 
   assign req_available = level(req_ge);
   assign rsp_available = level(rsp_ge);
   assign ndr_available = level(ndr_ge);
-  assign drs_available = 2'(level({2'b00, drs_ge}));
-  assign dh_available = 2'(level({2'b00, dh_ge}));
+  assign drs_available = 2'(level({2'b00, drs_lines}));
+  assign dh_available = 2'(level({2'b00, dh_lines}));
 
   logic current;
 
@@ -162,6 +165,16 @@ module txll_scheduler
       for (int c = 0; c < CHANNELS; c++)
         after_served[c] <= (aged_first & ((CHANNELS'(1) << c) - CHANNELS'(1))) != '0;
 
+  // While an aged head waits, a flit starts at most one line, and only in its
+  // header slot. Two new lines leave up to eight chunks owed, and the two
+  // all-data flits that follow would push the aged heads past their bound.
+  logic aged_waiting;
+
+  assign aged_waiting = aged_ready != '0;
+  assign dh_lines = {dh_ge[2] & ~aged_waiting, dh_ge[1]};
+  assign drs_lines = {drs_ge[2] & ~aged_waiting, drs_ge[1]};
+  assign drs_generic = aged_waiting ? 2'd0 : drs_available;
+
   // header slot: messages per format, as at-least flags
   logic [4:1] header_count [6];
 
@@ -170,10 +183,10 @@ module txll_scheduler
                             rsp_ge[2] | (dh_ge[1] & (rsp_ge[1] | ndr_ge[1])) | (rsp_ge[1] & ndr_ge[1]),
                             dh_ge[1] | rsp_ge[1] | ndr_ge[1]};
   assign header_count[1] = {2'b00, req_ge[1] & dh_ge[1], req_ge[1] | dh_ge[1]};
-  assign header_count[2] = {1'b0, dh_ge[2] & rsp_ge[1], dh_ge[2] | (dh_ge[1] & rsp_ge[1]), dh_ge[1] | rsp_ge[1]};
+  assign header_count[2] = {1'b0, dh_lines[2] & rsp_ge[1], dh_lines[2] | (dh_ge[1] & rsp_ge[1]), dh_ge[1] | rsp_ge[1]};
   assign header_count[3] = {2'b00, drs_ge[1] & ndr_ge[1], drs_ge[1] | ndr_ge[1]};
   assign header_count[4] = {2'b00, ndr_ge[2], ndr_ge[1]};
-  assign header_count[5] = {2'b00, drs_ge[2], drs_ge[1]};
+  assign header_count[5] = {2'b00, drs_lines[2], drs_ge[1]};
 
   // formats an aged channel allows
   logic [5:0] allowed;
@@ -302,9 +315,9 @@ module txll_scheduler
   generic_take_t take_after_h1;
   generic_take_t take_after_h4;
 
-  assign take_after_h0 = take_generic(req_available, rsp_after_h0, ndr_after_h0, drs_available, owed);
-  assign take_after_h1 = take_generic(req_after_h1, rsp_available, ndr_available, drs_available, owed);
-  assign take_after_h4 = take_generic(req_available, rsp_available, ndr_after_h4, drs_available, owed);
+  assign take_after_h0 = take_generic(req_available, rsp_after_h0, ndr_after_h0, drs_generic, owed);
+  assign take_after_h1 = take_generic(req_after_h1, rsp_available, ndr_available, drs_generic, owed);
+  assign take_after_h4 = take_generic(req_available, rsp_available, ndr_after_h4, drs_generic, owed);
 
   // dequeue counts, one-hot, from the case that applies
   function automatic logic [4:0] one_hot(input logic [2:0] count);
@@ -400,12 +413,12 @@ module txll_scheduler
   generic_plan_t plan_chosen;
   logic [2:0]    header_format;
 
-  assign plan_after_h0 = layout_generic(req_available, rsp_after_h0, ndr_after_h0, drs_available, owed,
+  assign plan_after_h0 = layout_generic(req_available, rsp_after_h0, ndr_after_h0, drs_generic, owed,
                                         first_half[RING_DRS], take_after_h0, 2'd0,
                                         2'(min2(rsp_available)), 2'(ndr_ge[1]));
-  assign plan_after_h1 = layout_generic(req_after_h1, rsp_available, ndr_available, drs_available, owed,
+  assign plan_after_h1 = layout_generic(req_after_h1, rsp_available, ndr_available, drs_generic, owed,
                                         first_half[RING_DRS], take_after_h1, 2'd1, 2'd0, 2'd0);
-  assign plan_after_h4 = layout_generic(req_available, rsp_available, ndr_after_h4, drs_available, owed,
+  assign plan_after_h4 = layout_generic(req_available, rsp_available, ndr_after_h4, drs_generic, owed,
                                         first_half[RING_DRS], take_after_h4, 2'd0, 2'd0,
                                         2'(min2(ndr_available)));
 
