@@ -466,13 +466,15 @@ the packer's path. At most four messages of one channel leave in one flit.
 A channel whose head message has had a credit but has not been sent in
 ``CTRL.age_limit`` consecutive flits is aged. Aged channels take the header
 slot in turn, and the slot takes the densest format that carries the head of
-the channel it serves. It serves the first aged channel with a legal head after
-the one it last served as aged, in the order Req, Rsp, NDR, DRS, DH and
-round again to Req, starting at Req after a core reset. Every message with
-credits therefore leaves within ``CTRL.age_limit`` + 8 decisions, counted
-from the first decision at which it is legal at the head of its channel,
-leaving out the cycles in which ``arb_stall`` or ``CTRL.tx_enable`` stops
-decisions.
+the channel it serves. It serves the first aged channel with a legal head
+after the one it last served as aged, in the order Req, Rsp, NDR, DRS, DH and
+round again to Req, starting at Req after a core reset. While an aged channel
+has a legal head, a flit starts at most one line, and only in its header slot:
+a second data header in the header slot, or a DRS header in a generic slot, is
+not legal then. Every message with credits therefore leaves within
+``CTRL.age_limit`` + 8 decisions, counted from the first decision at which it
+is legal at the head of its channel, leaving out the cycles in which
+``arb_stall`` or ``CTRL.tx_enable`` stops decisions.
 
 Each data ring is read in its own order, oldest line first. A ring is read
 only when the header of its next line is queued and a credit of its class
@@ -611,13 +613,17 @@ wrap.
 
 ``CTRL.tx_enable`` at 0 stops new flits as ``arb_stall`` does. ``age_limit``
 is the starvation threshold in flits. A written 0 reads back as 0 and is
-taken as 1 by the core.
+taken as 1 by the core. A head's count of unsent flits stops at 255, and
+the head is aged whenever the count is at or above the limit in effect, so
+a lower limit written during a wait takes effect at the next decision.
 
 Stall count
 ~~~~~~~~~~~
 
-Revision C (release 1.4) reads 2 in ``STATUS.revision``. Revisions A and B
-(releases 1.0 to 1.3) have no such field and read 0 there.
+Revision C (releases 1.4 and 1.5) reads 2 in ``STATUS.revision``.
+Revisions A and B (releases 1.0 to 1.3) have no such field and read 0
+there. The turn among aged channels of release 1.5 changes no register, so
+the field stays 2.
 
 In revisions A and B, ``STALLS`` counts every ``clk_core`` cycle in which
 ``arb_stall`` was sampled high. In revision C it counts such a cycle only

@@ -44,7 +44,7 @@ A ring is read when its next line's header is queued, a credit of its class
 is left and the path has room, and the read takes the credit. A protocol
 flit is assembled slot by slot. The header slot takes any format that is
 densest overall, or densest among the formats that carry some channel's
-head, which covers every choice the age rule can force. Each generic slot
+head, which covers every format the age rule can force. Each generic slot
 carries the next owed chunk if one is owed, and otherwise any densest G
 format. Fields are filled in offset order, and a data header appends its
 line's four chunks to the owed list. A flit starts as all-data when four or
@@ -146,6 +146,10 @@ The model leaves out the following.
 * The per-flit limit of four messages of one channel, which the queue depths
   never reach, and the 15 of each return field, which is reduced to one.
 * Timing: the grant latency, the read path and the pipeline registers.
+* The age counters, the turn among aged channels and the limit of one new
+  line while an aged head waits. A flit that leaves a line out under that
+  limit sends what a flit sends when the line has not arrived yet, which the
+  model explores.
 * Queues of two for Req, Rsp and NDR, and rings of two lines. Either runs
   past five minutes.
 
@@ -258,10 +262,11 @@ decoder for every flit kind and format with the field offsets, the rollover
 rule, the credit counters and return accumulators, and a transmitter that
 steps one edge at a time through the pipeline of the specification. The
 scheduler takes the densest format per slot, breaking ties toward the lowest
-format code, applies the age rule and the limit of four messages per channel,
-and falls back to a control flit. A receiver decodes every flit at the lanes
-and checks its CRC, formats, empty fields, rollover, per-channel order,
-chunks, credits and returns.
+format code, applies the age rule with the aged channels' turn and the limit
+of one new line while an aged head waits, keeps to the limit of four messages
+per channel, and falls back to a control flit. A receiver decodes every flit
+at the lanes and checks its CRC, formats, empty fields, rollover, per-channel
+order, chunks, credits and returns.
 
 ``python3 model/txll_ref.py --selftest`` checks the CRC against a polynomial
 division, every format in a round trip and against its slot, the decoder's

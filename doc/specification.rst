@@ -140,13 +140,13 @@ line with its data header on an idle link.
      -
      - lane register with chunk 3 (line done, limit 9)
 
-The limits of 7 and 9 edges count all headers, data headers included, and
-are set by the controller's load-to-use budget. A data header may be chosen
-only when its whole line is available, so the chunks that the rollover rules
-then demand are always present. A line counts as available from the cycle in
-which it sits in the read-data register and the staging half that it will
-fill is freed that cycle. It enters staging on the edge at which the decision
-is registered, one cycle before the packer reads it.
+The limits of 7 and 9 edges count all headers, data headers included, and are
+set by the controller's load-to-use budget. A data header may be chosen only
+when its whole line is available, so the chunks that the rollover rules then
+demand are always present. A line counts as available from the cycle in which
+it sits in the read-data register and the staging half that it will fill is
+free at the start of that cycle. It enters staging on the edge at which the
+decision is registered, one cycle before the packer reads it.
 
 Each ring is read in its own order. A ring is eligible for its next read when
 the header of its next line is queued (always true for D2H data, whose header
@@ -186,6 +186,21 @@ cleared by the core reset, marks the channels that follow the one the header
 slot last served as aged, so the turn among aged channels also comes from
 registered state. The turn and the bound that follows are given in the
 *Yamuna-TXLL interface*, section *Scheduling*.
+
+The bound of ``CTRL.age_limit`` + 8 decisions follows from three limits. A
+head is aged at the decision after its ``age_limit``-th unsent flit, and from
+then on every protocol flit serves one aged channel in turn, so at most four
+other channels take a header slot before it. Two new lines can start only
+when nothing is owed, and with their DRS headers in the last generic slot
+such a flit leaves eight chunks owed and two all-data flits behind it. So
+while an aged head waits, a flit starts at most one line, in its header
+slot, whose generic slots then carry three chunks, and it adds at most one
+owed chunk. At most eight chunks are owed when the head ages, which takes
+two all-data flits, and one more can fall before its own slot, which is at
+most 2 + 4 + 1 = 7 decisions after it aged. The mask that does this,
+``aged_waiting``, is the OR of the aged flags whose head is legal and enters
+the loop beside them. Without it, four header slots with DRS headers in
+their generic slots could each be followed by two all-data flits.
 
 When no message can be sent and no chunk is owed, but a return accumulator is
 nonzero or an ack is owed, the scheduler sends a control flit (LLCRD). It is
@@ -1991,9 +2006,13 @@ Revision C
 Release 1.4 is revision C, a change in metal alone on release 1.3's routed
 database. It changes two things that software sees, and it is wired from
 spare cells that release 1.3 placed, as if release 1.3's base layers were
-already on wafers. The RTL, testbench, reference model and flow scripts of
-release 1.3 stay as they are, so make still builds release 1.3's databases
-byte for byte before the change runs on them.
+already on wafers. This section describes release 1.4 as it is built from
+its own commit, 36a38d5, whose make builds release 1.3's databases byte for
+byte before the change runs on them. Later commits carry revision C in the
+RTL and the reference model (see *Release 1.5*), keep its bench additions as
+``tb/revision_c.patch`` and no longer run the change's stages. Those stages,
+its patch and its configuration stay in ``eco/`` and ``signoff/`` and run at
+commit 63d2143.
 
 STALLS rule
 ~~~~~~~~~~~
@@ -2421,4 +2440,41 @@ checks 10 of 10 and 11 of 11. On that build the change's record run passed
 and wrote the same row, its views were written again with the same bytes,
 its release run gave ``SIGNOFF PASS`` (32 passed), and
 ``make own-checks-faults`` passed 24 of 24.
+
+Release 1.5
+-----------
+
+Release 1.5 is a new layout of the block from its RTL, with revision C's
+``STALLS`` rule and ``STATUS`` field and a new rule for aged channels: they
+take the header slot in turn, and while an aged head waits a flit starts at
+most one line, in its header slot (section *Scheduler*; *Yamuna-TXLL
+interface*, section *Scheduling*). The fixed order of release 1.4 let a
+request head that ages again before every header slot, at an ``age_limit``
+of 0 or 1, take every header slot, so an aged response could wait without
+bound. The floorplan, pins and their order, constraints, clock plan, spare
+groups and limits are release 1.3's, and every stage from synthesis on is
+run again.
+
+The change is not an ECO. The turn needs five new registers, and it and the
+mask enter the format choice, so the cone of every dequeue count and slot
+format register changes. No spare group holds that, and a cone ECO would
+replace most of the loop that sets the clock.
+
+Verification of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench's ``starve`` run offers a response head at ``age_limit`` 1 and 0
+while requests, NDR and DRS headers and DRS lines are offered every cycle.
+Release 1.4's RTL fails it (``Rsp message not sent within 201 edges``). An
+assertion in the scheduler requires that an aged head with a legal head
+misses at most eight decisions, which is the bound, in every bench run. It
+stops the ``starve`` run when the turn is removed. Three fault entries
+(``tests/faults/scheduler.sh``) remove the turn, stop its register, and
+count the last served channel as after itself, and revision C's eight fault
+entries now plant into ``rtl/`` of the project's copy.
+
+No run has reached a case in which the one-line mask is needed. The bench
+and the random runs with seeds 3 to 42 passed without an assertion both at
+commit 0e4aff6, which has the turn alone, and with the mask, so the mask rests
+on the derivation in section *Scheduler* alone, and no fault entry covers it.
 
