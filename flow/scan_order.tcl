@@ -94,6 +94,14 @@ proc scan_output_net {inst} {
     return $net
 }
 
+proc net_loads {net} {
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+    }
+    return $loads
+}
+
 # repeaters left without a load once the scan inputs behind them have moved
 proc remove_unloaded_repeaters {cells} {
     set removed 0
@@ -156,7 +164,10 @@ proc order_scan_chains_by_tree {report output} {
         set input_net [[$first findITerm SI] getNet]
         set last_net [scan_output_net $last]
         set port_net [[$block findBTerm "scan_out\[$index\]"] getNet]
+        # A repeater on that path can also drive functional loads, so the pin that moves is
+        # the one nearest the flop whose buffer drives the scan path alone.
         set output_pin ""
+        set shared [expr {[net_loads $port_net] > 1}]
         set net $port_net
         for {set depth 0} {$depth < 20} {incr depth} {
             if {$net eq $last_net} break
@@ -164,8 +175,9 @@ proc order_scan_chains_by_tree {report output} {
             if {$driver eq "NULL"} break
             set input [[$driver getInst] findITerm A]
             if {$input eq "NULL"} break
-            set output_pin $input
+            if {!$shared} { set output_pin $input }
             set net [$input getNet]
+            if {[net_loads $net] > 1} { set shared 1 }
         }
         if {$net ne $last_net} { error "scan chain $index: scan_out\[$index\] does not lead back to [$last getName]" }
 
