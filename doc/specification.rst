@@ -804,9 +804,12 @@ Flops are swapped to their SDFH scan twins after synthesis. These cells have
 only a QN output, so data inverts between neighbours in a chain, which the
 scan shift simulation must allow for. There are eight chains, stitched by
 clock group after global placement and ordered along the tree after it is
-built (section *Clock tree plan*, Margins). Chains 0 to 6 are on ``clk_core`` and chain
-7 on ``pclk``, so no chain mixes clocks. The test enable of each clock gate
-comes from ``scan_en``.
+built (section *Clock tree plan*, Margins). Chains 0 to 6 are on ``clk_core``
+and chain 7 on ``pclk``, so no chain mixes clocks. The test enable of each
+clock gate comes from ``scan_en``. When the order changes a chain's last flop,
+the scan output path is moved at the pin nearest the flop whose buffer drives
+that path alone, because a repair buffer on the old last flop's output can
+also feed functional logic.
 
 The ``scan_en`` and ``scan_mode`` trees are built by slew repair with the case
 analysis taken off, in the placement, clock tree and route stages. That repair
@@ -2478,3 +2481,14 @@ and the random runs with seeds 3 to 42 passed without an assertion both at
 commit 0e4aff6, which has the turn alone, and with the mask, so the mask rests
 on the derivation in section *Scheduler* alone, and no fault entry covers it.
 
+
+The default mutant draw of this RTL caught 28 of 30 and 19 of 20. Two of
+its survivors lift the aged restriction from one comparison of the header
+choice (``~allowed[g]`` stuck at 1, and ``allowed[1]`` stuck at 1 in it). For
+the second, no input can tell: H0 is allowed without H1 only when the aged
+channel is Rsp or NDR, and H0 then carries that head and every D2H data
+header that H1 would, so H0 is never less dense than H1. The first names no
+pair of formats, and it was not worked through. The third survivor holds
+bit 7 of the NDR age counter at 0. The bench's ``starve`` run offers an NDR
+head at ``age_limit`` 140, but it leaves in four edges without aging, so no
+test has an NDR head that waits 128 flits or more.

@@ -315,3 +315,21 @@ from signoff-1 on.
      - 0
      - 43,229 cells and 8 macros
      - 50.3%
+   * - `r15-1 <r15-1.rst>`_
+     - first build of the aged turn (commit 0e4aff6), stopped in global routing once the review's case led to the one-line limit; clock-stage repair at +12.64 ps setup and +6.74 ps hold (flow, estimated wires)
+     - +12.64 (flow)
+     - 0
+     - +6.74 (flow)
+     - -
+     - -
+     - 38,544 synthesised cells
+     - -
+   * - `r15-2 <r15-2.rst>`_
+     - first full build of release 1.5 (commit 636433c), stopped in the sign-off command: timing passed, equivalence failed on 18 flit registers from the clock stage's chain reorder
+     - +7.4 (sign-off)
+     - 0
+     - +7.1 at FF (sign-off)
+     - 0
+     - 0
+     - 38,445 synthesised cells
+     - -

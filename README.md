@@ -10,48 +10,55 @@ toward the ARB/MUX. The block `yamuna_txll` is implemented flat in ASAP7 at
 
 <img src="runs/images/revc-1.png" width="640" alt="yamuna_txll, release 1.4 (revision C, run revc-1), M4 to M7 with the used spares and the rerouted nets in black">
 
-Main builds release 1.4, revision C: release 1.3's databases, rebuilt byte
-for byte, and on them a change in metal alone that wires seven spare cells.
-`STALLS` then counts a stalled cycle only when a flit would otherwise have
-been sent, and `STATUS` bits 7 to 4 read 2 (specification, Revision C). The
-change is a patch in `eco/` that make applies to copies of `rtl/`, `tb/`
-and `model/`, which stay release 1.3's. Release 1.4 is signed off in run
-signoff-13: `make signoff THREADS=8` from a clean checkout of commit 36a38d5
-with an empty `build/` rebuilt release 1.3 byte for byte and gave `SIGNOFF
-PASS` on both with their own checks, and the record and release runs of the
-change and the own check faults (24 of 24) on that build passed. The earlier releases are 1.3 (run
-signoff-12, commit fcef16b), 1.2 (signoff-11, ab18233), 1.1 (signoff-10,
-5bfd2d4) and 1.0 (signoff-6, built from 6660718). Each is built from its
-own commit with `git checkout COMMIT && make signoff THREADS=8` and an empty
-`build/`, and `runs/release-history.md` keeps their figures.
+Main builds release 1.5, a new layout from the RTL, which is not signed off
+yet. It carries revision C
+(`STALLS` counts a stalled cycle only when a flit would otherwise have been
+sent, and `STATUS` bits 7 to 4 read 2) and a new rule for aged channels:
+they take the header slot in turn, and while an aged head waits a flit
+starts at most one line, so every message with credits leaves within
+`CTRL.age_limit` + 8 decisions (specification, Release 1.5). The floorplan,
+pins, constraints, clock plan and limits are release 1.3's. Its first full
+build, r15-2, met timing (+7.4 ps setup at SS, +7.1 ps hold at FF) and failed
+equivalence, because the clock stage's scan-chain reorder moved a buffer
+that also fed functional logic (`runs/r15-2.rst`). The reorder is fixed, and
+equivalence passed on the rebuilt clock-tree database, but no full build of
+the fix had reached the sign-off command when this was written, so
+`signoff/pending` lists what stands open. The picture is release 1.4's, the
+signed-off release, built from commit 36a38d5.
+
+The earlier releases are 1.4 (run signoff-13, commit 36a38d5), 1.3
+(signoff-12, fcef16b), 1.2 (signoff-11, ab18233), 1.1 (signoff-10, 5bfd2d4)
+and 1.0 (signoff-6, 6660718). Each is built from its own commit with
+`git checkout COMMIT && make signoff THREADS=8` and an empty `build/`, and
+`runs/release-history.md` keeps their figures. Release 1.4's metal-only
+stages, patch and configuration stay in `eco/` and `signoff/` outside the
+build and CI, and run at commit 63d2143.
 
 Targets
 -------
 
-Figures of release 1.4's release run signoff-13 at commit 36a38d5
-(`runs/signoff-13.rst`, equal to the first run `runs/revc-1.rst`), worst
-over corners and modes, with release 1.3's where it differs.
+The figures of release 1.5 come from run r15-2 (commit 636433c), which
+stopped in the sign-off command, and from the bench on the RTL. Release
+1.4's signed-off figures are in `runs/release-history.md`.
 
-| Target | Limit | Release 1.4 | Source |
+| Target | Limit | Release 1.5 (r15-2) | Source |
 |---|---|---|---|
-| Setup, 5% OCV, 28/8 ps uncertainty | 941 ps | +6.02 ps (SS; 1.3: +6.63), +18.3 (TT), +20.1 (FF) | sign-off `slack` |
-| Hold, both modes | 0 ps | +18.1 ps (SS), +4.61 (FF, shift; 1.3: +7.26) | sign-off `slack` |
-| Cells added, removed, resized, moved | 0 | 0 | sign-off `goals` |
-| Nets rerouted | 17 predicted | 17 | sign-off `goals` |
+| Setup, 5% OCV, 28/8 ps uncertainty | 941 ps | +7.4 ps (SS), +20.1 (FF) | sign-off `slack` |
+| Hold, both modes | 0 ps | +18.2 ps (SS), +7.1 (FF) | sign-off `slack` |
+| Equivalence with synthesis | equal | 18 registers differ (fixed, not rerun) | sign-off `equiv` |
 | Flits per 1000 cycles | 1000 | 1000 | bench `workload` |
 | DRS lines per 1000 cycles | 800 | 834 | bench `drs_stream` |
 | Header / line latency | 7 / 9 cycles | 6 / 7 | bench `latency` |
-| Insertion, every sink | 350 ps | 310.0 ps, 333.0 late (SS) | own clock check |
-| Skew, flops and SRAMs | 80 ps | 57.3 ps (SS), 59.0 (FF) | own clock check |
-| Clock slew (TT) | 60 ps | 32.2 ps | sign-off `clocks` |
-| Pin slew | 320 ps | 298.8 ps (FF) | sign-off `electrical` |
-| Lane setup / hold | 410 ps | 425.3 / 428.1 ps (SS), 0.0 ps moved | own lane checks |
-| IR drop | 3% | 2.08% | sign-off `ir` |
-| Power (TT, workload) | reported | 75.09 mW | sign-off `power` |
-| DRC, LVS | clean | clean | sign-off `drc`, `lvs` |
-| SLVT share, utilisation | 28%, 58% | 8.0%, 50.3% | own design check |
-| Mutants | 85%, 70% | 28/30, 19/20 | sign-off `mutants` |
-| Coverage | 90% | 99.05%, 99.15% | sign-off `coverage` |
+| Aged response, `age_limit` 1 and 0 | 9 decisions | 5 edges from transfer | bench `starve` |
+| Skew, flops and SRAMs | 80 ps | 60.6 ps (SS), 47.6 (FF) | flow's final stage log |
+| Latest lane register | 219.3 ps | 219.3 ps (SS) | flow's final stage log |
+| Lane clock pins, insertion | 350 ps | 311.3 ps (SS) | flow's final stage log |
+| DRC, LVS | clean | LVS clean, DRC not run | sign-off `lvs` |
+| Mutants | 85%, 70% | 28/30, 19/20 | sign-off `mutants` (RTL) |
+| Coverage | 90% | 99.08%, 98.8% | sign-off `coverage` (RTL) |
+
+IR drop, power, gate-level bench, faults and the own checks (lane table,
+insertion, scan shift, design check) were not reached in r15-2.
 
 Build and test
 --------------
@@ -69,42 +76,41 @@ the own checks pass.
 | `make ci` | what `.ci/run` runs: the above, four-state check, coverage, mutants, placement with the floorplan check, early sign-off |
 | `make model` | both Murphi models, outside CI |
 | `make place` | synthesis, floorplan, power grid, spares, scan and placement into `build/flow` |
-| `make signoff` | every stage to GDS, the hand-off views, the sign-off command, the own checks and the reports, for release 1.3 and then revision C |
-| `make revc`, `make revc-own-checks` | revision C on release 1.3's database in `build/revc`, and its own checks |
+| `make signoff` | every stage to GDS, the hand-off views, the sign-off command, the own checks and the reports |
 | `make own-checks`, `make own-checks-faults` | own checks (specification, Project scripts), and each on a bad input |
 | `make handoff`, `make update-views` | views in `build/handoff/` and their check, then copied to `views/` |
 | `make reports`, `make tie-nets`, `make two-corner-arcs` | reports in `build/reports/` |
-| `make integration-doc FLOW_BUILD=build/revc RUN_NAME=... COMMIT=...` | pin order, lane table and spare table of revision C into the integration manual |
+| `make integration-doc RUN_NAME=... COMMIT=...` | pin order, lane table and spare table into the integration manual |
 
-A stage is redone when its inputs' checksums change. `doc/` holds the
-specification, interface, integration and model manuals and the design
-review, and `runs/` the run records.
+The testbench in `tb/` is kept as locked. Revision C's additions to it are
+`tb/revision_c.patch`, which make applies to a copy in `build/bench` that
+`design.json` names. A stage is redone when its inputs' checksums change.
+`doc/` holds the specification, interface, integration and model manuals
+and the design review, and `runs/` the run records.
 
 Closed and open
 ---------------
 
-Closed: releases 1.0 to 1.3; revision C in metal alone (17 nets, no cell
-changed, 7 spares of 2 groups used) with the stage scripts' metal-only
-mode; the counter hold in the RTL; spare cells in the flow with their
-checks; the lane registers at the derived 219.3 ps. No miss stands in
-`signoff/pending`.
+Closed: releases 1.0 to 1.4; revision C carried in the RTL; aged channels
+served in turn, with one new line at most while an aged head waits, and the
+bound derived in the specification (*Scheduler*); the bench's `starve` case
+of a response under request, NDR and DRS load at `age_limit` 1 and 0, which
+release 1.4 fails; the scan-order fix; the Murphi models, run here (`make
+model`: 6,012,984 and 2,430,345 states, no error).
 
 Open:
 
-- No mutant draw (default, seeds 1 to 6) lands in revision C's logic, so
-  eight hand-made faults stand in. Seed 1 catches 25 of 30, below the bar,
-  with five survivors outside the change (specification, Revision C).
-- Lane output hold at FF in shift mode fell from +7.26 to +4.61 ps because
-  the port budgets' mean-arrival register moved (`runs/revc-1.rst`).
-- The spare grid reaches 15 um for 92.2% of the standard cells, 33.2 um at
-  most at the north-east corner and 47.3 um at the SRAM row's pin buffers.
-- Skew at FF is 59.0 ps (49.8 in release 1.2): the flavour step tunes the
-  lane taps at SS alone.
-- No draw put a mutant in the counter hold logic, and the seed 4 draw of
-  release 1.3 leaves five survivors (`runs/signoff-12.rst`).
-- Two-corner flow sessions read FF input hold up to 5.8 ps tight and drop
-  FF arcs of 2,930 RVT XOR2x2 and XNOR2x2 cells (STA-1111).
-- The Liberty views carry no OCV, so a parent derates them.
-- The Murphi models were not run here (`rumur` is not installed).
-- The design check has no utilisation floor, and the seed 2 survivor
-  `snapshot_ack_q` of release 1.0 has no test (specification, Testbench).
+- Release 1.5 is not signed off. Its next full build must pass equivalence,
+  write the new views (`make update-views`) and the record row, and then be
+  repeated from a clean checkout (`signoff/pending`).
+- No run reaches a case in which the one-line limit is needed, so it rests
+  on the specification's derivation (design review, row 61).
+- The default mutant draw leaves three survivors: two comparisons of the
+  header choice that no input can tell apart, and bit 7 of the NDR age
+  counter, for which the bench has no NDR head waiting 128 flits
+  (specification, Release 1.5). The seeded draws of earlier releases were
+  not repeated on this RTL.
+- `STATUS.revision` stays 2, so software cannot tell release 1.5 from 1.4.
+- From earlier releases: spare reach beyond 15 um at the edges, skew at FF
+  tuned at SS alone, two-corner session costs (STA-1111), no OCV in the
+  Liberty views, and the seed 2 survivor `snapshot_ack_q` of release 1.0.

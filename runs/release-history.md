@@ -1,7 +1,7 @@
 Release history from the README
 ===============================
 
-What the README said of releases 1.0 to 1.3, kept here because it is
+What the README said of releases 1.0 to 1.4, kept here because it is
 history. Each figure names its run; the run records in this folder hold the
 details.
 
@@ -415,3 +415,64 @@ gave them, worst over corners and modes, as follows:
 | Mutants | 85%, 70% | 28/30, 19/20 | sign-off `mutants` |
 | Coverage | 90% | 99.05%, 99.15% | sign-off `coverage` |
 
+Release 1.4
+-----------
+
+Release 1.4 is revision C, wired in metal alone on release 1.3's routed
+database, which its `make signoff` rebuilds byte for byte first. It was
+signed off in run signoff-13: `make signoff THREADS=8` from a clean checkout
+of commit 36a38d5 with an empty `build/` gave `SIGNOFF PASS` on release 1.3
+(30 passed) and on the change (32 passed) with their own checks, and the
+record and release runs of the change and the own check faults (24 of 24) on
+that build passed. `runs/signoff-13.rst` and `runs/revc-1.rst` hold the
+details. The README gave its figures, worst over corners and modes, with
+release 1.3's where they differ, as follows:
+
+| Target | Limit | Release 1.4 | Source |
+|---|---|---|---|
+| Setup, 5% OCV, 28/8 ps uncertainty | 941 ps | +6.02 ps (SS; 1.3: +6.63), +18.3 (TT), +20.1 (FF) | sign-off `slack` |
+| Hold, both modes | 0 ps | +18.1 ps (SS), +4.61 (FF, shift; 1.3: +7.26) | sign-off `slack` |
+| Cells added, removed, resized, moved | 0 | 0 | sign-off `goals` |
+| Nets rerouted | 17 predicted | 17 | sign-off `goals` |
+| Flits per 1000 cycles | 1000 | 1000 | bench `workload` |
+| DRS lines per 1000 cycles | 800 | 834 | bench `drs_stream` |
+| Header / line latency | 7 / 9 cycles | 6 / 7 | bench `latency` |
+| Insertion, every sink | 350 ps | 310.0 ps, 333.0 late (SS) | own clock check |
+| Skew, flops and SRAMs | 80 ps | 57.3 ps (SS), 59.0 (FF) | own clock check |
+| Clock slew (TT) | 60 ps | 32.2 ps | sign-off `clocks` |
+| Pin slew | 320 ps | 298.8 ps (FF) | sign-off `electrical` |
+| Lane setup / hold | 410 ps | 425.3 / 428.1 ps (SS), 0.0 ps moved | own lane checks |
+| IR drop | 3% | 2.08% | sign-off `ir` |
+| Power (TT, workload) | reported | 75.09 mW | sign-off `power` |
+| DRC, LVS | clean | clean | sign-off `drc`, `lvs` |
+| SLVT share, utilisation | 28%, 58% | 8.0%, 50.3% | own design check |
+| Mutants | 85%, 70% | 28/30, 19/20 | sign-off `mutants` |
+| Coverage | 90% | 99.05%, 99.15% | sign-off `coverage` |
+
+It listed as closed and open:
+
+Closed: releases 1.0 to 1.3; revision C in metal alone (17 nets, no cell
+changed, 7 spares of 2 groups used) with the stage scripts' metal-only
+mode; the counter hold in the RTL; spare cells in the flow with their
+checks; the lane registers at the derived 219.3 ps. No miss stands in
+`signoff/pending`.
+
+Open:
+
+- No mutant draw (default, seeds 1 to 6) lands in revision C's logic, so
+  eight hand-made faults stand in. Seed 1 catches 25 of 30, below the bar,
+  with five survivors outside the change (specification, Revision C).
+- Lane output hold at FF in shift mode fell from +7.26 to +4.61 ps because
+  the port budgets' mean-arrival register moved (`runs/revc-1.rst`).
+- The spare grid reaches 15 um for 92.2% of the standard cells, 33.2 um at
+  most at the north-east corner and 47.3 um at the SRAM row's pin buffers.
+- Skew at FF is 59.0 ps (49.8 in release 1.2): the flavour step tunes the
+  lane taps at SS alone.
+- No draw put a mutant in the counter hold logic, and the seed 4 draw of
+  release 1.3 leaves five survivors (`runs/signoff-12.rst`).
+- Two-corner flow sessions read FF input hold up to 5.8 ps tight and drop
+  FF arcs of 2,930 RVT XOR2x2 and XNOR2x2 cells (STA-1111).
+- The Liberty views carry no OCV, so a parent derates them.
+- The Murphi models were not run here (`rumur` is not installed).
+- The design check has no utilisation floor, and the seed 2 survivor
+  `snapshot_ack_q` of release 1.0 has no test (specification, Testbench).
