@@ -13,8 +13,10 @@ Rows 38 to 42 concern the plan of release 1.2, the counter hold as a
 functional change on release 1.1's database, and rows 43 to 47 the same
 plan worked through again from the requirements and the plan alone, while
 the change was being written. Rows 48 to 54 concern the plan of release
-1.3, revision B with spare cells, and rows 55 to 60 the plan of release 1.4,
-revision C in metal alone.
+1.3, revision B with spare cells, rows 55 to 60 the plan of release 1.4,
+revision C in metal alone, and rows 61 to 66 the plan of release 1.5, the
+aged channels' turn on a new layout, worked through from the requirements
+and the plan alone after the turn was written.
 The specification carries every fix listed.
 The result column gives the state at run signoff-5 (commit 3f6c952) for rows
 1 to 23, naming an earlier run only for a figure that later runs did not
@@ -23,7 +25,8 @@ report, and at run signoff-10, the release run of release 1.1 (commit
 release 1.2, for rows 38 to 47, and at run signoff-12, the release run of
 release 1.3 (commit fcef16b), for rows 48 to 54, and at run revc-1, the
 first run of revision C, for rows 55 to 60, whose databases the release run
-of release 1.4, signoff-13 (commit 36a38d5), repeated. Signoff-12 repeated every
+of release 1.4, signoff-13 (commit 36a38d5), repeated, and at commit 636433c
+and its build r15-2 for rows 61 to 66. Signoff-12 repeated every
 database of the release candidate revb-2 byte for byte.
 
 .. list-table::
@@ -751,3 +754,70 @@ database of the release candidate revb-2 byte for byte.
        credit, with a DRS header alone and with ``tx_enable`` clear
      - pass: none of them counted; fault entries with ``tx_enable`` or a
        waiting term dropped caught, 8 of 8 (revc-1)
+   * - 61
+     - At ``age_limit`` 1 with the turn alone, a head can wait behind four
+       other aged channels, and a header slot whose DRS headers sit in the
+       last generic slot leaves eight chunks owed and two all-data flits
+       behind it, so four such slots push the head past eight decisions
+       after it aged. (A second line with chunks still owed, as first put,
+       cannot start: a line in the read-data register counts only while a
+       staging half is free at the start of the cycle.)
+     - serious
+     - While an aged head waits, a flit starts at most one line, in its
+       header slot, which bounds the wait at 2 + 4 + 1 = 7 decisions after
+       aging; the specification's sentence on when a line counts as
+       available now names the start of the cycle.
+     - the scheduler's assertion (an aged head misses at most eight
+       decisions) in every bench run, random runs with seeds 3 to 42
+     - open as a test: no run reached the case, with the limit or without
+       it (bench 16 of 16 and random seeds 3 to 42 at commits 0e4aff6 and
+       636433c), so the limit rests on the derivation
+   * - 62
+     - The manuals do not say when the aged flag rises or where the bound
+       starts, so a verifier cannot time it.
+     - minor
+     - The interface counts the bound in decisions from the first at which
+       the head is legal, leaving out stopped cycles; the flag rises at the
+       decision after the ``age_limit``-th unsent flit (specification,
+       *Scheduler*).
+     - bench ``starve``, which times each victim from its transfer
+     - pass: ``starve`` in the bench, 16 of 16 at commit 636433c
+   * - 63
+     - A lower ``age_limit`` written during a wait, or a count past 255, has
+       no stated effect.
+     - minor
+     - The count stops at 255, and a head is aged whenever its count is at or
+       above the limit in effect, as the interface now states.
+     - random runs, which draw ``age_limit`` from 0 to 24 during traffic,
+       under the scheduler's assertion
+     - pass: seeds 3 to 42 with no assertion at commit 636433c
+   * - 64
+     - The bench's ``starve`` run must have the failing case of the fixed
+       order, a response under request, NDR and DRS load at ``age_limit`` 1
+       and 0.
+     - minor
+     - The bench has it; three fault entries remove the turn, stop its
+       register and count the last served channel after itself.
+     - bench ``starve``; ``faults``
+     - open: ``starve`` passes at commit 636433c and failed with the turn
+       removed at 0e4aff6, but with the one-line limit in, the three fault
+       entries are not caught (8 of 11, the eight of revision C caught)
+   * - 65
+     - ``STATUS.revision`` is not defined for release 1.5.
+     - minor
+     - It stays 2, since release 1.5 changes no register (interface,
+       *Stall count*).
+     - bench ``apb_reset,stall_rule`` and ``core_reset,stall_resets``, which
+       read the field
+     - pass: every ``STATUS`` read in the bench expects 2, 16 of 16 at
+       commit 636433c
+   * - 66
+     - The turn and the mask add logic in front of the format choice,
+       inside the one-cycle loop that had 6.6 ps of setup at SS.
+     - minor
+     - The turn's register and the aged flags are registered, so the pick
+       is a five-bit priority from registers, and the mask is one OR beside
+       them.
+     - setup at SS in the layout run and in sign-off
+     - pass: setup +7.4 ps at SS in sign-off (r15-2), against +6.63 ps in
+       release 1.3

@@ -2468,13 +2468,18 @@ Verification of release 1.5
 
 The bench's ``starve`` run offers a response head at ``age_limit`` 1 and 0
 while requests, NDR and DRS headers and DRS lines are offered every cycle.
-Release 1.4's RTL fails it (``Rsp message not sent within 201 edges``). An
-assertion in the scheduler requires that an aged head with a legal head
-misses at most eight decisions, which is the bound, in every bench run. It
-stops the ``starve`` run when the turn is removed. Three fault entries
-(``tests/faults/scheduler.sh``) remove the turn, stop its register, and
-count the last served channel as after itself, and revision C's eight fault
-entries now plant into ``rtl/`` of the project's copy.
+Release 1.4's ageing fails it (``Rsp message not sent within 201 edges``).
+An assertion in the scheduler requires that an aged channel with a legal
+head misses at most eight decisions, which is the bound, in every bench run.
+With the turn alone (commit 0e4aff6) it stopped the ``starve`` run when the
+turn was removed. Three fault entries (``tests/faults/scheduler.sh``) remove
+the turn, stop its register, and count the last served channel as after
+itself. With the one-line limit in, the bench catches none of them: the
+limit alone keeps the response's wait in that case at 5 edges, so the bench
+has no case yet in which the turn is needed beside the limit, and the three
+entries stand as misses in ``signoff/pending``. Revision C's eight fault
+entries now plant into ``rtl/`` of the project's copy, and the bench caught
+all eight (faults check at commit 6ec0e3b).
 
 No run has reached a case in which the one-line mask is needed. The bench
 and the random runs with seeds 3 to 42 passed without an assertion both at

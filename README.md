@@ -11,8 +11,7 @@ toward the ARB/MUX. The block `yamuna_txll` is implemented flat in ASAP7 at
 <img src="runs/images/revc-1.png" width="640" alt="yamuna_txll, release 1.4 (revision C, run revc-1), M4 to M7 with the used spares and the rerouted nets in black">
 
 Main builds release 1.5, a new layout from the RTL, which is not signed off
-yet. It carries revision C
-(`STALLS` counts a stalled cycle only when a flit would otherwise have been
+yet. It carries revision C (`STALLS` counts a stalled cycle only when a flit would otherwise have been
 sent, and `STATUS` bits 7 to 4 read 2) and a new rule for aged channels:
 they take the header slot in turn, and while an aged head waits a flit
 starts at most one line, so every message with credits leaves within
@@ -104,7 +103,10 @@ Open:
   write the new views (`make update-views`) and the record row, and then be
   repeated from a clean checkout (`signoff/pending`).
 - No run reaches a case in which the one-line limit is needed, so it rests
-  on the specification's derivation (design review, row 61).
+  on the specification's derivation (design review, row 61). With the limit
+  in, the bench's `starve` case passes with the fixed order too, so the three
+  fault entries of the turn are not caught (faults 8 of 11, listed in
+  `signoff/pending`).
 - The default mutant draw leaves three survivors: two comparisons of the
   header choice that no input can tell apart, and bit 7 of the NDR age
   counter, for which the bench has no NDR head waiting 128 flits
