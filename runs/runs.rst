@@ -333,3 +333,12 @@ from signoff-1 on.
      - 0
      - 38,445 synthesised cells
      - -
+   * - `r15-3 <r15-3.rst>`_
+     - build of the scan-order fix (commit 507cc7d) from the clock stage; equivalence passed on its clock-tree database; ended in detailed routing when the session ended
+     - +9.88 (flow, global routes)
+     - 0
+     - +10.02 (flow, global routes)
+     - 0
+     - -
+     - -
+     - -
