@@ -796,12 +796,14 @@ database of the release candidate revb-2 byte for byte.
        order, a response under request, NDR and DRS load at ``age_limit`` 1
        and 0.
      - minor
-     - The bench has it; three fault entries remove the turn, stop its
+     - The bench has it, and a second case in which a DRS line is read
+       behind two D2H lines while request and response heads age again at
+       every flit, with a check that the response is served next after an
+       aged request; three fault entries remove the turn, stop its
        register and count the last served channel after itself.
      - bench ``starve``; ``faults``
-     - open: ``starve`` passes at commit 636433c and failed with the turn
-       removed at 0e4aff6, but with the one-line limit in, the three fault
-       entries are not caught (8 of 11, the eight of revision C caught)
+     - pass: ``starve`` in the bench, 16 of 16, and faults 11 of 11, the
+       turn's three caught by the second case (r15-4)
    * - 65
      - ``STATUS.revision`` is not defined for release 1.5.
      - minor

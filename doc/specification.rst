@@ -2469,23 +2469,30 @@ Verification of release 1.5
 The bench's ``starve`` run offers a response head at ``age_limit`` 1 and 0
 while requests, NDR and DRS headers and DRS lines are offered every cycle.
 Release 1.4's ageing fails it (``Rsp message not sent within 201 edges``).
-An assertion in the scheduler requires that an aged channel with a legal
-head misses at most eight decisions, which is the bound, in every bench run.
-With the turn alone (commit 0e4aff6) it stopped the ``starve`` run when the
-turn was removed. Three fault entries (``tests/faults/scheduler.sh``) remove
-the turn, stop its register, and count the last served channel as after
-itself. With the one-line limit in, the bench catches none of them: the
-limit alone keeps the response's wait in that case at 5 edges, so the bench
-has no case yet in which the turn is needed beside the limit, and the three
-entries stand as misses in ``signoff/pending``. Revision C's eight fault
-entries now plant into ``rtl/`` of the project's copy, and the bench caught
-all eight (faults check at commit 6ec0e3b).
+In a second case a DRS line is read behind two D2H lines, while request,
+response and NDR headers and D2H lines are offered every cycle, at
+``age_limit`` 1 and 0, so that the request and response heads age again at
+every flit. The DRS head must leave within ``age_limit`` + 8 edges of the
+flit that heads the D2H line behind its own, and the header slot after an H1
+flit and an all-data flit must carry a response, which is next in turn after
+the request served as aged. An assertion in the scheduler requires that an
+aged channel with a legal head misses at most eight decisions, which is the
+bound, in every bench run.
+
+Three fault entries (``tests/faults/scheduler.sh``) remove the turn, stop
+its register, and count the last served channel as after itself. The first
+two give release 1.4's fixed order, and the second case stops at the
+scheduler's assertion under both. The third serves a channel again only
+after an all-data flit. By an argument not written out here its worst wait
+is eight decisions, which the bound allows, and a random search of the
+reference model with this fault (a script not kept in the tree) found six,
+so only the bench's turn check catches it. Revision C's eight fault entries plant into ``rtl/`` of the project's
+copy. The faults check caught all eleven (run r15-4).
 
 No run has reached a case in which the one-line mask is needed. The bench
 and the random runs with seeds 3 to 42 passed without an assertion both at
 commit 0e4aff6, which has the turn alone, and with the mask, so the mask rests
 on the derivation in section *Scheduler* alone, and no fault entry covers it.
-
 
 The default mutant draw of this RTL caught 28 of 30 and 19 of 20. Two of
 its survivors lift the aged restriction from one comparison of the header
