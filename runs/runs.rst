@@ -342,3 +342,12 @@ from signoff-1 on.
      - -
      - -
      - -
+   * - `r15-4 <r15-4.rst>`_
+     - full build of release 1.5 (commit fd9ab2b): sign-off passed every check but the views and record, which were then written from it; equivalence passed
+     - +7.35 (sign-off)
+     - 0
+     - +3.68 at FF, shift (sign-off)
+     - 0
+     - 0
+     - 42,866
+     - 50.1%

@@ -3,19 +3,19 @@ yamuna_txll,bench_flits_per_kcycle,1000
 yamuna_txll,bench_lines_per_kcycle,834
 yamuna_txll,bench_workload_from_ns,489
 yamuna_txll,bench_workload_to_ns,1430
-yamuna_txll,cell_area_um2,7755.34
+yamuna_txll,cell_area_um2,7717.5
 yamuna_txll,core_area_um2,19871.7
 yamuna_txll,die_area_um2,20785.2
-yamuna_txll,excepted_endpoints,20614
+yamuna_txll,excepted_endpoints,20622
 yamuna_txll,exceptions,11
-yamuna_txll,hold_slack_ns,0.007257
+yamuna_txll,hold_slack_ns,0.00368
 yamuna_txll,max_delays_ns,10.941
 yamuna_txll,period_ns,0.941
-yamuna_txll,power_mw,75.0858
-yamuna_txll,setup_slack_ns,0.006626
-yamuna_txll,synth_cells,38530
-yamuna_txll,timed_endpoints,51575
-yamuna_txll,wire_length_um,455598
+yamuna_txll,power_mw,74.941
+yamuna_txll,setup_slack_ns,0.007352
+yamuna_txll,synth_cells,38437
+yamuna_txll,timed_endpoints,51595
+yamuna_txll,wire_length_um,449792
 yamuna_txll-eco1,bench_flits_per_kcycle,1000
 yamuna_txll-eco1,bench_lines_per_kcycle,834
 yamuna_txll-eco1,bench_workload_from_ns,489

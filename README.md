@@ -8,22 +8,20 @@ appends CRC-16 and drives each 528-bit flit on four forwarded-clock lanes
 toward the ARB/MUX. The block `yamuna_txll` is implemented flat in ASAP7 at
 1.0625 GHz (941 ps) with eight `fakeregfile_128x64` SRAM macros.
 
-<img src="runs/images/revc-1.png" width="640" alt="yamuna_txll, release 1.4 (revision C, run revc-1), M4 to M7 with the used spares and the rerouted nets in black">
+<img src="runs/images/r15-4.png" width="640" alt="yamuna_txll, release 1.5 (run r15-4), M4 to M7">
 
-Main builds release 1.5, a new layout from the RTL, which is not signed off
-yet. It carries revision C (`STALLS` counts a stalled cycle only when a flit would otherwise have been
+Main builds release 1.5, a new layout from the RTL. It carries revision C
+(`STALLS` counts a stalled cycle only when a flit would otherwise have been
 sent, and `STATUS` bits 7 to 4 read 2) and a new rule for aged channels:
 they take the header slot in turn, and while an aged head waits a flit
 starts at most one line, so every message with credits leaves within
 `CTRL.age_limit` + 8 decisions (specification, Release 1.5). The floorplan,
-pins, constraints, clock plan and limits are release 1.3's. Its first full
-build, r15-2, met timing (+7.4 ps setup at SS, +7.1 ps hold at FF) and failed
-equivalence, because the clock stage's scan-chain reorder moved a buffer
-that also fed functional logic (`runs/r15-2.rst`). The reorder is fixed, and
-equivalence passed on the rebuilt clock-tree database, but no full build of
-the fix had reached the sign-off command when this was written, so
-`signoff/pending` lists what stands open. The picture is release 1.4's, the
-signed-off release, built from commit 36a38d5.
+pins, constraints, clock plan and limits are release 1.3's. Its full build
+r15-4 (commit fd9ab2b) passed every check of the sign-off command except the
+view comparison and the record, which were then written from it
+(`runs/r15-4.rst`), and every own check. Release 1.5 is signed off only by a
+release run from a clean checkout of the commit that holds those views and
+that record, and `runs/release-history.md` names it once it has passed.
 
 The earlier releases are 1.4 (run signoff-13, commit 36a38d5), 1.3
 (signoff-12, fcef16b), 1.2 (signoff-11, ab18233), 1.1 (signoff-10, 5bfd2d4)
@@ -36,28 +34,25 @@ build and CI, and run at commit 63d2143.
 Targets
 -------
 
-The figures of release 1.5 come from run r15-2 (commit 636433c), which
-stopped in the sign-off command, and from the bench on the RTL. Release
-1.4's signed-off figures are in `runs/release-history.md`.
-
-| Target | Limit | Release 1.5 (r15-2) | Source |
+| Target | Limit | Release 1.5 (r15-4) | Source |
 |---|---|---|---|
-| Setup, 5% OCV, 28/8 ps uncertainty | 941 ps | +7.4 ps (SS), +20.1 (FF) | sign-off `slack` |
-| Hold, both modes | 0 ps | +18.2 ps (SS), +7.1 (FF) | sign-off `slack` |
-| Equivalence with synthesis | equal | 18 registers differ (fixed, not rerun) | sign-off `equiv` |
+| Setup, 5% OCV, 28/8 ps uncertainty | 941 ps | +7.35 ps (SS), +18.5 (FF, lane output) | sign-off `slack` |
+| Hold, both modes | 0 ps | +3.68 ps (FF, shift, lane output), +19.7 (SS) | sign-off `slack` |
+| Equivalence with synthesis | equal | equal | sign-off `equiv` |
 | Flits per 1000 cycles | 1000 | 1000 | bench `workload` |
 | DRS lines per 1000 cycles | 800 | 834 | bench `drs_stream` |
 | Header / line latency | 7 / 9 cycles | 6 / 7 | bench `latency` |
 | Aged response, `age_limit` 1 and 0 | 9 decisions | 5 edges from transfer | bench `starve` |
-| Skew, flops and SRAMs | 80 ps | 60.6 ps (SS), 47.6 (FF) | flow's final stage log |
-| Latest lane register | 219.3 ps | 219.3 ps (SS) | flow's final stage log |
-| Lane clock pins, insertion | 350 ps | 311.3 ps (SS) | flow's final stage log |
-| DRC, LVS | clean | LVS clean, DRC not run | sign-off `lvs` |
-| Mutants | 85%, 70% | 28/30, 19/20 | sign-off `mutants` (RTL) |
-| Coverage | 90% | 99.08%, 98.8% | sign-off `coverage` (RTL) |
-
-IR drop, power, gate-level bench, faults and the own checks (lane table,
-insertion, scan shift, design check) were not reached in r15-2.
+| Insertion, every clock pin | 350 ps | 331.4 ps late (SS) | own clock check |
+| Skew, flops and SRAMs | 80 ps | 58.7 ps (SS), 52.9 (FF) | own clock check |
+| Latest lane register | 219.3 ps | 218.5 ps (SS) | flow's final stage log |
+| Lane setup / hold at the pins | 410 ps | 419.3 / 429.7 ps | own lane check |
+| Static IR drop | 3% | 2.07% VDD, 1.97% VSS | sign-off `ir` |
+| Power, TT, workload | reported | 74.94 mW (SRAMs 47.07) | sign-off `power` |
+| DRC, LVS | clean | clean | sign-off `drc`, `lvs` |
+| Faults | all caught | 11 of 11 | sign-off `faults` |
+| Mutants | 85%, 70% | 28/30, 19/20 | sign-off `mutants` |
+| Coverage | 90% | 99.08%, 98.8% | sign-off `coverage` |
 
 Build and test
 --------------
@@ -92,26 +87,24 @@ Closed and open
 
 Closed: releases 1.0 to 1.4; revision C carried in the RTL; aged channels
 served in turn, with one new line at most while an aged head waits, and the
-bound derived in the specification (*Scheduler*); the bench's `starve` case
+bound derived in the specification (*Scheduler*); the bench's `starve` cases
 of a response under request, NDR and DRS load at `age_limit` 1 and 0, which
-release 1.4 fails; the scan-order fix; the Murphi models, run here (`make
-model`: 6,012,984 and 2,430,345 states, no error).
+release 1.4 fails, and of a DRS line behind D2H lines, which catches the
+turn's three fault entries; the scan-order fix; the Murphi models, run here
+(`make model`: 6,012,984 and 2,430,345 states, no error).
 
 Open:
 
-- Release 1.5 is not signed off. Its next full build must pass equivalence,
-  write the new views (`make update-views`) and the record row, and then be
-  repeated from a clean checkout (`signoff/pending`).
+- Release 1.5's release run from a clean checkout (`runs/release-history.md`
+  names it once it has passed).
 - No run reaches a case in which the one-line limit is needed, so it rests
-  on the specification's derivation (design review, row 61). With the limit
-  in, the bench's `starve` case passes with the fixed order too, so the three
-  fault entries of the turn are not caught (faults 8 of 11, listed in
-  `signoff/pending`).
+  on the specification's derivation (design review, row 61), and no fault
+  entry covers it.
 - The default mutant draw leaves three survivors: two comparisons of the
-  header choice that no input can tell apart, and bit 7 of the NDR age
-  counter, for which the bench has no NDR head waiting 128 flits
-  (specification, Release 1.5). The seeded draws of earlier releases were
-  not repeated on this RTL.
+  header choice's aged restriction, of which one was argued equivalent and
+  the other was not worked through, and bit 7 of the NDR age counter, for
+  which the bench has no NDR head waiting 128 flits (specification, Release
+  1.5). The seeded draws of earlier releases were not repeated on this RTL.
 - `STATUS.revision` stays 2, so software cannot tell release 1.5 from 1.4.
 - From earlier releases: spare reach beyond 15 um at the edges, skew at FF
   tuned at SS alone, two-corner session costs (STA-1111), no OCV in the
