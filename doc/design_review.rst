@@ -25,8 +25,9 @@ report, and at run signoff-10, the release run of release 1.1 (commit
 release 1.2, for rows 38 to 47, and at run signoff-12, the release run of
 release 1.3 (commit fcef16b), for rows 48 to 54, and at run revc-1, the
 first run of revision C, for rows 55 to 60, whose databases the release run
-of release 1.4, signoff-13 (commit 36a38d5), repeated, and at commit 636433c
-and its build r15-2 for rows 61 to 66. Signoff-12 repeated every
+of release 1.4, signoff-13 (commit 36a38d5), repeated, and at run r15-4, the
+first full build of release 1.5 (commit fd9ab2b), for rows 61 to 66, whose
+databases the release run of release 1.5, signoff-14, repeated. Signoff-12 repeated every
 database of the release candidate revb-2 byte for byte.
 
 .. list-table::
@@ -781,7 +782,7 @@ database of the release candidate revb-2 byte for byte.
        decision after the ``age_limit``-th unsent flit (specification,
        *Scheduler*).
      - bench ``starve``, which times each victim from its transfer
-     - pass: ``starve`` in the bench, 16 of 16 at commit 636433c
+     - pass: ``starve`` in the bench, 16 of 16 (r15-4)
    * - 63
      - A lower ``age_limit`` written during a wait, or a count past 255, has
        no stated effect.
@@ -811,8 +812,8 @@ database of the release candidate revb-2 byte for byte.
        *Stall count*).
      - bench ``apb_reset,stall_rule`` and ``core_reset,stall_resets``, which
        read the field
-     - pass: every ``STATUS`` read in the bench expects 2, 16 of 16 at
-       commit 636433c
+     - pass: every ``STATUS`` read in the bench expects 2, 16 of 16
+       (r15-4)
    * - 66
      - The turn and the mask add logic in front of the format choice,
        inside the one-cycle loop that had 6.6 ps of setup at SS.
@@ -821,5 +822,5 @@ database of the release candidate revb-2 byte for byte.
        is a five-bit priority from registers, and the mask is one OR beside
        them.
      - setup at SS in the layout run and in sign-off
-     - pass: setup +7.4 ps at SS in sign-off (r15-2), against +6.63 ps in
+     - pass: setup +7.35 ps at SS in sign-off (r15-4), against +6.63 ps in
        release 1.3

@@ -2463,6 +2463,13 @@ mask enter the format choice, so the cone of every dequeue count and slot
 format register changes. No spare group holds that, and a cone ECO would
 replace most of the loop that sets the clock.
 
+Release 1.5 is signed off in run signoff-14: ``make signoff THREADS=8`` in a
+clean clone with an empty ``build/``, whose flow stages ran at commit
+fd9ab2b and whose sign-off ran at commit 03d998b, which changes no flow
+input. It rebuilt the databases of release 1.5's first full build, r15-4,
+byte for byte, and gave ``SIGNOFF PASS`` (30 passed) with the own checks 10
+of 10, and its release run gave ``SIGNOFF PASS`` as well.
+
 Verification of release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

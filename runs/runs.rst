@@ -351,3 +351,12 @@ from signoff-1 on.
      - 0
      - 42,866
      - 50.1%
+   * - `signoff-14 <signoff-14.rst>`_
+     - release run of release 1.5 from a clean clone (flow at commit fd9ab2b, sign-off at 03d998b): SIGNOFF PASS, own checks 10 of 10, databases equal to r15-4's
+     - +7.35 (sign-off)
+     - 0
+     - +3.68 at FF, shift (sign-off)
+     - 0
+     - 0
+     - 42,866
+     - 50.1%

@@ -10,18 +10,20 @@ toward the ARB/MUX. The block `yamuna_txll` is implemented flat in ASAP7 at
 
 <img src="runs/images/r15-4.png" width="640" alt="yamuna_txll, release 1.5 (run r15-4), M4 to M7">
 
-Main builds release 1.5, a new layout from the RTL. It carries revision C
+Main is release 1.5, a new layout from the RTL. It carries revision C
 (`STALLS` counts a stalled cycle only when a flit would otherwise have been
 sent, and `STATUS` bits 7 to 4 read 2) and a new rule for aged channels:
 they take the header slot in turn, and while an aged head waits a flit
 starts at most one line, so every message with credits leaves within
 `CTRL.age_limit` + 8 decisions (specification, Release 1.5). The floorplan,
-pins, constraints, clock plan and limits are release 1.3's. Its full build
-r15-4 (commit fd9ab2b) passed every check of the sign-off command except the
-view comparison and the record, which were then written from it
-(`runs/r15-4.rst`), and every own check. Release 1.5 is signed off only by a
-release run from a clean checkout of the commit that holds those views and
-that record, and `runs/release-history.md` names it once it has passed.
+pins, constraints, clock plan and limits are release 1.3's. Release 1.5 is
+signed off in run signoff-14, `make signoff THREADS=8` in a clean clone
+with an empty `build/`, whose flow stages ran at commit fd9ab2b and whose
+sign-off ran at 03d998b, which changes no flow input: `SIGNOFF PASS` (30 passed; not
+applicable: lock, frozen, antenna, levels), the own checks 10 of 10, and a
+`--release` run on that build passed as well (`runs/signoff-14.rst`). Its databases equal those of its first full build,
+r15-4, byte for byte, and the figures below are that build's. Build it with
+`git checkout 03d998b && make signoff THREADS=8`.
 
 The earlier releases are 1.4 (run signoff-13, commit 36a38d5), 1.3
 (signoff-12, fcef16b), 1.2 (signoff-11, ab18233), 1.1 (signoff-10, 5bfd2d4)
@@ -46,10 +48,13 @@ Targets
 | Insertion, every clock pin | 350 ps | 331.4 ps late (SS) | own clock check |
 | Skew, flops and SRAMs | 80 ps | 58.7 ps (SS), 52.9 (FF) | own clock check |
 | Latest lane register | 219.3 ps | 218.5 ps (SS) | flow's final stage log |
+| Clock slew (TT) | 60 ps | 39.7 ps | sign-off `clocks` |
+| Pin slew | 320 ps | 297.2 ps (SS) | sign-off `electrical` |
 | Lane setup / hold at the pins | 410 ps | 419.3 / 429.7 ps | own lane check |
 | Static IR drop | 3% | 2.07% VDD, 1.97% VSS | sign-off `ir` |
 | Power, TT, workload | reported | 74.94 mW (SRAMs 47.07) | sign-off `power` |
 | DRC, LVS | clean | clean | sign-off `drc`, `lvs` |
+| SLVT share, utilisation | 28%, 58% | 8.5%, 50.1% | own design check |
 | Faults | all caught | 11 of 11 | sign-off `faults` |
 | Mutants | 85%, 70% | 28/30, 19/20 | sign-off `mutants` |
 | Coverage | 90% | 99.08%, 98.8% | sign-off `coverage` |
@@ -95,8 +100,6 @@ turn's three fault entries; the scan-order fix; the Murphi models, run here
 
 Open:
 
-- Release 1.5's release run from a clean checkout (`runs/release-history.md`
-  names it once it has passed).
 - No run reaches a case in which the one-line limit is needed, so it rests
   on the specification's derivation (design review, row 61), and no fault
   entry covers it.

@@ -2,7 +2,7 @@ Release history from the README
 ===============================
 
 What the README said of releases 1.0 to 1.4, kept here because it is
-history. Each figure names its run; the run records in this folder hold the
+history, and the build of every release. Each figure names its run; the run records in this folder hold the
 details.
 
 Each release is built from its own commit, from a clean checkout with an
@@ -15,6 +15,7 @@ empty `build/`:
 | 1.2 | signoff-11 | ab18233 | `git checkout ab18233 && make signoff THREADS=8` |
 | 1.3 (revision B) | signoff-12 | fcef16b | `git checkout fcef16b && make signoff THREADS=8` |
 | 1.4 (revision C) | signoff-13 | 36a38d5 | `git checkout 36a38d5 && make signoff THREADS=8` |
+| 1.5 | signoff-14 | 03d998b | `git checkout 03d998b && make signoff THREADS=8` |
 
 At a fixed thread count the flow repeats its databases exactly, so a release
 build gives the figures below again. Release 1.2's `make signoff` builds and
